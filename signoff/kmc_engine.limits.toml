@@ -9,10 +9,6 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 1.5
-macro_mw.fakeregfile_64x64 = 0.6
-
 [[timing.clock]]
 name = "clk"
 modes = ["func", "capture", "bist"]
@@ -92,3 +88,7 @@ max = 50
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 33100
