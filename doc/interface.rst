@@ -413,6 +413,9 @@ down (r0), with all-zero and all-one words. The 256-word memories set the
 length, 10 x 256 operations. The count memories see the same sequence on
 their 64 words. After the test every memory holds zeros, so the tables must
 be loaded again, and the engine takes reads again when the run bit is set.
+Note that the run bit still closes the port within a read, so a self-test
+asked for while the run bit is clear in the middle of a read waits until the
+run bit is set again and the read's last beat is taken.
 A start while a test is pending or running is ignored.
 
 .. list-table:: MBIST_STATUS

@@ -33,7 +33,11 @@ lane), ``kmc_probe_xbar``, four ``kmc_table_bank``, ``kmc_bucket_xbar``,
      - the read stream ports of the engine
    * - ``read_enable``
      - in
-     - a new read may start; a read already started always finishes
+     - a new read may start; a read already started finishes while ``run``
+       is high
+   * - ``run``
+     - in
+     - the run bit; no beat is taken while it is low, not even within a read
    * - ``read_idle``
      - out
      - no beat or step is held in the extractor; low in every cycle in

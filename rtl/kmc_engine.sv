@@ -113,6 +113,7 @@ module kmc_engine #(
     .rd_last      (rd_last),
     .rd_bases     (rd_bases),
     .read_enable  (read_enable),
+    .run          (run),
     .read_idle    (read_idle),
     .last_tag     (last_tag),
     .read_taken   (read_taken),

@@ -14,6 +14,7 @@ module kmc_extractor #(
   input  logic                                      rd_last,
   input  logic [6:0]                                rd_bases,
   input  logic                                      read_enable,
+  input  logic                                      run,
   output logic                                      read_idle,
   output logic [kmc_pkg::TAG_BITS-1:0]              last_tag,
   output logic                                      read_taken,
@@ -142,7 +143,8 @@ module kmc_extractor #(
   logic       accept;
   logic [7:0] end_in;
 
-  assign rd_ready = !rst && beats_left != 2'd2 && (port_open || read_enable);
+  // The run bit closes the port even within a read, but a self-test start lets the read finish.
+  assign rd_ready = !rst && run && beats_left != 2'd2 && (port_open || read_enable);
   assign accept = rd_valid && rd_ready;
   assign end_in = (rd_bases[6] ? 8'd64 : {1'b0, rd_bases}) - 8'(SPAN);
 
