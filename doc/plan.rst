@@ -361,9 +361,28 @@ slightly wider than 1.6:1. The macros take 6 x 16.72 + 2 x 8.36 = 117 um of
 the width, which leaves about 100 um for the west column and the five
 channels. The band under the table macros is about 136 - 84 = 52 um high,
 and under the count columns (4 x 28 = 112 um) about 24 um. The floorplan
-script applies the same rule to the netlist it is given, so the die follows
-the real cell area. The routed layout of run 007 uses 54.7% of the core, and
-global routing ends with no overflow (run 008).
+script applied the same rule to the netlist it was given until RTL freeze.
+The frozen netlist gave 6,301.9 um2 of cells after the scan swap, and with
+the macros that set the outline below (run 012, 33,011.9 um2 of die). The
+outline has been fixed in the settings since then, and the floorplan only
+reports the utilization that a netlist gives in it. The layout check holds
+that figure within one point of 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - (0, 0)
+     - (229.824, 143.640)
+     - 229.824 x 143.640, 1.6:1
+   * - core
+     - (2.160, 2.160)
+     - (227.664, 141.480)
+     - 225.504 x 139.320, 31,417 um2
 
 Clocking
 --------

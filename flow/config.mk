@@ -13,9 +13,13 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 # FLOORPLAN
+# The outline was sized once, at RTL freeze, as the 1.6:1 rectangle whose core holds the frozen
+# netlist's cells after the scan swap and the macros at 53% (run 012), and it stays fixed. The core
+# keeps 2.16 um (eight rows) inside the die on every side.
+export DIE_AREA = 0 0 229.824 143.640
+export CORE_AREA = 2.16 2.16 227.664 141.480
 export CORE_UTILIZATION = 53
 export DIE_ASPECT = 1.6
-export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export MACRO_STACK_GAP = 0.27
 export CHANNEL_DENSITY = 0.6

@@ -9,8 +9,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # SIZE
-# The core holds the macros and the cells of the netlist as it stands after the scan swap, at the
-# starting utilization.
+# Cells of the netlist as it stands after the scan swap, and the macros.
 set swaps [scan_candidates $::env(SCAN_CLOCKS)]
 set macros {}
 foreach inst [$block getInsts] {
@@ -23,23 +22,19 @@ foreach {inst twin} $swaps {
     set new [$db findMaster $twin]
     set cell_area [expr {$cell_area + double([$new getWidth] - [$old getWidth]) * [$old getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
-# The die is the 1.6:1 rectangle. Heights step by two rows so that every row pair meets both rails.
-set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set height [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-set row_pair 0.54
+# The outline is fixed in the settings. The utilization that the netlist gives in it is reported and
+# held to the starting utilization by the layout check.
 set site 0.054
-set die_height [expr {round($height / $row_pair) * $row_pair}]
-set die_width [expr {round($die_height * $aspect / $site) * $site}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2 after the scan swap, macros %.1f um2, core %.1f um2, die %.3f x %.3f um" \
-    $cell_area $macro_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}] $die_width $die_height]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: cells %.1f um2 after the scan swap, macros %.1f um2, core %.1f um2, utilization %.1f%%, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 # MACROS, SCAN CELLS, TAPS, GRID AND PINS
 source $::env(FLOW_DIR)/macros.tcl
