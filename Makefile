@@ -130,8 +130,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 picture: $(BUILD)/final.png
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/route_picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/route_picture.tcl > $(BUILD)/final_picture.log 2>&1
+# Memories, placed cells coloured by unit, and pins coloured by interface, from the routed DEF. The
+# README's picture is this file.
+$(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
+	python3 flow/layout_picture.py $(BUILD)/final.def $@ --title "$(DESIGN_NAME), routed layout" \
+	    --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 	test -s $@
 
 # HAND-OFF VIEWS
