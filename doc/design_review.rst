@@ -200,6 +200,53 @@ which runs all twelve.
      - backpressure (walkbank case), workload (FIGURE cycles_per_read)
      - Closed. backpressure (walkbank case) and workload pass in the
        sign-off's bench check.
+   * - M1
+     - The clock advance of the memories was first put on the clock pins of
+       their new clock gates. The tree builder builds a latency as skew only
+       at real sinks, so it balanced the memories with the registers: the
+       advance came out -9.1 to +1.1 ps at SS after routing, against about
+       50 ps planned, and every memory input took its whole hold time from
+       the data path. The gate and the buffer behind it also add 48 to
+       52 ps at SS, so a latency on the gate's pin would need to cover
+       them too.
+     - serious
+     - The latency stays on the macro clock pins, behind the gates, and the
+       tree builder carries it back through them.
+     - Clock report of the routed layout (advance column), sign-off hold in
+       every mode and corner
+     - Closed. Advance 41.9 to 47.0 ps at SS and 23.6 to 31.6 ps at FF on
+       the routed layout of run 016.
+   * - M2
+     - The wrapper comments said that scan shift opens the memory clock
+       gates. The test enable is ``scan_en`` or ``scan_mode``, so capture
+       opens them too.
+     - minor
+     - Comments corrected.
+     - Reading
+     - Closed.
+   * - M3
+     - ``make ir-check`` takes each memory at the specified 1.5 or 0.6 mW,
+       so it cannot show what the clock gates save.
+     - minor
+     - None in the check, whose memory powers are the specification's. The
+       run record gives the sign-off's drop, which takes the memories'
+       Liberty power with the gated activity.
+     - Sign-off ir and power on the routed layout
+     - Closed. Run 016 gives both figures.
+
+Rows M1 to M3 come from a third review, of the clock gates that were added to
+the memory ports after RTL freeze. The reviewer also worked these cases and
+found no fault: every gate enable comes from registers through the self-test
+multiplexer and none depends on a memory output in the same cycle (worst
+setup at a gate enable +170 ps at SS, hold +88 ps at FF); the walkers'
+ancestor step does not pass through a gate; the count read-modify-write
+still blocks or forwards a read of the word being written, and the read and
+write clocks of one memory now differ by up to 9 ps, which nothing relies on;
+the self-test's gate pulses in exactly the cycle of each operation, and it
+took 2,561 cycles in RTL and gate-level simulation; shift and capture open
+every gate; the placed netlist proved equivalent to the RTL. The enables were
+high for 63 to 77% of the workload's cycles on the table memories, 31 to 37%
+on the parent tables and 10 to 38% on the count memories' ports.
 
 The first review also recomputed the walker throughput (about 44 cycles a
 read with the merge and the clear), the return crossbar, the count

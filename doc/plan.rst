@@ -213,11 +213,21 @@ Memories
      - two count tables of four banks, written by byte mask
 
 Every macro sits behind ``kmc_sram_256x128`` or ``kmc_sram_64x64``, which
-hold the self-test multiplexers and compare. The kit's simulation models
+hold the self-test multiplexers and compare, and a clock gate for each
+macro port. The kit's simulation models
 have the wrong write behaviour or the wrong pin names, so the project
 supplies its own models for simulation. The macros have a typical Liberty
 view only (218 ps clock to output, 50 ps setup and hold), and the figures
 below that rest on it are marked as estimates.
+
+The Liberty view charges 1.345 pJ on each edge of every port clock (``clk``
+of the 256x128, ``rclk`` and ``wclk`` of the 64x64) whether or not the port
+is enabled, so an idle cycle costs as much as an access. The first whole
+sign-off put 74.8 of the 87.6 mW of workload power in the memories (run 012).
+Each port clock therefore runs through a ``kmc_clock_gate`` enabled by that
+port's enable after the self-test multiplexer, with ``scan_en`` or
+``scan_mode`` as its test enable. This change came after RTL freeze, for the
+power report of run 012. Its review is in the review table, rows M1 onwards.
 
 Clocks, resets and crossings
 ----------------------------
@@ -390,8 +400,10 @@ Clocking
 ``clk`` enters at the centre of the south edge and feeds one tree, which
 carries the registers and the memory clock pins alike. The tree builder
 keeps the memories as sinks and is given a latency of -50 ps on their clock
-pins, which it builds as real skew. The latency is removed again after the
-tree, so timing sees only the built arrivals. The memories are then clocked
+pins, which it builds as real skew. The memories' clock gates stand between
+the tree and those pins, and the tree builder carries the advance back
+through them to the gates' clock pins (run 016). The latency is removed
+again after the tree, so timing sees only the built arrivals. The memories are then clocked
 about 50 ps early at SS and 29 to 35 ps early at FF (run 006). The early
 clock costs the same amount of setup on paths into a memory, which the
 budgets below include.

@@ -190,6 +190,13 @@ wrapper's own ports for the self-test are ``bist_select``, ``bist_op``,
 self-test operations whose address is 64 or more. A read and a write of one
 word in one cycle return undefined data, so the user never relies on it.
 
+Both wrappers also take ``scan_en``, the test enable of their clock gates.
+Each macro port clock runs through a ``kmc_clock_gate`` enabled by that
+port's own enable after the self-test multiplexer (``ce`` for the 256x128,
+``ren`` and ``wen`` for the 64x64), because the macros draw their clock
+power on every edge whether or not the port is enabled. ``rdata`` holds its
+last word while the port is idle, as it did with a free-running clock.
+
 While ``bist_select`` is high the wrapper drives the macro from ``bist_op``
 alone. ``bist_op`` reaches every wrapper registered, and a wrapper compares
 the word read by an operation in the following cycle and sets its sticky

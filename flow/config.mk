@@ -72,8 +72,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# Trunks run on M5 to M7. Memories are sinks of the register tree, clocked ahead of the registers by
-# about their hold time.
+# Trunks run on M5 to M7. Memories are sinks of the register tree, through their clock gates, clocked
+# ahead of the registers by about their hold time.
 export MIN_CLOCK_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL

@@ -25,7 +25,8 @@ detailed_placement
 # The memories are sinks of the register tree, asked to come MEMORY_CLOCK_ADVANCE early by a latency
 # on their clock pins, which the tree builder of the layout tool builds as skew (CTS_ARGS). That
 # covers most of their hold time without hold buffers on their inputs. The latency is taken off after
-# the tree, so that only the built skew is timed.
+# the tree, so that only the built skew is timed. Each memory clock pin has a clock gate of its own in
+# front, and the tree builder carries the latency back through it.
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -8,6 +8,7 @@ module kmc_count_bank
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // HITS
   input  logic [LANES-1:0]                  request,
@@ -478,6 +479,7 @@ module kmc_count_bank
 
     kmc_sram_64x64 u_table (
       .clk         (clk),
+      .scan_en     (scan_en),
       .ren         (ren),
       .raddr       (raddr),
       .rdata       (mem_rdata[s]),

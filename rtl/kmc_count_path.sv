@@ -86,6 +86,7 @@ module kmc_count_path
     kmc_count_bank #(.LANES(LANES), .BANK(b)) u_bank (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .request       (bank_request[b]),
       .hit_side      (hit_side),
       .hit_taxon     (hit_taxon),

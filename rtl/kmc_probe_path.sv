@@ -147,6 +147,7 @@ module kmc_probe_path #(
     kmc_table_bank u_bank (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .request_ce     (request_ce[b]),
       .request_we     (request_we[b]),
       .request_bucket (request_bucket[b]),

@@ -1,6 +1,7 @@
 // Single-port 256 x 128 table memory with the self-test multiplexers and compare.
 module kmc_sram_256x128 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               ce,
   input  logic               we,
   input  logic [7:0]         addr,
@@ -23,8 +24,20 @@ module kmc_sram_256x128 (
   assign macro_addr  = bist_select ? bist_op.addr : addr;
   assign macro_wdata = bist_select ? {128{bist_op.data}} : wdata;
 
+  // MACRO CLOCK
+  // The macro draws its clock power on every edge, enabled or not, so its clock runs only in cycles
+  // with an access. The test enable opens the gate in shift and capture.
+  logic macro_clk;
+
+  kmc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -1,6 +1,7 @@
 // Register file of 64 x 64 bits, one read and one write port, with the self-test multiplexers and compare.
 module kmc_sram_64x64 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               ren,
   input  logic [5:0]         raddr,
   output logic [63:0]        rdata,
@@ -39,12 +40,32 @@ module kmc_sram_64x64 (
   assign macro_wdata = bist_select ? {64{bist_op.data}} : wdata;
   assign macro_wmask = bist_select ? {64{1'b1}} : wmask;
 
+  // MACRO CLOCKS
+  // Each port draws its clock power on every edge, enabled or not, so each clock runs only in cycles
+  // with an access on its port. The test enable opens the gates in shift and capture.
+  logic read_clk;
+  logic write_clk;
+
+  kmc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  kmc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

@@ -2,6 +2,7 @@
 module kmc_table_bank (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             scan_en,
 
   // REQUEST
   input  logic                             request_ce,
@@ -42,6 +43,7 @@ module kmc_table_bank (
   // TABLE MEMORY
   kmc_sram_256x128 u_sram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (memory_ce),
     .we          (memory_we),
     .addr        (memory_addr),

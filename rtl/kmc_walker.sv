@@ -76,6 +76,7 @@ module kmc_walker
 
   kmc_sram_256x128 u_table (
     .clk         (clk),
+    .scan_en     (scan_en),
     .ce          (table_ce),
     .we          (pload_write),
     .addr        (table_addr),

@@ -19,7 +19,7 @@ module fakeregfile_64x64 (
   end
 
   // A read of the word being written returns unknown data, as the macro
-  // gives no read-during-write behaviour. Both clocks come from one net.
+  // gives no read-during-write behaviour. Both clocks rise on the same core edge.
   always @(posedge rclk) begin
     if (ren_in && wen_in && raddr_in == waddr_in)
       rdata_out <= {64{1'bx}};
