@@ -172,8 +172,11 @@ Probes of one read may pass each other in the windows, and so may probes of
 the next read. The following rules keep counts, walks and results apart.
 
 * Reads use count sides 0, 1, 0, 1 and so on from reset. A read enters the
-  lanes only once its side has been cleared, so one side fills while the
-  other is walked, and at most two reads are open in the count path.
+  lanes only once the walks of the side's last read have ended and its
+  result has left, so one side fills while the other is walked, and at most
+  two reads are open in the count path. The side's candidate bytes are still
+  being cleared then, so the count banks hold that read's updates in their
+  buffers until the clear is done.
 * The read tracker counts each side's k-mers from the steps and their
   retirements (a miss dropped, or a hit written). A read is walked only
   after its last step and once all its k-mers have retired.
@@ -530,8 +533,14 @@ Count bank conflicts in the walks
   read a cycle, so the first round would take 32 cycles, the second 16, and
   the read about 56 cycles. With the count reads queued per bank off the
   climbing loop, the climbs keep their 32 cycles and the 40 reads drain at
-  one a cycle beside them. That gives about 40 cycles plus start, merge and
-  clear, near 48 against 50, so the margin is small in this corner case.
+  one a cycle beside them. That gives about 40 cycles plus start and merge.
+  The walk of one side and the clear and fill of the other must also fit in
+  two reads' time. Released only after its clear, a side took 6 cycles of
+  clear, about 48 of fill and 47 of walk, 51 to 52 cycles a read at the top
+  level (run 016). The side is now released as its result leaves, and the
+  clear runs while the next read's first hits are still on their way, which
+  gives 49 cycles a read against 50 (bench run walks, case walkbank_long).
+  The margin stays small in this corner case.
 
 Overflow
   An overflowed read is exact but slow. The side scan takes 64 cycles, and
@@ -691,3 +700,16 @@ bench passes all twelve runs and covers more than 90% of the lines and
 branches, and CI runs coverage with the mutants from then on. A later change
 to the RTL needs a reason from a report, a review or a failing test, named
 in its commit and its run record.
+
+Three changes came after freeze, each in run 016:
+
+* Clock gates on every memory port clock, for the memories' share of the
+  workload power in the sign-off of run 012 (review rows M1 to M3).
+* ``rd_ready`` falls with the run bit even within a read, as the interface
+  specification has it. The bench's ring run failed when given the overflow
+  or saturate case, whose long reads were still on the port when the run bit
+  was cleared.
+* A walked count side is released to the next read as its result leaves,
+  and the count banks hold that read's updates until the side's clear is
+  done. The bench's walks run measured 52 cycles a read against 50 on
+  150-base reads whose five paths lie in one count bank (review row M4).

@@ -195,6 +195,14 @@ module kmc_count_bank
 
   logic [ENTRIES-1:0] drainable;
   logic [ENTRIES-1:0] drain;
+  logic [1:0]         side_held;
+
+  // The next read of a walked side may start before the side's clear is done, so its updates wait here.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_held[s] = clear_busy && !clear_all && clear_side_q == 1'(s);
+    end
+  end
   logic               buffer_empty;
   logic               bypass;
   logic [ENTRIES-1:0] allocate;
@@ -203,7 +211,7 @@ module kmc_count_bank
     logic seen;
     seen = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      drainable[e] = ent_valid[e] && !collides(ent_side[e], ent_key[e], r_valid, r_side, r_key);
+      drainable[e] = ent_valid[e] && !side_held[ent_side[e]] && !collides(ent_side[e], ent_key[e], r_valid, r_side, r_key);
       drain[e] = drainable[e] && !seen;
       seen = seen || drainable[e];
     end
@@ -211,7 +219,8 @@ module kmc_count_bank
 
   // With the buffer empty the first new taxon, which takes entry 0, goes straight to the update register.
   assign buffer_empty = !(|ent_valid);
-  assign bypass = buffer_empty && new_entry[0] && !collides(new_side[0], new_key[0], r_valid, r_side, r_key);
+  assign bypass = buffer_empty && new_entry[0] && !side_held[new_side[0]] &&
+                  !collides(new_side[0], new_key[0], r_valid, r_side, r_key);
 
   always_comb begin
     allocate = new_entry;

@@ -158,7 +158,7 @@ module kmc_count_path
 
   logic [1:0]                 complete;
   logic [1:0]                 walk_start;
-  logic [1:0]                 side_cleared;
+  logic [1:0]                 side_released;
   logic [1:0]                 open;
   logic [1:0][TAG_BITS-1:0]   read_tag;
   logic [1:0][11:0]           read_kmers;
@@ -183,7 +183,7 @@ module kmc_count_path
     .clearing      (clearing),
     .complete      (complete),
     .walk_start    (walk_start),
-    .side_cleared  (side_cleared),
+    .side_released (side_released),
     .open          (open),
     .read_tag      (read_tag),
     .read_kmers    (read_kmers),
@@ -211,7 +211,7 @@ module kmc_count_path
     .complete      (complete),
     .read_overflow (read_overflow),
     .walk_start    (walk_start),
-    .side_cleared  (side_cleared),
+    .side_released (side_released),
     .walk_side     (walk_side),
     .cand_valid    (cand_valid),
     .cand_taxon    (cand_taxon),

@@ -27,7 +27,7 @@ module kmc_read_tracker
   // WALK CONTROL
   output logic [1:0]            complete,
   input  logic [1:0]            walk_start,
-  input  logic [1:0]            side_cleared,
+  input  logic [1:0]            side_released,
   output logic [1:0]            open,
 
   // RESULT FIELDS
@@ -96,7 +96,7 @@ module kmc_read_tracker
       if (rst) begin
         open[s] <= 1'b0;
         walked[s] <= 1'b0;
-      end else if (side_cleared[s]) begin
+      end else if (side_released[s]) begin
         open[s] <= 1'b0;
         walked[s] <= 1'b0;
       end else begin

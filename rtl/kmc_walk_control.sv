@@ -9,7 +9,7 @@ module kmc_walk_control
   input  logic [1:0]                         complete,
   input  logic [1:0]                         read_overflow,
   output logic [1:0]                         walk_start,
-  output logic [1:0]                         side_cleared,
+  output logic [1:0]                         side_released,
   output logic                               walk_side,
 
   // CANDIDATES
@@ -64,7 +64,6 @@ module kmc_walk_control
   state_t state;
   logic   scan_mode;        // the read overflowed: walk every nonzero count
   logic   clear_wait;       // a side is being cleared
-  logic   cleared_side;
 
   // CANDIDATE SOURCE
   logic                  list_valid;
@@ -208,21 +207,21 @@ module kmc_walk_control
     end
   end
 
-  // SIDE CLEAR
+  // SIDE RELEASE AND CLEAR
+  // A walked side is released to the next read as its result leaves. The count banks hold that read's
+  // updates back until the side's clear is done, so the clear no longer delays the fill.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       clear_wait <= 1'b0;
-    end else if (result_push) begin
+    else if (result_push)
       clear_wait <= 1'b1;
-      cleared_side <= walk_side;
-    end else if (!(|clear_busy)) begin
+    else if (!(|clear_busy))
       clear_wait <= 1'b0;
-    end
   end
 
   always_comb begin
-    side_cleared = '0;
-    side_cleared[cleared_side] = clear_wait && !(|clear_busy);
+    side_released = '0;
+    side_released[walk_side] = result_push;
   end
 
   // COUNT READ ARBITER
