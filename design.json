@@ -80,17 +80,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=conflicts +case=conflicts",
-      "+test=walks",
-      "+test=short +case=short",
-      "+test=overflow",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=resets",
-      "+test=handshake",
-      "+test=tap",
-      "+test=bist",
+      "+test=workload +case=workload +seed=2",
+      "+test=conflicts +case=conflicts +seed=3",
+      "+test=walks +seed=4",
+      "+test=short +case=short +seed=5",
+      "+test=overflow +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=ring +seed=8",
+      "+test=resets +seed=9",
+      "+test=handshake +seed=10",
+      "+test=tap +seed=11",
+      "+test=bist +seed=12",
       "+test=random +case=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -23,14 +23,20 @@ The bench is built of three parts around the design:
 
 Each host runs its timed work in one process and takes requests from the
 runs. This keeps the bench small when Verilator builds it, which copies a
-timed task into every place that calls it.
+timed task into every place that calls it. For the same reason the top runs
+overlapping resets in a reset process of its own, and the power-on steps and
+each run's body have processes of their own. No large process holds a
+``fork``, because Verilator splits a large process into functions and can
+then lose the join of a fork that falls across two of them.
 
 Clocks and resets
 -----------------
 
-The three clocks run at their real periods in every run and have unrelated
-phases, so no two edges of different clocks meet. Inputs change a little
-after the edge that last sampled them.
+The three clocks run at their real periods in every run. Their phases come
+from the run's seed (``+seed=N``, 1 when not given), so each entry of the
+bench's plusargs runs with other phases, and the run prints them on its
+second line. No two edges of different clocks ever meet. Inputs change a
+little after the edge that last sampled them.
 
 .. list-table::
    :header-rows: 1
@@ -41,22 +47,27 @@ after the edge that last sampled them.
      - inputs driven
    * - ``clk``
      - from ``+period_ns`` (1.0 ns)
-     - 0.23 ns
+     - 0.1 to 0.9 ns
      - 0.1 ns after a rising edge
    * - ``ring_clk``
      - 10 ns
-     - 3.71 ns
+     - 0.5 to 9.5 ns, at least 0.1 ns from a ``clk`` edge
      - 1 ns after a rising edge
    * - ``tck``
      - 20 ns
-     - 7.37 ns
+     - 0.5 to 19.5 ns, at least 0.1 ns from a ``clk`` edge and 0.5 ns
+       from a ``ring_clk`` edge
      - 2 ns after a falling edge
 
 All three resets are low from time zero and are released one after the
 other. In the runs that reset in mid-traffic, each reset lasts exactly its
-minimum length from the Resets table of kmc_engine interface. ``rst_n`` and
-``trst_n`` are asserted between clock edges, since they are asynchronous.
-``ring_rst_n`` is sampled low at exactly four edges of ``ring_clk``.
+minimum length from the Resets table of kmc_engine interface, and all three
+are asserted and released between clock edges. ``rst_n`` is moved by 0.3 ns
+when it would fall or rise within 0.05 ns of a ``clk`` edge, and ``trst_n``
+by 0.6 ns when within 0.3 ns of a ``tck`` edge. ``ring_rst_n`` falls 1.5 to
+9 ns after a rising edge of ``ring_clk`` (the seed sets the offset, and each
+pulse adds up to 0.5 ns more) and rises exactly 40 ns later, so it is
+sampled low at exactly four edges.
 
 Start of every run
 ------------------
@@ -139,37 +150,41 @@ of Test cases.
    * - plusargs
      - what the run does and checks
      - covers
-   * - ``+test=workload +case=workload``
+   * - ``+test=workload +case=workload +seed=2``
      - Every read of the workload back to back with ``res_ready`` high.
        Prints ``FIGURE cycles_per_read N``, the average over the middle
        three quarters of the results rounded up, and fails above 50. It also
        prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the
        bounds of that window, for the power workload.
      - throughput, R1, S1, S6
-   * - ``+test=conflicts +case=conflicts``
+   * - ``+test=conflicts +case=conflicts +seed=3``
      - Five taxa in one count bank, results compared in order. The last
        reads hit eight taxa of one count bank in shuffled order, so the
        bank's buffer fills and the lane hit queues back up four deep and
        more.
      - R1
-   * - ``+test=walks``
+   * - ``+test=walks +seed=4``
      - Cases walks and then malformed (a self-test between them clears the
        first case's tables): ties, lowest common ancestors, walks finishing
-       together, malformed tables.
-     - R7, S3
-   * - ``+test=short +case=short``
+       together, malformed tables. Then case walkbank_long back to back with
+       ``res_ready`` high, 120 reads of 150 bases whose hits fall on five
+       leaves with every path in count bank 0. Prints ``FIGURE
+       walkbank_cycles_per_read N``, measured as the workload's figure, and
+       fails above 50.
+     - R7, S3, throughput
+   * - ``+test=short +case=short +seed=5``
      - Reads of 0, 1, 30, 31, 32 and 34 bases among normal reads, with light
        random back-pressure.
      - R4
-   * - ``+test=overflow``
+   * - ``+test=overflow +seed=6``
      - Cases overflow and saturate.
      - S2
-   * - ``+test=backpressure``
+   * - ``+test=backpressure +seed=7``
      - Cases misses and walkbank, with gaps in 30% of the read cycles,
        ``res_ready`` high in 35% of cycles and stalls of 200 to 1,200 cycles
        that fill the result queue.
      - S1, S6
-   * - ``+test=ring``
+   * - ``+test=ring +seed=8``
      - While reads run: register reads, a reload of every table word sent as
        soon as the last is taken (so commands are refused and repeated),
        frames for other engines (hop counts 1, 2, 128, 255) and commands 0
@@ -177,31 +192,59 @@ of Test cases.
        stray words, writes to read-only, unused and aliased addresses
        (``0x0001_0001``, ``0x0001_1000`` and up, ``0x8000_2000``), the run bit
        cleared (no beat may be taken) and set again, and a read left in the
-       fetch buffer for exactly one fetch.
+       fetch buffer for exactly one fetch. A parent-table write is sent with
+       ``res_ready`` held low for 3,000 cycles, so the result queue is full,
+       no walk can finish and the write waits in the core. ``ring_rst_n``
+       then resets the ring side, and the first frame allowed after it
+       writes 0 to the control register, followed at once by a read of it.
+       Either may be refused. Once ``res_ready`` is released, an accepted
+       write must have cleared the run bit and an accepted read must fetch
+       the value the write left, and the control and state registers are
+       read back.
      - S3, S4
-   * - ``+test=resets``
-     - Each reset alone in traffic at its minimum length, then all three
-       together. After ``rst_n`` the results before it must have been right,
-       a fetch during it must still answer, the first beat is offered from
-       the moment it ends, the run bit is set again and the reads are sent
-       again, and MBIST_STATUS must show done clear. The last command
+   * - ``+test=resets +seed=9``
+     - Each reset alone in traffic at its minimum length, then each pair
+       and all three, where each reset of a group falls at a random time up
+       to 30 ns after the group starts. The seed sets the read gaps (up to
+       20%), the back-pressure (``res_ready`` high in 60 to 100% of
+       cycles), the first read, how many results have left and whether the
+       fetch buffer is full when a reset comes, and the reset's offset. Every
+       reset is followed at once by an access of its own domain: a beat offered
+       from the first cycle after ``rst_n``, a fetch whose first word is
+       sampled at the third edge after ``ring_rst_n`` rises, and a TAP scan
+       from the first falling edge of ``tck`` after ``trst_n``. After ``rst_n``
+       the results before it must have been right, a fetch during it must still
+       answer, the run bit is set again and the reads are sent again, and
+       MBIST_STATUS must show done clear. The last command
        before ``rst_n`` writes an empty bucket with slots that are not
        valid, whose data read as a parent word would make the taxa that
        most later reads report their own parents, and the tables are not
        loaded again, so a parent write made after the reset shows in the
-       results. ``ring_rst_n`` cuts a
-       write to the control register that must not act, clears the fetch
-       buffer, and the first frame allowed after it (first word at the third
-       edge after the rise) must work, while classification goes on.
-       ``trst_n`` in Run-Test/Idle and in Shift-DR must bring back IDCODE.
+       results. ``ring_rst_n`` cuts a write to the control register that
+       must not act, clears the fetch buffer, and the first frame allowed
+       after it must work, while classification goes on. ``trst_n`` in
+       Run-Test/Idle and in Shift-DR must bring back IDCODE. After a group,
+       every result must match the model, the fetch buffer must be empty if
+       ``ring_rst_n`` took part, and the state register must show the run
+       bit set.
      - R2, S4
-   * - ``+test=handshake``
-     - Each reset in turn, asserted at ten ring cycle offsets across a read
-       command (from three cycles before its last word is sampled to six
-       after) and at eight half-cycle offsets of ``tck`` after the update
-       that asks for a STATUS snapshot or a self-test, the first four just
-       after an edge. After each, the next ring read and IDCODE scan must
-       give the right answers. A read accepted before ``rst_n`` must still
+   * - ``+test=handshake +seed=10``
+     - Each reset in turn and then all three at once, asserted at ten ring
+       cycle offsets across a read command (from three cycles before its
+       last word is sampled to six after, which spans the whole four-phase
+       handshake), at twelve half-cycle offsets of ``tck`` after the update
+       that asks for a STATUS snapshot (up to 116 ns, past the end of its
+       handshake) and at eight after the update that asks for a self-test,
+       the first four just after an edge. Where ``rst_n`` takes part, the
+       ring cycles in which the core takes the request and sees it fall,
+       and the half cycles in which the core takes the snapshot request and
+       drops its acknowledge, are also swept in steps of one ``clk`` cycle.
+       Before each ring and snapshot point the seed may start up to four
+       reads with random back-pressure, and sets the run bit for the ring
+       points. Each reset is followed at once by an access of its own
+       domain, as in the resets run. After each, the next ring read (and
+       IDCODE scan where ``trst_n`` took part) must give the right
+       answers. A read accepted before ``rst_n`` must still
        be fetched, a refused one must leave the buffer empty. A fresh
        snapshot must show the run bit written after the reset. A self-test
        asked for must run unless ``rst_n`` cleared it or ``trst_n`` fell
@@ -209,7 +252,7 @@ of Test cases.
        request must run. The run ends with reads against the zeroed
        tables, which must all miss.
      - R2, S4
-   * - ``+test=tap``
+   * - ``+test=tap +seed=11``
      - IDCODE after Test-Logic-Reset by ``tms`` and by ``trst_n``, a 64-bit
        IDCODE scan (the shifted-in word must come out behind it), scans
        through Pause-IR and Pause-DR, BYPASS on 0b1111 and on all eleven
@@ -220,7 +263,7 @@ of Test cases.
        update) and the Update-DR after it, and eight snapshots while reads
        run.
      - test access
-   * - ``+test=bist``
+   * - ``+test=bist +seed=12``
      - MBIST_START between the beats of a read, and a second start while
        the first is pending. The read must finish, no later beat may be
        taken while the test is pending, ring reads are refused, and only one
@@ -265,6 +308,13 @@ Choices where the specification is open
   write (kmc_engine integration notes, section Register ring). The ring run
   sends each write as soon as the last is taken, so that commands are
   refused and repeated.
+- A beat on the port when ``rst_n`` falls may be replaced while the reset
+  is asserted. The bench holds each beat from the first ``clk`` edge that
+  samples ``rst_n`` high until the beat is taken.
+- Whether a read waiting for room in the result queue still counts as a
+  running walk is left open, so the ring run does not require the commands
+  that follow its held parent write to be refused. It requires every
+  accepted one to act.
 
 Running
 -------
@@ -320,9 +370,21 @@ Status
 
 All twelve runs pass in the sign-off's bench check on the current RTL, which
 includes the two-edge reset synchronizers and the ``trst_n`` window of
-kmc_engine interface, section Resets. The workload gives 44 cycles a read
-and the self-test 2,561 cycles, and the twelve runs take about 15 s of
-simulation.
+kmc_engine interface, section Resets. The workload gives 44 cycles a read,
+case walkbank_long 49 cycles a read against the 50 of kmc_engine interface,
+section Throughput and latency, and the self-test 2,561 cycles. The twelve
+runs take about 21 s of simulation in the sign-off's Verilator build.
+
+- Every count read of walkbank_long's walks goes to count bank 0, which
+  serves one a cycle, so each read needs at least 40 cycles of that bank
+  for its five paths of eight taxa. The case first read 52 cycles a read,
+  because a walked side went to the next read only after its candidate
+  clear. With the side released as its result leaves it reads 49 at seeds
+  1 to 6 (run 016). The margin is one cycle.
+- The ring run's held parent write catches the ring bridge mutant that
+  lets a command in while the core still holds a command from before
+  ``ring_rst_n``. The accepted write is then lost and the read fetches the
+  run bit set.
 
 - The resets and handshake runs had failed in the first whole sign-off
   (run 008). The specification then gave the two-edge delay of the reset
@@ -348,4 +410,7 @@ simulation.
 
 Coverage passes its bars, and the mutant figures are in runs/010. The bench
 ran on the synthesized and routed netlists in the sign-off's gate-level
-check of run 012. Seeds other than 1 have not been run.
+check of run 012. Each run now has its own seed, which also sets the clock
+phases. The ring, resets, handshake, tap, bist, conflicts, backpressure and
+overflow runs have also passed with seed 21, and the resets, handshake and
+tap runs with seed 22.

@@ -598,6 +598,37 @@ five leaves, and some also hit taxa inside the paths.
     return case
 
 
+# WALKBANK LONG
+def case_walkbank_long():
+    case = Case("walkbank_long", 1111, """
+Sustained walks on one count bank. Five leaves have paths of eight taxa on
+which every taxon has bits 1:0 equal to 0, as the root has, so every count
+read of their walks goes to count bank 0. Every read is 150 bases, a window
+of either strand of one of three sequences whose k-mers are assigned in
+blocks to the five leaves. The first and last blocks are longer than the 50
+k-mers that a window can leave out at either end, so every k-mer hits and
+every read counts all five leaves. Tags count up from 0.
+""")
+    tax = case.taxonomy
+    rng = case.rng
+    bank = 0
+    first = tax.chain(tax.add(0, bank), 5, bank)
+    leaves = [tax.chain(first, 8, bank), tax.chain(tax.path(first)[1], 8, bank),
+              tax.chain(tax.add(0, bank), 8, bank), tax.chain(first, 8, bank),
+              tax.chain(tax.path(first)[2], 8, bank)]
+    genomes = []
+    for _ in range(3):
+        order = list(leaves)
+        rng.shuffle(order)
+        ends = [rng.randrange(52, 60) for _ in range(2)]
+        blocks = ([(order[0], ends[0])] + split_blocks(rng, order[1:4], 170 - sum(ends), 12)
+                  + [(order[4], ends[1])])
+        genomes.append(Genome(rng, case.tables, blocks))
+    for _ in range(120):
+        case.add(rng.choice(genomes).window(rng, 150))
+    return case
+
+
 # MISSES
 def case_misses():
     case = Case("misses", 909, """
@@ -719,7 +750,8 @@ is random bases with no hit.
 
 
 BUILDERS = [case_workload, case_conflicts, case_walks, case_malformed, case_short,
-            case_overflow, case_saturate, case_walkbank, case_misses, case_random]
+            case_overflow, case_saturate, case_walkbank, case_misses, case_random,
+            case_walkbank_long]
 
 
 def readme(rows):

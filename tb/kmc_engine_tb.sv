@@ -6,9 +6,8 @@ module kmc_engine_tb;
 
   import kmc_tb_pkg::*;
 
-  localparam realtime CLK_OFFSET = 0.23;  // unrelated to the other clocks' phases
   localparam realtime SKEW = 0.1;         // inputs change this long after a rising edge of clk
-  localparam realtime POWER_ON = 151.37;  // rst_n released away from every clock edge
+  localparam realtime POWER_ON = 151.37;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_READS = 8192;
   localparam int QUEUE = 4096;
@@ -30,7 +29,7 @@ module kmc_engine_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
-    #(CLK_OFFSET);
+    #(clk_offset());
     // The period comes from a plusarg, so the delay is not a constant.
     /* verilator lint_off ZERODLY */
     forever begin
@@ -387,8 +386,9 @@ module kmc_engine_tb;
                    res_valid && !res_ready |=> res_valid && $stable(res_data))
   else fail("result port: res_valid fell or res_data changed before res_ready");
 
+  // A beat offered while rst_n is asserted may change as the reset ends.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-                   rd_valid && !rd_ready |=> rd_valid && $stable({rd_data, rd_tag, rd_last, rd_bases}))
+                   rst_n && rd_valid && !rd_ready |=> rd_valid && $stable({rd_data, rd_tag, rd_last, rd_bases}))
   else fail("read port: the bench dropped or changed a beat before it was taken");
 
   // RESULT SINK
@@ -432,6 +432,7 @@ module kmc_engine_tb;
   // The source drives SKEW after a rising edge of clk and samples rd_ready
   // at the edge. Noise fills the fields that the engine must ignore.
   int gap_percent = 0;
+  bit beat_held = 0;  // rst_n left a beat on the port, which must stay until taken
   bit noise = 0;
   bit stream_abort = 0;
   bit stream_stop = 0;
@@ -484,7 +485,7 @@ module kmc_engine_tb;
     int waited;
     taken = 0;
     waited = 0;
-    while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+    while (gap_percent > 0 && !beat_held && $urandom_range(99) < gap_percent) begin
       drive_idle();
       @(posedge clk);
       if (stream_abort)
@@ -492,6 +493,7 @@ module kmc_engine_tb;
       #(SKEW);
     end
     drive_beat(index);
+    beat_held = 0;
     forever begin
       @(posedge clk);
       if (rd_ready === 1'b1 && rst_n === 1'b1)
@@ -578,19 +580,23 @@ module kmc_engine_tb;
   endtask
 
   // RESETS
+  // rst_n moves 0.3 ns later when it would change within 0.05 ns of a clk
+  // edge, where the order of the two is a race.
+  task automatic clear_of_clk();
+    if (edge_distance($realtime, clk_offset(), period) < 0.05)
+      #(0.3);
+  endtask
+
   // Asserts rst_n for its minimum length away from a clk edge. Reads in
   // flight are lost once it takes effect, when the monitor drops their
   // results. With restart, read 0's first beat is offered from the moment
   // the reset ends.
   task automatic core_reset(input bit restart);
-    realtime phase;
-    phase = $realtime - CLK_OFFSET;
-    phase = phase - period * $floor(phase / period);
-    if (phase < 0.05 || phase > period - 0.05)
-      #(0.3);
+    clear_of_clk();
     stream_abort = 1;
     rst_n = 0;
     #(RST_MIN);
+    beat_held = restart;
     if (restart)
       drive_beat(read_first[0]);
     else
@@ -782,6 +788,40 @@ module kmc_engine_tb;
     last_mbist = status;
   endtask
 
+  // POWER-ON
+  // Each step has a process of its own, so the run processes hold no fork.
+  bit tap_up = 0;
+  bit ring_up = 0;
+  bit core_up = 0;
+  bit clear_read_done = 0;
+  logic [2:0] clear_read_bits;
+
+  initial begin
+    #(50.0);
+    tap.release_reset();
+    tap_up = 1;
+  end
+
+  initial begin
+    #(60.0);
+    ring.release_reset();
+    ring_up = 1;
+  end
+
+  initial begin
+    #(POWER_ON);
+    clear_of_clk();
+    rst_n = 1;
+    checks_armed = 1;
+    core_up = 1;
+  end
+
+  initial begin
+    #(POWER_ON - 45.0);
+    ring.command(CMD_READ, ADDR_STATE, {4{32'h5A5A_A5A5}}, clear_read_bits);
+    clear_read_done = 1;
+  end
+
   // BRING-UP
   // Power-on reset, a read timed into the count-table clear, which must be
   // refused, the clear, the self-test that zeroes every memory, the tables
@@ -790,25 +830,8 @@ module kmc_engine_tb;
     logic [2:0] bits;
     logic [31:0] value;
     load_case(name);
-    fork
-      begin
-        #(50.0);
-        tap.release_reset();
-      end
-      begin
-        #(60.0);
-        ring.release_reset();
-      end
-      begin
-        #(POWER_ON);
-        rst_n = 1;
-        checks_armed = 1;
-      end
-      begin
-        #(POWER_ON - 45.0);
-        ring.command(CMD_READ, ADDR_STATE, random_word(), bits);
-      end
-    join
+    wait (tap_up && ring_up && core_up && clear_read_done);
+    bits = clear_read_bits;
     if (bits !== 3'b010)
       fail($sformatf("ring: a read arriving during the count-table clear got reply bits %b, expected refused", bits));
     if ($isunknown({rd_ready, res_valid, ring_out_valid, tdo}))
@@ -876,20 +899,38 @@ module kmc_engine_tb;
   // RUNS
   task automatic test_workload();
     int first, figure;
+    first = results_total;
+    stream_measured("cycles_per_read", figure);
+    if (figure >= 0) begin
+      $display("FIGURE steady_from_ns %0d", int'(result_time[(first + read_count / 8) % LOG]));
+      $display("FIGURE steady_to_ns %0d", int'(result_time[(first + read_count - 1 - read_count / 8) % LOG]));
+    end
+  endtask
+
+  // The loaded case back to back with res_ready high, measured as the
+  // workload is.
+  task automatic stream_measured(input string figure_name, output int figure);
+    int first;
     sink_ready();
+    gap_percent = 0;
     first = results_total;
     stream(0, read_count);
     drain(200000);
     figure = cycles_per_read(first, read_count);
     if (figure < 0) begin
-      fail($sformatf("workload of %0d reads is too short to measure", read_count));
+      fail($sformatf("case of %0d reads is too short to measure", read_count));
     end else begin
-      $display("FIGURE cycles_per_read %0d", figure);
-      $display("FIGURE steady_from_ns %0d", int'(result_time[(first + read_count / 8) % LOG]));
-      $display("FIGURE steady_to_ns %0d", int'(result_time[(first + read_count - 1 - read_count / 8) % LOG]));
+      $display("FIGURE %s %0d", figure_name, figure);
       if (figure > 50)
-        fail($sformatf("%0d cycles a read, the specification allows 50", figure));
+        fail($sformatf("%s: %0d cycles a read, the specification allows 50", figure_name, figure));
     end
+  endtask
+
+  task automatic test_walks(input string second_case);
+    int figure;
+    run_cases(second_case);
+    switch_case("walkbank_long");
+    stream_measured("walkbank_cycles_per_read", figure);
   endtask
 
   // The case already loaded, then the second one if there is one.
@@ -912,15 +953,58 @@ module kmc_engine_tb;
     noise = 1;
     sink_random(60, 1500);
     reads = read_count;
-    fork
-      stream(0, reads);
-      begin
-        wait_results(reads / 3, 400000);
-        expect_register(ADDR_ID, ENGINE_ID, '1, "identification in traffic");
-        load_tables();
-        expect_state(1, -1, "after the reload");
-      end
-    join
+    stream_behind(0, reads);
+    wait_results(reads / 3, 400000);
+    expect_register(ADDR_ID, ENGINE_ID, '1, "identification in traffic");
+    load_tables();
+    expect_state(1, -1, "after the reload");
+    wait_stream();
+  endtask
+
+  // A parent write waits for the walks, which wait for room in the result
+  // queue, so holding res_ready keeps it open in the core. ring_rst_n then
+  // clears the ring side under it, and the first two commands after the
+  // reset meet a bridge that the core has not yet closed. Either may be
+  // refused, but an accepted one must act: the write clears the run bit and
+  // the read must fetch it clear.
+  task automatic held_parent_write();
+    logic [2:0] write_bits, read_bits;
+    logic [31:0] value;
+    bit valid;
+    int word;
+    word = 0;
+    while (word < 255 && parents[word] == 0)
+      word++;
+    sink_mode = SINK_HOLD;
+    repeat (3000) @(posedge clk);
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      ring.command(CMD_WRITE, ADDR_PARENT + 32'(word), parents[word], write_bits);
+      if (write_bits == 3'b001)
+        break;
+    end
+    if (write_bits !== 3'b001)
+      fail($sformatf("ring: parent write behind held results got reply bits %b", write_bits));
+    ring.reset_pulse(RING_RST_CYCLES);
+    ring.idle(1);
+    ring.command(CMD_WRITE, ADDR_CONTROL, 0, write_bits);
+    ring.command(CMD_READ, ADDR_CONTROL, random_word(), read_bits);
+    if (write_bits[1:0] == 2'b01 || read_bits[1:0] == 2'b01)
+      note($sformatf("ring: commands taken while the parent write waited, reply bits %b and %b",
+                     write_bits, read_bits));
+    sink_random(90, 0);
+    if (write_bits[REPLY_ACCEPTED] !== 1'b1)
+      set_run(0);
+    if (read_bits[REPLY_ACCEPTED] === 1'b1) begin
+      valid = 0;
+      for (int i = 0; i < 20 && !valid; i++)
+        ring.fetch(valid, value);
+      if (!valid || value[0] !== !write_bits[REPLY_ACCEPTED])
+        fail($sformatf("ring: read of control after the held parent write fetched %0d %h, expected run %b",
+                       valid, value, !write_bits[REPLY_ACCEPTED]));
+    end
+    expect_register(ADDR_CONTROL, 0, 1, "after the held parent write and ring_rst_n");
+    expect_state(0, -1, "after the held parent write and ring_rst_n");
+    set_run(1);
   endtask
 
   // Ring: register accesses, table loads, frames for other engines and cut
@@ -937,102 +1021,102 @@ module kmc_engine_tb;
       bucket++;
     hops = '{8'd1, 8'd2, 8'd128, 8'd255};
     stream_stop = 0;
-    fork
-      stream(0, 0);
-      begin
-        wait_results(10, 20000);
+    stream_behind(0, 0);
+    wait_results(10, 20000);
 
-        // Registers
-        expect_register(ADDR_ID, ENGINE_ID, '1, "identification");
-        expect_register(ADDR_CONTROL, 1, 1, "control");
-        expect_state(1, -1, "in traffic");
-        count_before = results_since_reset;
-        ring.read(ADDR_RESULTS, value);
-        count_after = results_since_reset;
-        if (int'(value) < count_before || int'(value) > count_after)
-          fail($sformatf("results register %0d outside %0d to %0d", value, count_before, count_after));
+    // Registers
+    expect_register(ADDR_ID, ENGINE_ID, '1, "identification");
+    expect_register(ADDR_CONTROL, 1, 1, "control");
+    expect_state(1, -1, "in traffic");
+    count_before = results_since_reset;
+    ring.read(ADDR_RESULTS, value);
+    count_after = results_since_reset;
+    if (int'(value) < count_before || int'(value) > count_after)
+      fail($sformatf("results register %0d outside %0d to %0d", value, count_before, count_after));
 
-        // Reload in traffic, each write sent as soon as the last is taken
-        ring.write_gap = 0;
-        load_tables();
-        ring.write_gap = 3;
+    // Reload in traffic, each write sent as soon as the last is taken
+    ring.write_gap = 0;
+    load_tables();
+    ring.write_gap = 3;
 
-        // Frames for other engines
-        foreach (hops[i]) begin
-          ring.frame(hops[i], CMD_WRITE, ADDR_CONTROL, 0, reply, word0);
-          ring.frame(hops[i], CMD_WRITE, ADDR_BUCKET + 32'(bucket), random_word(), reply, word0);
-          ring.frame(hops[i], CMD_READ, ADDR_ID, 0, reply, word0);
-        end
-        ring.fetch(valid, value);
-        if (valid)
-          fail("ring: a read for another engine filled this engine's fetch buffer");
+    // Frames for other engines
+    foreach (hops[i]) begin
+      ring.frame(hops[i], CMD_WRITE, ADDR_CONTROL, 0, reply, word0);
+      ring.frame(hops[i], CMD_WRITE, ADDR_BUCKET + 32'(bucket), random_word(), reply, word0);
+      ring.frame(hops[i], CMD_READ, ADDR_ID, 0, reply, word0);
+    end
+    ring.fetch(valid, value);
+    if (valid)
+      fail("ring: a read for another engine filled this engine's fetch buffer");
 
-        // Commands that do nothing
-        for (int code = 0; code < 16; code++)
-          if (4'(code) == CMD_NONE || 4'(code) > CMD_FETCH)
-            ring.frame(8'd0, 4'(code), ADDR_CONTROL, 0, reply, word0);
-        expect_register(ADDR_CONTROL, 1, 1, "after frames for others and empty commands");
+    // Commands that do nothing
+    for (int code = 0; code < 16; code++)
+      if (4'(code) == CMD_NONE || 4'(code) > CMD_FETCH)
+        ring.frame(8'd0, 4'(code), ADDR_CONTROL, 0, reply, word0);
+    expect_register(ADDR_CONTROL, 1, 1, "after frames for others and empty commands");
 
-        // Cut frames: a gap after word 5, a new frame at word 4, stray words
-        ring.drive_word(1, 1, {8'd0, CMD_WRITE, 20'($urandom)});
-        ring.drive_word(1, 0, ADDR_CONTROL);
-        for (int i = 0; i < 4; i++)
-          ring.drive_word(1, 0, 0);
-        ring.idle(3);
-        ring.drive_word(1, 1, {8'd0, CMD_WRITE, 20'($urandom)});
-        ring.drive_word(1, 0, ADDR_BUCKET + 32'(bucket));
-        ring.drive_word(1, 0, $urandom);
-        ring.drive_word(1, 0, $urandom);
-        ring.frame(8'd0, CMD_READ, ADDR_ID, 0, reply, word0);
-        if (reply[1:0] !== 2'b01)
-          fail($sformatf("ring: a read sent right after a cut frame got reply %b", reply[1:0]));
-        ring.idle(10);
-        ring.fetch(valid, value);
-        if (!valid || value !== ENGINE_ID)
-          fail($sformatf("ring: fetch after a cut frame gave %0d %h", valid, value));
-        for (int i = 0; i < 3; i++)
-          ring.drive_word(1, 0, $urandom & 32'hffff_fff8);
-        ring.idle(2);
-        expect_register(ADDR_CONTROL, 1, 1, "after cut frames");
+    // Cut frames: a gap after word 5, a new frame at word 4, stray words
+    ring.drive_word(1, 1, {8'd0, CMD_WRITE, 20'($urandom)});
+    ring.drive_word(1, 0, ADDR_CONTROL);
+    for (int i = 0; i < 4; i++)
+      ring.drive_word(1, 0, 0);
+    ring.idle(3);
+    ring.drive_word(1, 1, {8'd0, CMD_WRITE, 20'($urandom)});
+    ring.drive_word(1, 0, ADDR_BUCKET + 32'(bucket));
+    ring.drive_word(1, 0, $urandom);
+    ring.drive_word(1, 0, $urandom);
+    ring.frame(8'd0, CMD_READ, ADDR_ID, 0, reply, word0);
+    if (reply[1:0] !== 2'b01)
+      fail($sformatf("ring: a read sent right after a cut frame got reply %b", reply[1:0]));
+    ring.idle(10);
+    ring.fetch(valid, value);
+    if (!valid || value !== ENGINE_ID)
+      fail($sformatf("ring: fetch after a cut frame gave %0d %h", valid, value));
+    for (int i = 0; i < 3; i++)
+      ring.drive_word(1, 0, $urandom & 32'hffff_fff8);
+    ring.idle(2);
+    expect_register(ADDR_CONTROL, 1, 1, "after cut frames");
 
-        // Writes that must be ignored
-        ring.write(ADDR_ID, random_word());
-        ring.write(ADDR_STATE, random_word());
-        ring.write(ADDR_RESULTS, random_word());
-        ring.write(32'h0000_0004, random_word());
-        ring.write(32'h0001_0001, 0);
-        ring.write(32'h0001_0000 + ADDR_BUCKET + 32'(bucket), random_word());
-        ring.write(32'h8000_0000 + ADDR_PARENT, random_word());
-        expect_register(ADDR_ID, ENGINE_ID, '1, "identification after a write");
-        expect_register(ADDR_CONTROL, 1, 1, "control after writes elsewhere");
-        expect_register(32'h0000_0004, 0, '1, "unused address");
-        expect_register(32'h0001_0001, 0, '1, "unused address");
-        expect_register(32'hffff_ffff, 0, '1, "unused address");
+    // Writes that must be ignored
+    ring.write(ADDR_ID, random_word());
+    ring.write(ADDR_STATE, random_word());
+    ring.write(ADDR_RESULTS, random_word());
+    ring.write(32'h0000_0004, random_word());
+    ring.write(32'h0001_0001, 0);
+    ring.write(32'h0001_0000 + ADDR_BUCKET + 32'(bucket), random_word());
+    ring.write(32'h8000_0000 + ADDR_PARENT, random_word());
+    expect_register(ADDR_ID, ENGINE_ID, '1, "identification after a write");
+    expect_register(ADDR_CONTROL, 1, 1, "control after writes elsewhere");
+    expect_register(32'h0000_0004, 0, '1, "unused address");
+    expect_register(32'h0001_0001, 0, '1, "unused address");
+    expect_register(32'hffff_ffff, 0, '1, "unused address");
 
-        // Run bit: no beat is taken while it is clear
-        set_run(0);
-        repeat (50) @(posedge clk);
-        taken = beats_total;
-        repeat (400) @(posedge clk);
-        if (beats_total != taken)
-          fail($sformatf("read port: %0d beats taken with the run bit clear", beats_total - taken));
-        expect_state(0, -1, "with the run bit clear");
-        ring.write(ADDR_CONTROL, 128'hffff_ffff);
-        expect_register(ADDR_CONTROL, 1, 1, "control after writing all ones");
-        expect_state(1, -1, "after setting run again");
+    // Run bit: no beat is taken while it is clear
+    set_run(0);
+    repeat (50) @(posedge clk);
+    taken = beats_total;
+    repeat (400) @(posedge clk);
+    if (beats_total != taken)
+      fail($sformatf("read port: %0d beats taken with the run bit clear", beats_total - taken));
+    expect_state(0, -1, "with the run bit clear");
+    ring.write(ADDR_CONTROL, 128'hffff_ffff);
+    expect_register(ADDR_CONTROL, 1, 1, "control after writing all ones");
+    expect_state(1, -1, "after setting run again");
 
-        // A read that is not fetched at once stays for the next fetch only
-        ring.read_command(ADDR_ID);
-        ring.idle(20);
-        ring.fetch(valid, value);
-        if (!valid || value !== ENGINE_ID)
-          fail($sformatf("ring: fetch gave %0d %h, expected identification", valid, value));
-        ring.fetch(valid, value);
-        if (valid)
-          fail("ring: a second fetch found the buffer still full");
-        stream_stop = 1;
-      end
-    join
+    // Parent write, ring_rst_n and two commands
+    held_parent_write();
+
+    // A read that is not fetched at once stays for the next fetch only
+    ring.read_command(ADDR_ID);
+    ring.idle(20);
+    ring.fetch(valid, value);
+    if (!valid || value !== ENGINE_ID)
+      fail($sformatf("ring: fetch gave %0d %h, expected identification", valid, value));
+    ring.fetch(valid, value);
+    if (valid)
+      fail("ring: a second fetch found the buffer still full");
+    stream_stop = 1;
+    wait_stream();
     $display("ring: %0d refusals retried", ring.refusals);
   endtask
 
@@ -1071,32 +1155,29 @@ module kmc_engine_tb;
     ring.write(ADDR_BUCKET + 32'(256 * bank + word), data);
   endtask
 
-  // Each reset alone in traffic, at its minimum length, then all three.
+  // Each reset alone in traffic, at its minimum length, then each pair and
+  // all three. The seed sets the back-pressure, the read gaps, the first
+  // read, how far the traffic has gone and where the reset falls.
   task automatic test_resets();
     logic [31:0] value, status;
     bit valid;
     int reads;
     reads = limit(96);
+    gap_percent = $urandom_range(20);
+    sink_random(60 + $urandom_range(40), 0);
 
     // rst_n
-    stream_behind(0, reads);
-    wait_results(reads / 3, 100000);
+    stream_behind($urandom_range(read_count - 1), reads);
+    wait_results(reads / 6 + $urandom_range(reads / 3), 100000);
     ring.read_command(ADDR_ID);
     ring.idle(10);
     write_empty_bucket(reads);
     ring.idle(10);
-    #(3.3);
-    fork
-      begin
-        core_reset(1);
-        stream_behind(0, reads);
-      end
-      begin
-        ring.fetch(valid, value);
-        if (!valid || value !== ENGINE_ID)
-          fail($sformatf("ring: fetch during rst_n gave %0d %h, expected identification", valid, value));
-      end
-    join
+    start_resets(1, FROM_NOW, 0, $urandom_range(99), 3'b000, reads);
+    ring.fetch(valid, value);
+    if (!valid || value !== ENGINE_ID)
+      fail($sformatf("ring: fetch during rst_n gave %0d %h, expected identification", valid, value));
+    finish_resets();
     set_run(1);
     wait_stream();
     drain(100000);
@@ -1105,77 +1186,155 @@ module kmc_engine_tb;
     if (status[0] !== 1'b0 || status[1] !== 1'b0)
       fail($sformatf("MBIST_STATUS %h after rst_n, expected done and pending clear", status));
 
-    // ring_rst_n
-    ring.read_command(ADDR_ID);
-    ring.idle(20);
-    fork
-      stream(0, reads);
-      begin
-        wait_results(reads + 10, 100000);
-        ring.frame_cut_by_reset(ADDR_CONTROL, 0);
-        ring.idle(1);
-        ring.fetch(valid, value);
-        if (valid)
-          fail("ring: the fetch buffer kept its word through ring_rst_n");
-        expect_register(ADDR_ID, ENGINE_ID, '1, "identification after ring_rst_n");
-        expect_register(ADDR_CONTROL, 1, 1, "control after a write cut by ring_rst_n");
-      end
-    join
+    // ring_rst_n, with the fetch buffer full or empty
+    if ($urandom_range(1) == 1) begin
+      ring.read_command(ADDR_ID);
+      ring.idle(20);
+    end
+    stream_behind($urandom_range(read_count - 1), reads);
+    wait_results(reads + 1 + $urandom_range(reads / 2), 100000);
+    ring.frame_cut_by_reset(ADDR_CONTROL, 0);
+    ring.idle(1);
+    ring.fetch(valid, value);
+    if (valid)
+      fail("ring: the fetch buffer kept its word through ring_rst_n");
+    expect_register(ADDR_ID, ENGINE_ID, '1, "identification after ring_rst_n");
+    expect_register(ADDR_CONTROL, 1, 1, "control after a write cut by ring_rst_n");
+    wait_stream();
     drain(100000);
 
     // trst_n, in Run-Test/Idle and in Shift-DR
-    fork
-      stream(0, reads);
-      begin
-        select(IR_STATUS);
-        #(7.9);
-        tap.pulse_trst();
-        tap_was_reset();
-        tap.goto_idle();
-        expect_idcode("after trst_n in Run-Test/Idle");
-        select(IR_BYPASS);
-        tap.step(1);
-        tap.step(0);
-        repeat (12)
-          tap.step(0);
-        #(4.1);
-        tap.pulse_trst();
-        tap_was_reset();
-        tap.goto_idle();
-        expect_idcode("after trst_n in Shift-DR");
-      end
-    join
+    stream_behind($urandom_range(read_count - 1), reads);
+    select(IR_STATUS);
+    wait_tenths($urandom_range(199));
+    tap.pulse_trst();
+    tap_was_reset();
+    tap.goto_idle();
+    expect_idcode("after trst_n in Run-Test/Idle");
+    select(IR_BYPASS);
+    tap.step(1);
+    tap.step(0);
+    repeat (1 + $urandom_range(20))
+      tap.step(0);
+    wait_tenths($urandom_range(199));
+    tap.pulse_trst();
+    tap_was_reset();
+    tap.goto_idle();
+    expect_idcode("after trst_n in Shift-DR");
+    wait_stream();
     drain(100000);
     expect_state(1, -1, "after trst_n");
 
-    // All three
-    ring.read_command(ADDR_ID);
-    ring.idle(20);
-    stream_behind(0, reads);
-    wait_results(results_since_reset + reads / 2, 100000);
-    fork
-      begin
-        core_reset(1);
-        stream_behind(0, reads);
-      end
-      begin
-        ring.reset_pulse(RING_RST_CYCLES);
-        ring.idle(1);
-        ring.fetch(valid, value);
-        if (valid)
-          fail("ring: the fetch buffer kept its word through all three resets");
-      end
-      begin
-        #(2.9);
-        tap.pulse_trst();
-        tap_was_reset();
-        tap.goto_idle();
-        expect_idcode("after all three resets");
-      end
-    join
-    set_run(1);
-    wait_stream();
+    // Pairs and all three
+    for (int group = 3; group < 8; group++)
+      if (group != 4)
+        reset_group(group, reads);
   endtask
+
+  // Resets of group in traffic, each falling up to 30 ns after the group
+  // starts and followed at once by an access of its own domain.
+  task automatic reset_group(input int group, input int reads);
+    string name;
+    name = $sformatf("rst_n %0d ring_rst_n %0d trst_n %0d", group & 1, (group >> 1) & 1, (group >> 2) & 1);
+    if ($urandom_range(1) == 1) begin
+      ring.read_command(ADDR_ID);
+      ring.idle(20);
+    end
+    stream_behind($urandom_range(read_count - 1), reads);
+    wait_results(results_since_reset + 1 + $urandom_range(reads / 2), 100000);
+    start_resets(group, FROM_NOW, 0, 300, 3'b111, reads);
+    finish_resets();
+    if (group & 1)
+      set_run(1);
+    expect_register(ADDR_ID, ENGINE_ID, '1, {"identification after ", name});
+    wait_stream();
+    drain(100000);
+    expect_state(1, -1, {"after ", name});
+  endtask
+
+  // RESET SERVER
+  // Resets that overlap each other or a command run in this one process, so
+  // that the run processes hold no fork. A request names the resets (bit 0
+  // rst_n, bit 1 ring_rst_n, bit 2 trst_n), what starts them, and up to how
+  // many tenths of a ns after that each one falls. Bits of follow ask for an
+  // access of the same domain at once after its reset: a fetch, which must
+  // find the buffer empty, and an IDCODE scan. rst_n always leaves read 0's
+  // first beat on the port and sends restart reads from it.
+  typedef enum logic [1:0] {FROM_NOW, FROM_RING_EDGES, FROM_TAP_UPDATE} reset_trigger_t;
+
+  bit             server_pending = 0;
+  int             server_group = 0;
+  reset_trigger_t server_trigger = FROM_NOW;
+  int             server_edges = 0;
+  int             server_tenths = 0;
+  bit             server_spread = 0;
+  logic [2:0]     server_follow = 0;
+  int             server_restart = 0;
+  int             server_updates = 0;
+
+  task automatic start_resets(input int group, input reset_trigger_t trigger, input int edges, input int tenths,
+                              input logic [2:0] follow, input int restart);
+    server_group = group;
+    server_trigger = trigger;
+    server_edges = edges;
+    server_tenths = tenths;
+    server_spread = trigger == FROM_NOW;
+    server_follow = follow;
+    server_restart = restart;
+    server_updates = tap.updates;
+    server_pending = 1;
+  endtask
+
+  task automatic finish_resets();
+    wait (!server_pending);
+  endtask
+
+  function automatic int server_delay();
+    return server_spread ? $urandom_range(server_tenths) : server_tenths;
+  endfunction
+
+  initial begin
+    logic [31:0] value;
+    bit valid;
+    forever begin
+      wait (server_pending);
+      case (server_trigger)
+        FROM_RING_EDGES: repeat (server_edges) @(posedge ring_clk);
+        FROM_TAP_UPDATE: wait (tap.updates != server_updates);
+        default: ;
+      endcase
+      fork
+        if (server_group & 1) begin
+          wait_tenths(server_delay());
+          core_reset(1);
+          wait_stream();
+          stream_behind(0, server_restart);
+        end
+        if (server_group & 2) begin
+          if (server_trigger != FROM_RING_EDGES)
+            wait_tenths(server_delay());
+          ring.reset_pulse(RING_RST_CYCLES);
+          if (server_follow[1]) begin
+            ring.idle(1);
+            ring.fetch(valid, value);
+            if (valid)
+              fail($sformatf("ring: the fetch buffer kept %h through ring_rst_n in reset group %0d", value,
+                             server_group));
+          end
+        end
+        if (server_group & 4) begin
+          wait_tenths(server_delay());
+          tap.pulse_trst();
+          tap_was_reset();
+          if (server_follow[2]) begin
+            tap.goto_idle();
+            expect_idcode($sformatf("after reset group %0d", server_group));
+          end
+        end
+      join
+      server_pending = 0;
+    end
+  end
 
   task automatic wait_tenths(input int tenths);
     repeat (tenths)
@@ -1183,113 +1342,153 @@ module kmc_engine_tb;
   endtask
 
   // A reset at each cycle offset across the crossings of a ring command, a
-  // snapshot and a self-test request, then the next command and scan.
-  task automatic any_reset(input int kind);
-    case (kind)
-      0: core_reset(0);
-      1: ring.reset_pulse(RING_RST_CYCLES);
-      default: begin
-        tap.pulse_trst();
-        tap_was_reset();
-      end
-    endcase
+  // snapshot and a self-test request, then the next command and scan. Kind 3
+  // is all three resets at once. rst_n restarts the read source with a beat
+  // on the port from the first cycle after it ends.
+  localparam int KINDS = 4;
+  localparam int KIND_GROUP [KINDS] = '{1, 2, 4, 7};
+
+  function automatic bit has_core(input int kind);
+    return KIND_GROUP[kind][0];
+  endfunction
+
+  function automatic bit has_ring(input int kind);
+    return KIND_GROUP[kind][1];
+  endfunction
+
+  function automatic bit has_tap(input int kind);
+    return KIND_GROUP[kind][2];
+  endfunction
+
+  // Seeded start state: a few reads with random back-pressure, which may
+  // still be in the engine when the reset comes.
+  task automatic random_start(input bit traffic);
+    if (traffic && !source_pending)
+      stream_behind($urandom_range(read_count - 1), 1 + $urandom_range(3));
+    sink_random(40 + $urandom_range(60), 0);
   endtask
 
-  task automatic recover(input int kind);
+  task automatic settle();
+    set_run(1);
+    wait_stream();
+    drain(20000);
+    sink_ready();
+  endtask
+
+  task automatic recover(input int kind, input bit tap_checked = 0);
     logic [31:0] value;
     logic [127:0] data_out;
     ring.read(ADDR_ID, value);
     if (value !== ENGINE_ID)
       fail($sformatf("ring: identification %h after reset kind %0d", value, kind));
-    tap.goto_idle();
-    if (tap_instruction != IR_IDCODE)
-      select(IR_IDCODE);
-    scan(32, data_out);
-    if (data_out[31:0] !== TAP_IDCODE)
-      fail($sformatf("tap: IDCODE %h after reset kind %0d", data_out[31:0], kind));
+    if (has_tap(kind) && !tap_checked) begin
+      tap.goto_idle();
+      if (tap_instruction != IR_IDCODE)
+        select(IR_IDCODE);
+      scan(32, data_out);
+      if (data_out[31:0] !== TAP_IDCODE)
+        fail($sformatf("tap: IDCODE %h after reset kind %0d", data_out[31:0], kind));
+    end
   endtask
 
   // Asks over the TAP and resets delay tenths of a ns after the falling
-  // edge of tck that updates the instruction.
+  // edge of tck that updates the instruction. The TAP driver goes on
+  // through the reset, so the cycle after trst_n carries tms.
   task automatic request_and_reset(input logic [3:0] code, input int kind, input int delay);
-    int updates_before;
-    updates_before = tap.updates;
-    fork
-      begin
-        tap.scan_ir(code);
-        tap_instruction = code;
-        tap.idle(8);
-      end
-      begin
-        wait (tap.updates != updates_before);
-        wait_tenths(delay);
-        any_reset(kind);
-      end
-    join
+    start_resets(KIND_GROUP[kind], FROM_TAP_UPDATE, 0, delay, 3'b010, 1 + $urandom_range(2));
+    tap.scan_ir(code);
+    tap_instruction = code;
+    tap.idle(8);
+    finish_resets();
+  endtask
+
+  // Ring command sweep: the reset starts at cycle offset from the edge that
+  // samples the reply word, and tenths of a ns after that edge. Offsets -3
+  // to 6 span the whole handshake. Offsets 0 (request into the core) and 3
+  // (request falling) also go in steps of one clk cycle for rst_n.
+  task automatic ring_reset_at(input int kind, input int offset, input int tenths, input string name);
+    logic [2:0] bits;
+    logic [31:0] value;
+    bit valid;
+    random_start($urandom_range(1));
+    set_run(1'($urandom_range(1)));
+    ring.fetch(valid, value);
+    start_resets(KIND_GROUP[kind], FROM_RING_EDGES, 7 + offset, tenths, 3'b100, 1 + $urandom_range(2));
+    ring.command(CMD_READ, ADDR_ID, 0, bits);
+    finish_resets();
+    if (has_ring(kind))
+      ring.idle(1);
+    else
+      repeat (3) @(posedge ring_clk);
+    ring.fetch(valid, value);
+    if (kind == 2 && bits !== 3'b001)
+      fail($sformatf("trst_n at offset %0d: read got reply bits %b", offset, bits));
+    if (kind == 0 && bits === 3'b001 || kind == 2) begin
+      for (int i = 0; i < 20 && !valid; i++)
+        ring.fetch(valid, value);
+      if (!valid || value !== ENGINE_ID)
+        fail($sformatf("%s at offset %0d.%0d: accepted read fetched %0d %h", name, offset, tenths, valid, value));
+    end else if (kind == 0 && valid) begin
+      fail($sformatf("rst_n at offset %0d.%0d: a refused read filled the fetch buffer", offset, tenths));
+    end else if (valid && value !== ENGINE_ID) begin
+      fail($sformatf("%s at offset %0d.%0d: fetched %h", name, offset, tenths, value));
+    end
+    recover(kind, 1);
   endtask
 
   task automatic test_handshake();
-    string kinds [3];
+    string kinds [KINDS];
     string where;
     int phases [3];
-    logic [2:0] bits;
-    logic [31:0] value, status;
+    logic [31:0] status;
     logic [63:0] snapshot;
-    bit valid;
-    int delay;
-    bit may_drop;
-    kinds = '{"rst_n", "ring_rst_n", "trst_n"};
+    int delay, idle;
+    bit may_drop, traffic;
+    kinds = '{"rst_n", "ring_rst_n", "trst_n", "all three resets"};
     phases = '{6, 31, 63};
 
-    for (int kind = 0; kind < 3; kind++) begin
-      // Ring command: word 6 is sampled at the seventh edge of the frame
-      for (int offset = -3; offset <= 6; offset++) begin
-        ring.fetch(valid, value);
-        fork
-          ring.command(CMD_READ, ADDR_ID, 0, bits);
-          begin
-            repeat (7 + offset) @(posedge ring_clk);
-            if (kind != 1)
-              wait_tenths(17 + 9 * (offset + 3));
-            any_reset(kind);
-          end
-        join
-        repeat (3) @(posedge ring_clk);
-        ring.fetch(valid, value);
-        if (kind == 2 && bits !== 3'b001)
-          fail($sformatf("trst_n at offset %0d: read got reply bits %b", offset, bits));
-        if (kind == 0 && bits === 3'b001 || kind == 2) begin
-          for (int i = 0; i < 20 && !valid; i++)
-            ring.fetch(valid, value);
-          if (!valid || value !== ENGINE_ID)
-            fail($sformatf("%s at offset %0d: accepted read fetched %0d %h", kinds[kind], offset, valid, value));
-        end else if (kind == 0 && valid) begin
-          fail($sformatf("rst_n at offset %0d: a refused read filled the fetch buffer", offset));
-        end else if (valid && value !== ENGINE_ID) begin
-          fail($sformatf("%s at offset %0d: fetched %h", kinds[kind], offset, value));
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int offset = -3; offset <= 6; offset++)
+        ring_reset_at(kind, offset, 17 + 9 * (offset + 3), kinds[kind]);
+      if (has_core(kind)) begin
+        for (int step = 0; step < 10; step++) begin
+          ring_reset_at(kind, 0, 2 + 10 * step, kinds[kind]);
+          ring_reset_at(kind, 3, 2 + 10 * step, kinds[kind]);
         end
-        recover(kind);
       end
+      $display("handshake: %s across a ring command, done at %0.1f ns", kinds[kind], $realtime);
 
       // Snapshot request: the run bit changes after the reset, so a stale
-      // snapshot shows. The delays step by half a tck cycle, just after each
-      // of the first four edges and inside the half cycle later on.
-      for (int offset = 0; offset < 8; offset++) begin
+      // snapshot shows. The delays step by half a tck cycle over the whole
+      // handshake, just after each of the first four edges and inside the
+      // half cycle later on. For rst_n the half cycles in which the core
+      // takes the request and drops its acknowledge also go in clk steps.
+      for (int offset = 0; offset < 12 + (has_core(kind) ? 12 : 0); offset++) begin
+        if (offset < 12)
+          delay = 100 * offset + (offset < 4 ? 6 : phases[offset % 3]);
+        else
+          delay = (offset < 18 ? 100 : 700) + 2 + 10 * ((offset - 12) % 6);
+        traffic = $urandom_range(1);
+        random_start(traffic);
         set_run(1);
-        request_and_reset(IR_STATUS, kind, 100 * offset + (offset < 4 ? 6 : phases[offset % 3]));
+        request_and_reset(IR_STATUS, kind, delay);
         set_run(0);
         repeat (100) @(posedge clk);
+        idle = traffic ? -1 : 1;
         fresh_snapshot(IR_STATUS, snapshot);
-        check_status(snapshot, 0, 1, $sformatf("after %s at half cycle %0d", kinds[kind], offset));
+        check_status(snapshot, 0, idle, $sformatf("after %s %0d.%0d ns after the update", kinds[kind], delay / 10,
+                                                  delay % 10));
         recover(kind);
       end
+      settle();
+      $display("handshake: %s across a snapshot request, done at %0.1f ns", kinds[kind], $realtime);
 
       // Self-test request: it must run unless rst_n cleared it, or trst_n
       // came within one tck cycle of the update, and after those the next
       // request must work
       for (int offset = 0; offset < 8; offset++) begin
         delay = 100 * offset + (offset < 4 ? 6 : phases[offset % 3]);
-        may_drop = kind == 0 || kind == 2 && delay < 200;
+        may_drop = has_core(kind) || has_tap(kind) && delay < 200;
         request_and_reset(IR_MBIST_START, kind, delay);
         where = $sformatf("after %s at half cycle %0d", kinds[kind], offset);
         wait_mbist(40, !may_drop, where, status);
@@ -1298,7 +1497,9 @@ module kmc_engine_tb;
         if (may_drop)
           run_mbist(where);
         recover(kind);
+        settle();
       end
+      $display("handshake: %s across a self-test request, done at %0.1f ns", kinds[kind], $realtime);
     end
 
     // Reads against the tables that the self-tests left at zero
@@ -1380,16 +1581,13 @@ module kmc_engine_tb;
     // STATUS while reads run
     gap_percent = 20;
     sink_random(60, 0);
-    fork
-      stream(3, limit(120) - 3);
-      begin
-        for (int i = 0; i < 8; i++) begin
-          fresh_snapshot(IR_STATUS, snapshot);
-          check_status(snapshot, 1, -1, $sformatf("in traffic, snapshot %0d", i));
-          tap.idle($urandom_range(7));
-        end
-      end
-    join
+    stream_behind(3, limit(120) - 3);
+    for (int i = 0; i < 8; i++) begin
+      fresh_snapshot(IR_STATUS, snapshot);
+      check_status(snapshot, 1, -1, $sformatf("in traffic, snapshot %0d", i));
+      tap.idle($urandom_range(7));
+    end
+    wait_stream();
   endtask
 
   task automatic test_bist();
@@ -1427,35 +1625,32 @@ module kmc_engine_tb;
     watched_beat_cycle = -1;
     watch_from_cycle = cycle;
     zero_tables = 1;
-    fork
-      stream(split + 1, 1);
-      begin
-        mbist_snapshot(status);
-        if (status[1] !== 1'b1)
-          fail($sformatf("MBIST_STATUS %h: the test is not pending after its start", status));
-        ring.command(CMD_READ, ADDR_STATE, 0, bits);
-        mbist_snapshot(status);
-        if (status[1] === 1'b1 && bits !== 3'b010)
-          fail($sformatf("ring: read during the self-test got reply bits %b, expected refused", bits));
-        if (bits[REPLY_ACCEPTED] === 1'b1) begin
-          ring.idle(10);
-          ring.fetch(taken, value);
-        end
-        wait_mbist(40, 0, "started between beats", status);
-        check_mbist_done(status, "started between beats");
-        mbist_snapshot(status);
-        if (status[1] !== 1'b0)
-          fail("MBIST_STATUS: a second test ran for a start made while the first was pending");
-        if (watched_beat_cycle >= 0 && watched_beat_cycle <= last_pending_open)
-          fail($sformatf("read port: a beat was taken in cycle %0d, the self-test was pending until %0d or later",
-                         watched_beat_cycle, last_pending_open));
-        ring.read(ADDR_CONTROL, value);
-        if (value[0] !== 1'b1) begin
-          note("the run bit was clear after the self-test, so it is set again");
-          set_run(1);
-        end
-      end
-    join
+    stream_behind(split + 1, 1);
+    mbist_snapshot(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %h: the test is not pending after its start", status));
+    ring.command(CMD_READ, ADDR_STATE, 0, bits);
+    mbist_snapshot(status);
+    if (status[1] === 1'b1 && bits !== 3'b010)
+      fail($sformatf("ring: read during the self-test got reply bits %b, expected refused", bits));
+    if (bits[REPLY_ACCEPTED] === 1'b1) begin
+      ring.idle(10);
+      ring.fetch(taken, value);
+    end
+    wait_mbist(40, 0, "started between beats", status);
+    check_mbist_done(status, "started between beats");
+    mbist_snapshot(status);
+    if (status[1] !== 1'b0)
+      fail("MBIST_STATUS: a second test ran for a start made while the first was pending");
+    if (watched_beat_cycle >= 0 && watched_beat_cycle <= last_pending_open)
+      fail($sformatf("read port: a beat was taken in cycle %0d, the self-test was pending until %0d or later",
+                     watched_beat_cycle, last_pending_open));
+    ring.read(ADDR_CONTROL, value);
+    if (value[0] !== 1'b1) begin
+      note("the run bit was clear after the self-test, so it is set again");
+      set_run(1);
+    end
+    wait_stream();
     watch_from_cycle = -1;
     drain(20000);
     zero_tables = 0;
@@ -1540,6 +1735,8 @@ module kmc_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("run: test %s case %s seed %0d clk period %0.3f ns", test_name, case_name, seed, period);
+    $display("clocks: first rising edges clk %0.3f ns, ring_clk %0.3f ns, tck %0.3f ns, ring_rst_n %0.3f ns after ring_clk",
+             clk_offset(), ring_offset(), tck_offset(), ring_reset_phase());
     case (test_name)
       "workload", "conflicts", "short", "random": first_case = test_name;
       "walks": second_case = "malformed";
@@ -1562,27 +1759,81 @@ module kmc_engine_tb;
     end
 
     bring_up(first_case, test_name != "handshake");
-    case (test_name)
-      "workload": test_workload();
-      "short": begin
-        sink_random(80, 0);
-        run_cases("");
-      end
-      "backpressure": begin
-        gap_percent = 30;
-        sink_random(35, 800);
-        run_cases(second_case);
-      end
-      "ring": test_ring();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      "tap": test_tap();
-      "bist": test_bist();
-      "random": test_random();
-      default: run_cases(second_case);
-    endcase
+    later_case = second_case;
+    body_start = 1;
+    wait (body_done);
     end_checks();
     finish_run();
+  end
+
+  // RUN BODIES
+  // Each body is a process of its own, because the simulator splits a large
+  // process into functions and can then lose track of a fork inside it.
+  bit body_start = 0;
+  string later_case = "";
+  bit body_done = 0;
+
+  initial begin
+    wait (body_start);
+    if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
+        test_name != "bist") begin
+      case (test_name)
+        "workload": test_workload();
+        "short": begin
+          sink_random(80, 0);
+          run_cases("");
+        end
+        "backpressure": begin
+          gap_percent = 30;
+          sink_random(35, 800);
+          run_cases(later_case);
+        end
+        "walks": test_walks(later_case);
+        "random": test_random();
+        default: run_cases(later_case);
+      endcase
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "ring") begin
+      test_ring();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "resets") begin
+      test_resets();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "handshake") begin
+      test_handshake();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "tap") begin
+      test_tap();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "bist") begin
+      test_bist();
+      body_done = 1;
+    end
   end
 
 endmodule

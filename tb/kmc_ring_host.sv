@@ -15,8 +15,6 @@ module kmc_ring_host (
 
   import kmc_tb_pkg::*;
 
-  localparam realtime PERIOD = 10.0;
-  localparam realtime OFFSET = 3.71;  // unrelated to the other clocks' phases
   localparam realtime SKEW = 1.0;     // drive after the sampling edge
   localparam int RETRIES = 400;
 
@@ -32,12 +30,12 @@ module kmc_ring_host (
   // CLOCK AND RESET
   initial begin
     ring_clk = 0;
-    #(OFFSET);
+    #(ring_offset());
     forever begin
       ring_clk = 1;
-      #(PERIOD / 2.0);
+      #(RING_PERIOD / 2.0);
       ring_clk = 0;
-      #(PERIOD / 2.0);
+      #(RING_PERIOD / 2.0);
     end
   end
 
@@ -48,19 +46,44 @@ module kmc_ring_host (
     in_data = 0;
   end
 
-  // The reset is sampled low at exactly cycles rising edges.
+  // ring_rst_n falls and rises a seed-chosen time after a rising edge, never
+  // on one, and is sampled low at exactly cycles rising edges. The pulse runs
+  // in its own process so that the driver can cut a frame with it.
+  int reset_cycles = 0;
+  bit reset_pending = 0;
+  int reset_pulses = 0;
+
+  initial begin
+    forever begin
+      wait (reset_pending);
+      @(posedge ring_clk);
+      #(ring_reset_phase() + 0.001 * seed_pick(100 + reset_pulses, 500));
+      ring_rst_n = 0;
+      #(reset_cycles * RING_PERIOD);
+      ring_rst_n = 1;
+      reset_pulses++;
+      reset_pending = 0;
+    end
+  end
+
+  // Starts the pulse at the next rising edge and returns at once.
+  task automatic start_reset(input int cycles);
+    reset_cycles = cycles;
+    reset_pending = 1;
+  endtask
+
+  task automatic wait_reset();
+    wait (!reset_pending);
+  endtask
+
   task automatic reset_pulse(input int cycles);
-    @(posedge ring_clk);
-    #(SKEW);
-    ring_rst_n = 0;
-    repeat (cycles) @(posedge ring_clk);
-    #(SKEW);
-    ring_rst_n = 1;
+    start_reset(cycles);
+    wait_reset();
   endtask
 
   task automatic release_reset();
     @(posedge ring_clk);
-    #(SKEW);
+    #(ring_reset_phase());
     ring_rst_n = 1;
     repeat (2) @(posedge ring_clk);
     armed = 1;
@@ -295,7 +318,7 @@ module kmc_ring_host (
         end
 
         // A write for this engine with ring_rst_n asserted for four cycles
-        // from SKEW after word 1 is sampled, so words 2 and 3 pass and words
+        // from just after word 1 is sampled, so words 2 and 3 pass and words
         // 4 and 5 are dropped. Words sampled at the next two edges are
         // dropped as well, so a frame sent after one idle cycle is the first
         // that the engine must handle.
@@ -303,10 +326,8 @@ module kmc_ring_host (
           for (int i = 0; i < 7; i++) begin
             @(posedge ring_clk);
             #(SKEW);
-            if (i == 2)
-              ring_rst_n = 0;
-            if (i == 6)
-              ring_rst_n = 1;
+            if (i == 1)
+              start_reset(RING_RST_CYCLES);
             case (i)
               0: put(1, 1, {8'd0, CMD_WRITE, 20'($urandom)});
               1: put(1, 0, arg_address);
@@ -314,6 +335,7 @@ module kmc_ring_host (
               default: put(1, 0, arg_data[32 * (i - 2) +: 32]);
             endcase
           end
+          wait_reset();
         end
       endcase
       request_pending = 0;

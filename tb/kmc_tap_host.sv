@@ -12,8 +12,6 @@ module kmc_tap_host (
 
   import kmc_tb_pkg::*;
 
-  localparam realtime PERIOD = 20.0;
-  localparam realtime OFFSET = 7.37;  // unrelated to the other clocks' phases
   localparam realtime SKEW = 2.0;     // drive after the falling edge
 
   typedef enum logic [3:0] {
@@ -36,13 +34,13 @@ module kmc_tap_host (
   // CLOCK
   initial begin
     tck = 0;
-    #(OFFSET);
+    #(tck_offset());
     forever begin
       tck = 1;
-      #(PERIOD / 2.0);
+      #(TCK_PERIOD / 2.0);
       fall_time = $realtime;
       tck = 0;
-      #(PERIOD / 2.0);
+      #(TCK_PERIOD / 2.0);
     end
   end
 
@@ -221,13 +219,22 @@ module kmc_tap_host (
     serve(DO_IDLE);
   endtask
 
+  // trst_n moves 0.6 ns later when it would change within 0.3 ns of a tck
+  // edge, where the order of the two is a race.
+  task automatic clear_of_edges();
+    if (edge_distance($realtime, tck_offset(), TCK_PERIOD) < 0.3)
+      #(0.6);
+  endtask
+
   task automatic release_reset();
+    clear_of_edges();
     trst_n = 1;
     repeat (2) @(posedge tck);
     armed = 1;
   endtask
 
   task automatic pulse_trst();
+    clear_of_edges();
     trst_time = $realtime;
     trst_since_fall = 1;
     trst_n = 0;

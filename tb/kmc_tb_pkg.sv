@@ -51,6 +51,72 @@ package kmc_tb_pkg;
   localparam int CLEAR_CYCLES = 64;
   localparam int SYNC_EDGES = 2;  // edges of its own clock before a reset acts or ends
 
+  // CLOCK PHASES
+  localparam realtime CLK_PERIOD = 1.0;
+  localparam realtime RING_PERIOD = 10.0;
+  localparam realtime TCK_PERIOD = 20.0;
+
+  function automatic int run_seed();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    return seed;
+  endfunction
+
+  // A number from 0 to range - 1 that depends only on the run's seed and
+  // salt, so it does not move when the bench draws from $urandom.
+  function automatic int seed_pick(input int salt, input int range);
+    logic [31:0] x;
+    x = 32'(run_seed()) * 32'h9E37_79B1 + 32'(salt) * 32'h85EB_CA77 + 32'h2545_F491;
+    for (int i = 0; i < 3; i++) begin
+      x = x ^ (x >> 15);
+      x = x * 32'h2C1B_3C6D;
+      x = x ^ (x >> 12);
+    end
+    return int'(x % 32'(range));
+  endfunction
+
+  // Distance from t to the nearest edge of a clock whose first rising edge
+  // is at offset, in ns.
+  function automatic realtime edge_distance(input realtime t, input realtime offset, input realtime period);
+    realtime phase;
+    phase = t - offset;
+    phase = phase - (period / 2.0) * $floor(phase / (period / 2.0));
+    return phase < period / 4.0 ? phase : period / 2.0 - phase;
+  endfunction
+
+  // First rising edges, drawn in steps of 1 ps. The clk phase must leave
+  // every ring_clk and tck edge at least 0.1 ns, and the tck phase every
+  // ring_clk edge at least 0.5 ns, so that no two clocks ever share an edge.
+  function automatic realtime clk_offset();
+    return 0.1 + 0.001 * seed_pick(1, 800);
+  endfunction
+
+  function automatic realtime ring_offset();
+    realtime offset;
+    for (int salt = 2; ; salt += 16) begin
+      offset = 0.5 + 0.001 * seed_pick(salt, 9000);
+      if (edge_distance(offset, clk_offset(), CLK_PERIOD) >= 0.1)
+        return offset;
+    end
+  endfunction
+
+  function automatic realtime tck_offset();
+    realtime offset;
+    for (int salt = 3; ; salt += 16) begin
+      offset = 0.5 + 0.001 * seed_pick(salt, 19000);
+      if (edge_distance(offset, clk_offset(), CLK_PERIOD) >= 0.1 &&
+          edge_distance(offset, ring_offset(), RING_PERIOD) >= 0.5)
+        return offset;
+    end
+  endfunction
+
+  // ring_rst_n changes this long after a rising edge of ring_clk, away from
+  // the edges of ring_clk and of the 1 ns drive skew of the ring words.
+  function automatic realtime ring_reset_phase();
+    return 1.5 + 0.001 * seed_pick(4, 7000);
+  endfunction
+
   int errors = 0;
   int notes = 0;
   bit stopped = 0;  // the verdict is out, so nothing more is printed
