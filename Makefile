@@ -22,7 +22,8 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorpla
 PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl parasitics.tcl report.tcl picture.tcl)
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl global_route.tcl clock_report.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl detail_route.tcl clock_report.tcl chains.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl detail_route.tcl)
+ECO_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl eco.tcl clock_report.tcl chains.tcl)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
 # Each stage keeps a list of the sums of its inputs and settings, and the list is rewritten only when it
@@ -33,7 +34,7 @@ define inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global-route route gds picture views signoff check-layout check-constraints early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco gds picture views signoff check-layout check-constraints early clean FORCE
 all: place check-layout gds picture
 
 # SYNTHESIS
@@ -99,15 +100,31 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs
 	test -s $@
 
 # DETAILED ROUTE AND FILL
-route: $(BUILD)/final.def
+route: $(BUILD)/route.odb
 
 $(BUILD)/route.inputs: $(BUILD)/global_route.odb FORCE
 	$(call inputs,$(BUILD)/global_route.odb $(ROUTE_SCRIPTS) flow/config.mk $(SDC_FILES),$(LAYOUT_VERSION))
 
-$(BUILD)/final.def: $(BUILD)/route.inputs
-	rm -f $@ $(BUILD)/route.odb $(BUILD)/final.v
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	rm -f $@ $(BUILD)/route.def $(BUILD)/route.spef
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD)/route.log
-	test -s $@
+	test -s $@ && test -s $(BUILD)/route.def && test -s $(BUILD)/route.spef
+
+# ECO
+# The last repairs on the extracted routes, a detailed route of what they changed, and fill. The margins
+# count among the stage's inputs, so that a margin given on the command line runs it again.
+ECO_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT)
+
+eco: $(BUILD)/final.def
+
+$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
+	$(call inputs,$(BUILD)/route.odb $(BUILD)/route.spef $(ECO_SCRIPTS) flow/config.mk $(SDC_FILES),$(LAYOUT_VERSION) $(ECO_SETTINGS))
+
+$(BUILD)/final.def: $(BUILD)/eco.inputs
+	rm -f $@ $(BUILD)/final.v $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/eco_changes.txt $(BUILD)/scan_chains_routed.txt
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	test -s $@ && test -s $(BUILD)/final.v && test -s $(BUILD)/eco.odb && test -s $(BUILD)/scan_chains_routed.txt
+	test $$(grep -c '^[a-z_]* *after ' $(BUILD)/eco_changes.txt) -ge 2
 
 # GDS AND PICTURE
 # The routed DEF is merged with the kit's cell layouts. The memories have no layout of their own and

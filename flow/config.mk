@@ -91,3 +91,8 @@ export ROUTING_ADJUSTMENT = 0.2
 export ROUTE_SETUP_GATE = 20
 export ROUTE_SEED = 0
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+
+# ECO
+# The last repairs run on the extracted routes with the margins of timing repair, each only where a
+# scene misses its margin or a limit. New and resized cells move at most this far (um) in legalization.
+export ECO_MAX_DISPLACEMENT = 20

@@ -18,22 +18,9 @@ global_connect
 check_placement
 
 write_db $::env(BUILD)/route.odb
-write_def $::env(BUILD)/final.def
-write_verilog $::env(BUILD)/final.v
-set chain_path $::env(BUILD)/scan_chains_routed.txt
-source $::env(FLOW_DIR)/chains.tcl
+write_def $::env(BUILD)/route.def
 
-# ROUTED TIMING
+# EXTRACTION
+# One model of the rules serves both corners. The ECO stage reads the file for each scene.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/route.spef
-read_spef $::env(BUILD)/route.spef
-puts "detailed route: extracted timing"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 5 -format end -digits 1
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set stage route
-source $::env(FLOW_DIR)/clock_report.tcl

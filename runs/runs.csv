@@ -18,3 +18,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009-static-drop-committed,detailed route,38.4,0.0,9.3,2,0,17209
 011-static-drop-memory-straps,detailed route,34.1,0.0,10.3,2,0,17210
 012-whole-sign-off,detailed route,47.1,0.0,10.2,0,0,17003
+013-eco-stage-default-margins,eco,30.1,0.0,10.3,0,0,not read
+013-eco-stage-larger-margins,eco,39.5,0.0,21.9,7,0,not read
