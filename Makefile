@@ -157,7 +157,8 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
 
 # HAND-OFF VIEWS
 # Each corner's timing model and parasitics come from a session with that corner alone, and each
-# mode's constraints from a session of their own.
+# mode's constraints from a session of their own. The timing models are written from copies of the
+# constraints without set_driving_cell, whose driver would otherwise be counted into every arc.
 VIEW_CORNERS = slow fast
 views: $(BUILD)/final.gds $(BUILD)/final.def
 	rm -rf $(BUILD)/views
@@ -178,7 +179,36 @@ views: $(BUILD)/final.gds $(BUILD)/final.def
 	    test -s $(BUILD)/views/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
 	done
 	test -s $(BUILD)/views/$(DESIGN_NAME).lef && test -s $(BUILD)/views/$(DESIGN_NAME).v
-	test -s $(BUILD)/views/$(DESIGN_NAME)_scan_chains.txt
+	test $$(grep -c '^chain ' $(BUILD)/views/$(DESIGN_NAME)_scan_chains.txt) -eq $(SCAN_CHAINS)
+
+# Every view is read back by the open tools: the abstract and both timing models in OpenROAD, the
+# netlist with both parasitics and one mode's constraints in a session of OpenSTA for each mode, and
+# the GDS in KLayout. A warning, an unmatched object or a missing file fails the target. A copy of
+# the functional constraints with a false path to a pin that does not exist must fail it too.
+VIEWS_CHECK = VIEWS=$(BUILD)/views CHECK_DIR=$(BUILD)/views_check
+
+.PHONY: views-check
+views-check:
+	rm -rf $(BUILD)/views_check
+	mkdir -p $(BUILD)/views_check
+	$(VIEWS_CHECK) openroad -no_splash -threads $(THREADS) -exit flow/views_check_abstract.tcl \
+	    > $(BUILD)/views_check/abstract.log 2>&1
+	if grep -n -E '^\[(WARNING|ERROR)' $(BUILD)/views_check/abstract.log; then exit 1; fi
+	grep '^views: abstract and timing models passed' $(BUILD)/views_check/abstract.log
+	for mode in $(MODES); do \
+	    $(VIEWS_CHECK) CHECK_MODE=$$mode CHECK_SDC=$(BUILD)/views/$(DESIGN_NAME)_$$mode.sdc \
+	        sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(BUILD)/views_check/$$mode.log 2>&1 || exit 1; \
+	    if grep -n -E '^(Warning|Error)' $(BUILD)/views_check/$$mode.log; then exit 1; fi; \
+	    grep "^views: mode $$mode passed" $(BUILD)/views_check/$$mode.log || exit 1; \
+	done
+	python3 flow/views_check_gds.py $(BUILD)/views/$(DESIGN_NAME).gds --netlist $(BUILD)/views/$(DESIGN_NAME).v \
+	    --design $(DESIGN_NAME) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --abstract $(MACRO_NAMES) \
+	    | tee $(BUILD)/views_check/gds.log
+	{ cat $(BUILD)/views/$(DESIGN_NAME)_func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
+	    > $(BUILD)/views_check/$(DESIGN_NAME)_bad.sdc
+	! $(VIEWS_CHECK) CHECK_MODE=func CHECK_SDC=$(BUILD)/views_check/$(DESIGN_NAME)_bad.sdc \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(BUILD)/views_check/bad.log 2>&1
+	grep -n "no_such_register/D' not found" $(BUILD)/views_check/bad.log
 
 # SIGN-OFF
 # The whole sign-off of the routed layout, which reads the files named in signoff/kmc_engine.toml.

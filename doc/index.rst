@@ -12,3 +12,5 @@ in ASAP7 at 1.0 GHz and placed sixteen times on the chip.
 * `kmc_engine design review <design_review.rst>`_ lists the faults found in
   the plan and the runs that cover them.
 * `kmc_engine integration notes <integration.rst>`_ are for the chip team.
+* `kmc_engine test descriptions <test.rst>`_ give the TAP, memory self-test
+  and scan for the chip's test team.

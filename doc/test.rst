@@ -1,0 +1,301 @@
+kmc_engine test descriptions
+============================
+
+Each engine copy is tested through its own test access port (TAP), its
+memory self-test and sixteen scan chains. The behaviour is specified in
+kmc_engine interface, sections Test access port, Scan and Resets, and the
+figures below come from the RTL, from that specification and from named runs.
+Run 012 is the last whole sign-off. Run 015 wrote and read back the hand-off
+views from a layout rebuilt with the scripts of run 012, which has the same
+46,194 placed cells.
+
+Test access port
+----------------
+
+The controller follows IEEE 1149.1. It has a 4-bit instruction register that
+captures 0b0001 in Capture-IR, so the bits shifted out of one copy's
+instruction register are 1, 0, 0, 0 in that order. Test-Logic-Reset, whether
+reached by ``tms`` or by ``trst_n``, selects IDCODE. Registers shift in at
+``tdi`` and out at ``tdo`` least significant bit first. ``tdi`` and ``tms``
+are sampled on the rising edge of ``tck``, ``tdo`` changes on the falling
+edge and is low outside Shift-IR and Shift-DR. ``tck`` runs at 50 MHz at
+most.
+
+.. list-table:: Instructions (RTL ``kmc_tap``)
+   :header-rows: 1
+
+   * - opcode
+     - instruction
+     - data register
+     - length
+     - captures
+   * - 0b0001
+     - IDCODE
+     - identification
+     - 32
+     - 0x14B4D001
+   * - 0b0010
+     - STATUS
+     - status snapshot
+     - 64
+     - the last completed snapshot
+   * - 0b0011
+     - MBIST_START
+     - one bit
+     - 1
+     - 0
+   * - 0b0100
+     - MBIST_STATUS
+     - self-test result
+     - 32
+     - the last completed snapshot
+   * - 0b1111, 0b0000 and 0b0101 to 0b1110
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+BYPASS and IDCODE have the roles described in *JTAG boundary scan: from
+board-level interconnect test to production and field diagnosis*,
+section 3. The block has no boundary register, so EXTEST and SAMPLE are not
+implemented. The IDCODE value splits into the usual fields:
+
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0x4B4D
+   * - 11:1
+     - manufacturer identity
+     - 0x000
+   * - 0
+     - fixed
+     - 1
+
+Every copy returns the same IDCODE, so a copy is known by its place in the
+chip's TAP chain.
+
+Snapshots
+~~~~~~~~~
+
+STATUS and MBIST_STATUS read a snapshot that the core takes in one ``clk``
+cycle, all fields together. A snapshot is asked for at Update-IR when either
+instruction is loaded and at every Update-DR while one of them is selected.
+It is ready four ``tck`` cycles after the update, and Capture-DR loads the
+last completed one. To read a fresh value, the controller therefore spends at
+least four ``tck`` cycles in Run-Test/Idle between the update and the next
+Capture-DR. A second DR scan reads the snapshot asked for by the update of
+the first, so repeated DR scans sample the engine repeatedly, as in the
+on-line acquisition of *Radar embedded test and diagnosis technology based on
+boundary scan*, section 4.3. ``clk`` must run for a snapshot, and ``trst_n``
+must stay high for one ``tck`` cycle after the update that asks for it.
+
+.. list-table:: STATUS snapshot (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 15:0
+     - tag of the last read beat taken
+   * - 31:16
+     - ``res_data[15:0]`` as on the port
+   * - 32
+     - ``rd_valid``
+   * - 33
+     - ``rd_ready``
+   * - 34
+     - ``res_valid``
+   * - 35
+     - ``res_ready``
+   * - 39:36
+     - the state register's bits 3:0 (clearing in bit 36, self-test pending
+       or running in bit 37, idle in bit 38, run in bit 39)
+   * - 55:40
+     - results delivered since ``rst_n``, bits 15:0
+   * - 63:56
+     - reads taken since ``rst_n``, bits 7:0
+
+Memory self-test
+----------------
+
+The self-test runs March C- on all fourteen memories in parallel at core
+speed and compares each read in the memory's own wrapper. It is started and
+read over the TAP:
+
+#. Bring the copy out of reset: ``rst_n`` high and the count-table clear
+   finished (64 ``clk`` cycles after the reset ends).
+#. Run ``clk`` at 1.0 GHz and ``tck`` at 50 MHz. ``ring_clk`` is not needed
+   while no ring command is open. Hold ``res_ready`` high, or the engine
+   waits until every result has left, and end any read on the port with its
+   ``rd_last`` beat.
+#. Shift 0b0011 (MBIST_START) into the instruction register. The request is
+   made at Update-IR.
+#. Wait in Run-Test/Idle with ``trst_n`` high for at least 131 ``tck``
+   cycles (derived below).
+#. Shift 0b0100 (MBIST_STATUS) into the instruction register, wait four
+   ``tck`` cycles, and scan the 32-bit data register.
+#. If bit 1 is still set, scan the data register again after four more
+   cycles. The test has ended when bit 0 is set and bit 1 is clear.
+
+The bench measures 2,561 core cycles from the first operation to the last
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 012),
+against 10 x 256 = 2,560 operations on the 256-word memories. Before the
+first operation the request crosses to ``clk`` in two cycles and the engine
+waits 16 cycles once it is idle, and the result is registered a few cycles
+after the last compare. From the update this comes to under 2,600 core
+cycles, or 2.6 us at 1.0 GHz, which is 130 ``tck`` cycles at 50 MHz. With the
+cycle that leaves Update-IR we wait 131. At a slower ``tck`` the count scales
+with the frequency (27 cycles at 10 MHz).
+
+A start while a test is pending or running is ignored. While the test is
+pending or running the engine holds ``rd_ready`` low and the ring refuses
+writes and reads. Afterwards every memory holds zeros, so the tables must be
+loaded again before reads are classified.
+
+.. list-table:: MBIST_STATUS (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 0
+     - done: a test has run to its end since ``rst_n``
+   * - 1
+     - pending or running
+   * - 15:2
+     - pass, one bit a memory, below
+   * - 31:16
+     - core cycles of the last test, saturating
+
+.. list-table:: Pass bits
+   :header-rows: 1
+
+   * - bit
+     - memory
+     - instance (b = 0 to 3, w = 0 or 1)
+   * - 2 + b
+     - table bank b (256 x 128)
+     - ``u_probe_path.g_bank[b].u_bank.u_sram.u_macro``
+   * - 6 + w
+     - parent table copy w (256 x 128)
+     - ``u_count_path.g_walker[w].u_walker.u_table.u_macro``
+   * - 8 + b
+     - count bank b, side A (64 x 64)
+     - ``u_count_path.g_bank[b].u_bank.g_side[0].u_table.u_macro``
+   * - 12 + b
+     - count bank b, side B (64 x 64)
+     - ``u_count_path.g_bank[b].u_bank.g_side[1].u_table.u_macro``
+
+A passing copy reads 0x0A01FFFD: 2,561 cycles, all fourteen pass bits set,
+not running, done. Each wrapper flags any read that differs from the expected
+word, and the flags are taken as the pass bits when the test ends. A failing
+memory therefore reads with done set, bit 1 clear and its own pass bit low,
+until the next test ends. For example, table bank 2 failing gives 0x0A01FFED.
+A cycle count far from 2,561 points to the sequencer rather than a memory.
+Before the first test after ``rst_n`` the register reads 0.
+
+Scan
+----
+
+Every register on ``clk`` and ``ring_clk`` is a scan flop (SDFH) in one of
+sixteen chains from ``scan_in[k]`` to ``scan_out[k]``. The 181 registers on
+``tck``, which have an asynchronous reset, are not scanned, and the memories
+are covered by the self-test alone. All scan ports stand on the south edge.
+
+.. list-table:: Scan controls
+   :header-rows: 1
+
+   * - phase
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - operation
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+   * - shift
+     - 1
+     - 1
+     - ``clk`` and ``ring_clk`` together at 100 MHz, in phase
+   * - capture
+     - 1
+     - 0
+     - one pulse of ``clk`` (timed at 1.0 GHz) or of ``ring_clk``
+       (timed at 100 MHz)
+
+Either control opens every clock gate. During scan ``tck`` is held low with
+``trst_n`` asserted, and ``rst_n`` and ``ring_rst_n`` are held high. The reset
+synchronizers are scan flops, so capture takes the core and ring resets from
+the loaded pattern.
+
+Shift is timed at 10 ns with ``clk`` and ``ring_clk`` as one waveform. The
+scan inputs and outputs have 5 ns outside the block in shift (the scan row
+of the port budgets in kmc_engine plan). Each chain holds its ``ring_clk``
+flops first, next to ``scan_in``, then its ``clk`` flops. Where a chain
+changes clock, a lockup latch (DLLx1) on the launching ``ring_clk`` is
+transparent while that clock is low and holds the bit through the high
+phase. It adds no shift cycle. Every scan flop passes its inverted output
+(QN) to the next scan input, so a bit comes out of ``scan_out[k]`` inverted
+when the chain has an odd length.
+
+In capture the constraints time ``clk`` at 1.0 GHz and ``ring_clk`` at
+100 MHz, each within its own domain. Paths between the two domains are timed
+only as the asynchronous crossings of operation (one core period, no hold),
+so a capture pulses one of the two clocks, and a pattern that pulses both
+must treat the crossings' first synchronizer stages as unknown.
+
+.. list-table:: Chains (run 015, routed layout)
+   :header-rows: 1
+
+   * - chains
+     - scan flops each
+     - lockup latches
+   * - 0, 2, 4, 14
+     - 466
+     - none
+   * - 15
+     - 467
+     - none
+   * - 1, 3, 6 to 9, 11 to 13
+     - 466
+     - one
+   * - 5, 10
+     - 467
+     - one
+
+The chains hold 7,459 scan flops, 248 of them on ``ring_clk``, and 11 lockup
+latches. One load takes 467 shift cycles, 4.67 us at 100 MHz.
+
+Chain order file
+~~~~~~~~~~~~~~~~
+
+``make views`` writes ``kmc_engine_scan_chains.txt`` among the hand-off
+views. It traces each chain in the routed database, through the buffers and
+inverter pairs that repair put on it, and gives one block a chain:
+
+.. code-block:: text
+
+   chain 1
+   scan_in scan_in[1]
+   scan_out scan_out[1]
+   length 466
+   lockups 1
+   flop 0 <instance> SDFHx1_ASAP7_75t_R ring_clk
+   ...
+   flop 31 <instance> SDFHx1_ASAP7_75t_R ring_clk
+   lockup scan_lockup_0 DLLx1_ASAP7_75t_R ring_clk after 31
+   flop 32 <instance> SDFHx1_ASAP7_75t_R clk
+   ...
+   end
+
+Flop 0 is next to ``scan_in``, and ``length`` counts the scan flops, which is
+the number of shift cycles. Each line gives the instance as in the hand-off
+netlist, its cell and its clock, and a lockup line names the flop it follows.
+The file is written again with every layout, so patterns must be generated
+from the file of the layout that is taped out.
