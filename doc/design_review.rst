@@ -145,8 +145,9 @@ which runs all twelve.
        counts of two reads mix, or a read is walked before its last hits
        land, or the engine hangs waiting for them.
      - serious
-     - A read enters the lanes only once its count side has been cleared,
-       and sides alternate. A read is walked only after its end mark and
+     - A read enters the lanes only once the walks of its side's last read
+       have ended and that result has left, and the count banks hold its
+       updates until the side's clear is done (row M4). Sides alternate. A read is walked only after its end mark and
        when all its probes have missed or been written.
      - random, backpressure (misses case) and workload, each checked result
        for result against the model, with the latency assertions on
@@ -233,9 +234,30 @@ which runs all twelve.
        Liberty power with the gated activity.
      - Sign-off ir and power on the routed layout
      - Closed. Run 016 gives both figures.
+   * - M4
+     - The count side of a walked read now goes to the next read as its
+       result leaves, before its candidate clear. An update of the new read
+       could read a stale count, or append a candidate that the clear then
+       wipes. After an overflow the new read's updates wait for the whole
+       64-cycle clear, and the engine can look idle while it runs.
+     - minor
+     - Each count bank holds every update of a side while that side's clear
+       runs (drains and bypass), and RTL assertions check that no fill read
+       or write of a side happens during its clear and that nothing of that
+       side is buffered or in flight when its clear starts. The clear needs
+       nothing that waits on the held entries, so the hold ends within 64
+       cycles. A self-test that starts during a clear overrides it, and
+       March C- leaves every word zero. The plan's overflow text and the
+       interface of ``engine_idle`` say so.
+     - All twelve bench runs with the assertions on, walks at 16 seeds,
+       overflow and saturate as second cases of the backpressure, short,
+       random, ring and bist runs
+     - Closed. All passed (run 016). A long read filling the other side
+       during a whole-side clear was argued, not simulated.
 
 Rows M1 to M3 come from a third review, of the clock gates that were added to
-the memory ports after RTL freeze. The reviewer also worked these cases and
+the memory ports after RTL freeze, and row M4 from a fourth, of the earlier
+release of a walked count side. The reviewer also worked these cases and
 found no fault: every gate enable comes from registers through the self-test
 multiplexer and none depends on a memory output in the same cycle (worst
 setup at a gate enable +170 ps at SS, hold +88 ps at FF); the walkers'

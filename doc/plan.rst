@@ -127,7 +127,8 @@ Hit crossbar and count banks
   holds its share of both count tables and a coalescing buffer of six
   entries, matched on side and taxon, so a hit that matches a waiting
   entry adds to it. Five taxa in one bank and the entry being drained then
-  fit, and a read whose hits fall on at most five taxa does not back up. The
+  fit, and a read whose hits fall on at most five taxa does not back up
+  (except behind a whole-side clear, see Overflow). The
   read-modify-write takes one update a cycle and forwards in-flight updates
   to the same byte. It does not rely on the memory's read-during-write
   behaviour, which is undefined.
@@ -521,9 +522,10 @@ Throughput
   four, so the fill takes 34.2 cycles a read at five lanes and 36.2 at
   four. Five taxa of depth 8 need 8 levels x 2 cycles = 16 cycles a walk,
   and the four walk slots (two walkers, two walks each) take them in two
-  rounds of 16 cycles. With the walk start, the merge and the candidate
-  clear that is about 40 to 44 cycles. The side being filled and the side being walked
-  overlap, so a read costs the longer of the two. The testbench's workload
+  rounds of 16 cycles. With the walk start and the merge that is about 40
+  to 44 cycles. The candidate clear runs after the walk, beside the next
+  read's fill. The side being filled and the side being walked overlap, so
+  a read costs the longer of the two. The testbench's workload
   run measures 44 cycles a read at five lanes against the target of 50 (the
   sign-off's bench check).
 
@@ -546,8 +548,10 @@ Overflow
   An overflowed read is exact but slow. The side scan takes 64 cycles, and
   each counted taxon is walked, at most 120 for a 150-base read, so up to 30
   rounds of 16 cycles, then a 64-cycle clear. Such a read holds its side for
-  about 600 cycles. The throughput target covers only reads whose hits fall
-  on at most five taxa.
+  about 540 cycles. The side goes to the next read as the result leaves, and
+  that read's updates then wait in the count banks' buffers for up to 64
+  cycles, so its hits back up into the hit queues and lanes meanwhile. The
+  throughput target covers only reads whose hits fall on at most five taxa.
 
 Latency
   A hit lands at edge 10, two edges inside the specification's bound (see

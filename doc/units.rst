@@ -115,7 +115,9 @@ candidate lists), ``kmc_walk_control``, two ``kmc_walker`` and
      - out
      - no read is open (every read whose step arrived has left as a
        result), and the result queue is empty; low from the cycle after a
-       step arrives
+       step arrives. It can rise while the last read's side is still being
+       cleared. A self-test that starts then overrides the rest of the
+       clear, and leaves every count word zero.
    * - ``results_count[31:0]``
      - out
      - results taken at the port since ``rst``

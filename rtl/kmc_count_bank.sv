@@ -196,13 +196,6 @@ module kmc_count_bank
   logic [ENTRIES-1:0] drainable;
   logic [ENTRIES-1:0] drain;
   logic [1:0]         side_held;
-
-  // The next read of a walked side may start before the side's clear is done, so its updates wait here.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      side_held[s] = clear_busy && !clear_all && clear_side_q == 1'(s);
-    end
-  end
   logic               buffer_empty;
   logic               bypass;
   logic [ENTRIES-1:0] allocate;
@@ -383,6 +376,13 @@ module kmc_count_bank
   assign clear_write = clear_busy && (clear_whole_q || 7'(clear_index) < 7'(cand_count[clear_side_q]));
   assign clear_word = clear_whole_q ? clear_index : clear_key[KEY_BITS-1:3];
   assign clear_bytes = clear_whole_q ? 8'hff : 8'(1) << clear_key[2:0];
+
+  // The next read of a walked side may start before the side's clear is done, so its updates wait here.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_held[s] = clear_busy && !clear_all && clear_side_q == 1'(s);
+    end
+  end
   assign clearing = clear_busy && clear_all;
 
   always_ff @(posedge clk) begin
@@ -504,6 +504,9 @@ module kmc_count_bank
 
     // Filling and walking one side in the same cycle is a control fault.
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_read && wreq_valid && wreq_side == 1'(s)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !((fill_read || fill_write) && side_held[s]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(clear_start && clear_side == 1'(s) && (fill_read || fill_write || |(ent_valid & (s == 1 ? ent_side : ~ent_side)))));
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_write && clear_write && (clear_all || clear_side_q == 1'(s))));
   end
 
