@@ -438,24 +438,32 @@ north-west corner, and ``tck`` one at the TAP in the south band.
 Power grid
 ----------
 
-Rails run on M1 and M2 along the rows, and straps on M8 and M9 only. M9 runs
-vertically in VDD and VSS pairs of 1.6 um straps across the whole core, so
-each channel between macros has straps of both nets and no rail runs far to a
-strap. The floorplan widens each channel until a whole pair fits between its
-halos and picks the pitch (9.6 to 10.56 um) that leaves the widest west band
-(10.24 um on the floorplan of run 001). Via stacks join M9 to each rail it
-crosses and to the macros' M4 supply pins, which keeps M3 to M7 free for
-signals.
+Rails run on M1 and M2 along the rows, and straps on M8 and M9 only, so M3
+to M7 stay free for signals apart from the via stacks.
 
-M8 runs horizontally in 0.4 um straps at a pitch of 10.26 um, each centred
-on a rail of its own net. A wider strap covers rails of the other net and
-blocks their via stacks to M9, which the grid generator cannot repair
-(run 001).
+* M9 runs vertically in VDD and VSS pairs across the whole core. The
+  floorplan widens each channel until a pair of 1.6 um straps fits between
+  its halos and picks the pitch (9.6 to 10.56 um) that leaves the widest
+  west band. The grid then lays two pairs of 1.4 um straps, 1.0 um apart, in
+  each of those pitches, so the pairs repeat every 4.8 um over cells and
+  memories alike (run 014).
+* M8 runs horizontally in 0.14 um straps, VDD and VSS 0.81 um apart at a
+  pitch of 1.62 um (three row pairs), each midway between two rails, so that
+  every rail keeps its own stack to each M9 strap of its net (run 009).
+* Each rail has a one-cut stack to every M9 strap of its net that it
+  crosses, so a row meets a stack of each net every 4.8 um. The memories'
+  M4 supply pins have stacks with arrays of cuts to the M9 straps over them,
+  at a cut pitch of 0.114 um, which the V6 spacing rule needs.
 
 The bumps form a 50 um array with VDD and VSS in a checkerboard. The sixteen
 copies do not sit alike under the array, so the mesh is uniform and each
-bump lands on straps of its own net wherever a copy is placed. The drop
-analysis takes its sources at the M9 straps under each bump's pad.
+bump lands on straps of its own net wherever a copy is placed. A 16 um pad
+covers three straps of its net, and the drop analysis takes its sources on
+those straps. The sign-off solves the drop at its own load and bump
+alignment, and ``make ir-check`` solves it at 1.25 times the workload's
+power of the cells and the specified memory powers, at the sign-off's
+alignment and at the worst ones found for a copy (both mirrored, and with
+the nets swapped).
 
 Test
 ----

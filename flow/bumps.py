@@ -36,7 +36,7 @@ def straps(def_path, layer):
         return {}, None, None
     span = (min(shape[3] for shape in shapes), max(shape[4] for shape in shapes))
 
-    # The narrow straps over the memories stop at their edges and carry no pad.
+    # A strap that stops short of the height of the core carries no pad.
     found = {}
     width = None
     for net, x, size, low, high in shapes:

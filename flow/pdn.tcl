@@ -9,13 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # midway between two rails, so that every rail keeps its own via stack to each M9 strap of its net. A
 # rail under an M8 strap got a single stack to it over its whole length. Stacks to the rails are one
 # cut wide, so that M3 to M7 lose only a track or two under each strap.
+# The M9 pairs repeat GRID_STRAP_PAIRS times in each of the floorplan's pitches. The floorplan keeps
+# room for one pair of its own wider straps clear of the row ends in every channel, and the pair of the
+# grid lies inside that room. The pairs between them lie over memories and row ends alike.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $::env(RAIL_STRAP_WIDTH) -spacing $::env(RAIL_STRAP_SPACING) \
     -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width $::env(STRAP_WIDTH) -spacing $::env(STRAP_SPACING) \
-    -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_STRAP_SPACING) \
+    -pitch [expr {$strap_pitch / $::env(GRID_STRAP_PAIRS)}] -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}
 # Wider arrays between the straps break the cut spacing of the top vias.
@@ -30,17 +33,10 @@ pdngen -reset
 # MEMORY GRID
 # Each memory's M4 pins get stacks to every M9 strap over them, with arrays of cuts on M5 to M7. The
 # stacks of pins under an M8 strap of the other net are left out. No halo: the rows already stop short
-# of the memories.
-# The memories have no rails, so narrow M9 pairs are added over them at a fine pitch, and the narrow
-# straps also join the core's M8 straps that cross the memory. Under 0.5 um wide they need only 40 nm
-# to each other, but a micron to the 1.6 um core straps, and pdngen drops every narrow strap that comes
-# closer to one. The offset counts from each memory's own west edge, so the pitch is kept fine to leave
-# at least one narrow pair between two core pairs over every column.
+# of the memories. The core's M9 pairs leave no room over the memories for straps of their own.
 define_pdn_grid -name core_wires -existing
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
     -halo {0 0 0 0}
-add_pdn_stripe -grid memories -layer M9 -width $::env(MEMORY_STRAP_WIDTH) -spacing $::env(MEMORY_STRAP_SPACING) \
-    -pitch $::env(MEMORY_STRAP_PITCH) -offset $::env(MEMORY_STRAP_OFFSET)
 # The cut arrays of these stacks keep a pitch of 0.114 um: the default packs the V6 cuts 34 nm apart
 # where the technology needs 45 nm, and V8 needs the wider pitch itself.
 add_pdn_connect -grid memories -layers {M4 M9} -max_rows $::env(MEMORY_VIA_ROWS) \

@@ -20,3 +20,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-whole-sign-off,detailed route,47.1,0.0,10.2,0,0,17003
 013-eco-stage-default-margins,eco,30.1,0.0,10.3,0,0,not read
 013-eco-stage-larger-margins,eco,39.5,0.0,21.9,7,0,not read
+014-peak-drop-grid,detailed route,48.8,0.0,10.0,0,0,17217
