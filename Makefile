@@ -213,9 +213,12 @@ views-check:
 # SIGN-OFF
 # The whole sign-off of the routed layout, which reads the files named in signoff/kmc_engine.toml.
 # The project's own scripts run after it, each whatever the others gave, and any failure fails the target.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 	status=0; \
-	signoff run signoff/kmc_engine.toml || status=1; \
+	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-layout check-constraints checks scan-shift-final ir-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -447,9 +447,12 @@ to M7 stay free for signals apart from the via stacks.
   west band. The grid then lays two pairs of 1.4 um straps, 1.0 um apart, in
   each of those pitches, so the pairs repeat every 4.8 um over cells and
   memories alike (run 014).
-* M8 runs horizontally in 0.14 um straps, VDD and VSS 0.81 um apart at a
-  pitch of 1.62 um (three row pairs), each midway between two rails, so that
-  every rail keeps its own stack to each M9 strap of its net (run 009).
+* M8 runs horizontally in 0.14 um straps, each midway between two rails, so
+  that every rail keeps its own stack to each M9 strap of its net (run 009).
+  Two VDD and two VSS straps lie in every six rail gaps (1.62 um), because
+  the west and south bands, far from the bumps at the worst alignments, draw
+  their current sideways through M8 (run 014). The memories' stacks that an
+  M8 strap of the other net covers are left out.
 * Each rail has a one-cut stack to every M9 strap of its net that it
   crosses, so a row meets a stack of each net every 4.8 um. The memories'
   M4 supply pins have stacks with arrays of cuts to the M9 straps over them,

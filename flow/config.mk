@@ -34,9 +34,10 @@ export IO_PLACER_V = M5
 # sizes the channels for pairs of STRAP_WIDTH straps. The grid lays GRID_STRAP_PAIRS pairs in each of
 # its pitches (4.8 um apart at 9.6 um), so that a rail meets a stack of its net twice as often. Straps
 # of 1.0 um and wider need 1.0 um to each other, and 1.4 um is the widest that then fills the pitch.
-# M8 pairs lie midway between rails: offsets name strap centres, the VSS strap sits between the fifth
-# and sixth rails, and pitch and centre spacing are whole numbers of rows. 0.14 um leaves the rails'
-# stack pads on M8 their 40 nm spacing.
+# M8 pairs lie midway between rails, two pairs in every six rail gaps: offsets name strap centres, the
+# VSS straps sit between the fifth and sixth and between the third and fourth rails, and pitch and
+# centre spacing are whole numbers of rows. 0.14 um leaves the rails' stack pads on M8 their 40 nm
+# spacing.
 export STRAP_WIDTH = 1.6
 export STRAP_SPACING = 1.0
 export STRAP_PITCH = 10.08
@@ -48,6 +49,7 @@ export RAIL_STRAP_WIDTH = 0.14
 export RAIL_STRAP_SPACING = 0.67
 export RAIL_STRAP_PITCH = 1.62
 export RAIL_STRAP_OFFSET = 1.215
+export RAIL_STRAP_OFFSET_SECOND = 0.675
 export MEMORY_VIA_ROWS = 2
 export MEMORY_VIA_COLUMNS = 4
 

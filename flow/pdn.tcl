@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, M9 pairs at a uniform pitch and narrow M8 pairs across them. Every M8 strap lies
 # midway between two rails, so that every rail keeps its own via stack to each M9 strap of its net. A
 # rail under an M8 strap got a single stack to it over its whole length. Stacks to the rails are one
-# cut wide, so that M3 to M7 lose only a track or two under each strap.
+# cut wide, so that M3 to M7 lose only a track or two under each strap. The M8 pairs fill two of every
+# three rail gaps, because the west and south bands, far from the bumps at the worst alignments, draw
+# their current sideways through M8.
 # The M9 pairs repeat GRID_STRAP_PAIRS times in each of the floorplan's pitches. The floorplan keeps
 # room for one pair of its own wider straps clear of the row ends in every channel, and the pair of the
 # grid lies inside that room. The pairs between them lie over memories and row ends alike.
@@ -17,6 +19,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $::env(RAIL_STRAP_WIDTH) -spacing $::env(RAIL_STRAP_SPACING) \
     -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(RAIL_STRAP_WIDTH) -spacing $::env(RAIL_STRAP_SPACING) \
+    -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET_SECOND)
 add_pdn_stripe -grid core -layer M9 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_STRAP_SPACING) \
     -pitch [expr {$strap_pitch / $::env(GRID_STRAP_PAIRS)}] -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -272,3 +272,49 @@ Still open
   now lie across the edges of every memory column.
 - The grid trials ran on the rebuild's placement and were not routed. There, pdngen placed some
   memory stacks differently from the flow, which builds the grid before placement.
+
+Second M8 pair
+--------------
+
+The figures above used the cell powers of the whole workload run. The sign-off now counts the
+workload's steady part only (run 016), whose cells draw about half as much again, and on the
+gated layout with this grid ``make ir-check`` then read 3.32% on VDD at the mirrored alignment
+(9 of 10 alignments passed). The worst points were leaf clock buffers at the west edge of the
+core, and the drop map showed the whole south-west quarter at 15 to 21 mV, rising by about
+10 mV from the nearest VDD bump at (104, 52) um westwards. That is sideways current in M8, which
+had one 0.14 um strap of each net in every six rail gaps.
+
+A second M8 pair now fills two more of the six gaps (offset 0.675 um), which doubles each net's
+M8 and keeps every rail's stacks. Over the memories the new straps cover more of the memories'
+stacks, which the lower memory power since the clock gates can spare. Same netlist, steady-part
+cell powers of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - alignment / net
+     - one M8 pair (mV, %)
+     - two M8 pairs (mV, %)
+   * - signoff VDD / VSS
+     - 10.46 (1.66) / 10.73 (1.70)
+     - 9.46 (1.50) / 10.20 (1.62)
+   * - worst VDD / VSS
+     - 16.45 (2.61) / 15.35 (2.44)
+     - 13.12 (2.08) / 12.67 (2.01)
+   * - mirror VDD / VSS
+     - 20.89 (3.32) / 14.31 (2.27)
+     - 17.78 (2.82) / 11.88 (1.89)
+   * - worst_swapped VDD / VSS
+     - 16.25 (2.58) / 16.51 (2.62)
+     - 14.22 (2.26) / 12.67 (2.01)
+   * - mirror_swapped VDD / VSS
+     - 17.44 (2.77) / 17.80 (2.83)
+     - 13.92 (2.21) / 15.64 (2.48)
+   * - sign-off ir VDD / VSS (3% of 0.7 V)
+     - 1.39% / 1.70%
+     - 1.59% / 2.55%
+
+Every alignment now passes. The sign-off's VSS drop rose at the count memory CA1, whose VSS
+stacks the new straps partly cover; it stays under 3%. The detailed route ended with no marker,
+and the ECO stage added 421 hold buffers (hold at FF from 9.7 to 12.6 ps in the flow's timing).
+DRC and LVS of this grid run only in the whole sign-off (run 017).
