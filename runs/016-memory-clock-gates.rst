@@ -120,6 +120,31 @@ report: setup +36.5 ps, hold +10.4 ps, no router marker; the equivalence
 check, the four-state reset check, the scan shift, the layout check and the
 constraint check passed on its placed netlist.
 
+Mutants
+-------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit 51d3642 (bench 17 of 17,
+coverage passed) caught 25 of 30 over all modules against 26, with one more proved equivalent and
+replaced, and 17 of 20 in control logic. Mutant 3 of the ring bridge is now caught by the ring
+run. The survivors:
+
+.. code-block:: text
+
+   6   rtl/kmc_read_tracker.sv:89: bit 7 of 'outstanding[s] + ...' stuck at 0
+   9   rtl/kmc_sram_64x64.sv:63: ...g_side[0].u_table.u_read_gate.enable stuck at 1 at pin ren_in
+   12  rtl/kmc_mbist.sv:66: u_mbist.pending stuck at 1 in 'rst || pending' (clock gate enable)
+   19  rtl/kmc_table_bank.sv:39: u_probe_path.g_bank[1].u_bank.memory_addr[4] inverted
+   23  rtl/kmc_clock_gate.sv:9: ...u_read_gate.test_enable stuck at 1 at pin SE
+
+The configuration sets ``patience = 10``. The proofs still ran under ``prlimit --cpu=20`` and
+the set-aside analysis under ``--cpu=18``, and a run with ``patience = 100`` (scratch copy of
+the configuration) gave the same limits and the same five survivors. The analysis of 12 and 19
+was cut off in its pdr search after about 13 s. For 9 and 23 it ended at once, because the
+memory's clock pin now toggles while the port is idle behind the opened gate, which it does not
+set aside. None of the four changes anything but idle clock and read activity or a consistent
+address mapping, so no port can show it. Mutant 6 needs 128 k-mers of a side in flight, where
+the credits allow about 48. The row in the pending list starts with 'tool:'.
+
 Not checked here
 ----------------
 
