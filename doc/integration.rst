@@ -9,19 +9,18 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the last whole sign-off (run 012) and from the
-hand-off views of run 015, which were written from a layout rebuilt with the
-scripts of run 012 (the same 46,194 placed cells). A change under way gates
-each memory's clock with its enables. It changes the clock tree, the
-memories' power and the drop, so every figure below that names run 012 or
-run 015 will be refreshed from the final sign-off.
+The figures come from the final layout, which the ECO stage wrote and the
+whole sign-off of run 017 checked, and from the hand-off views written from
+that layout. The layout has the memory clock gates, the fixed outline and the
+grid of M9 pairs every 4.8 um with two M8 pairs in every six rail gaps.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed layout into
+``make views`` writes the hand-off views from the ECO stage's database into
 ``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
-back with OpenROAD, OpenSTA and KLayout (run 015).
+back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
+(run 017).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ back with OpenROAD, OpenSTA and KLayout (run 015).
      - contents
    * - GDS
      - ``kmc_engine.gds``
-     - the routed layout merged with the standard cells' layouts. The
+     - the final layout merged with the standard cells' layouts. The
        memories have no layout in the kit and stay empty cells
        (``fakeram_256x128``, ``fakeregfile_64x64``)
    * - LEF
@@ -45,7 +44,8 @@ back with OpenROAD, OpenSTA and KLayout (run 015).
        ``ring_clk`` and ``tck``
    * - netlist
      - ``kmc_engine.v``
-     - the scan-inserted netlist as routed, without taps and fillers
+     - the scan-inserted netlist of the final layout, without taps and
+       fillers
    * - chain order
      - ``kmc_engine_scan_chains.txt``
      - one block a chain with its ports, length and lockup latches
@@ -54,11 +54,11 @@ back with OpenROAD, OpenSTA and KLayout (run 015).
      - parasitics, one file per corner
    * - SDC
      - ``kmc_engine_func.sdc``, ``_shift``, ``_capture``, ``_bist``
-     - each mode's constraints as the routed block reads them, as plain SDC
+     - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. The SDC files name objects of that netlist only and
-source nothing.
+memory views of the kit. It has 46,924 instances, 14 of them memories. The
+SDC files name objects of that netlist only and source nothing.
 
 Outline and pins
 ----------------
@@ -67,7 +67,7 @@ The block is 229.824 x 143.640 um (33,011.9 um2) with its origin at the
 lower left corner, and the core sits 2.16 um inside the outline. Signal pins
 are 0.024 x 0.084 um shapes that touch the outline, on M4 on the west and
 east edges and on M5 on the south and north edges. Positions below are pin
-centres along the edge, taken from the routed DEF of run 015.
+centres along the edge, taken from the final DEF of run 017.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +82,12 @@ centres along the edge, taken from the routed DEF of run 015.
        ``rd_valid``, ``rd_last``, ``rd_ready``
      - M4
      - 154
-     - y 34.188 to 62.892
+     - y 33.612 to 62.316
    * - east
      - ``res_data[63:0]``, ``res_valid``, ``res_ready``
      - M4
      - 66
-     - y 49.836 to 56.364
+     - y 44.076 to 56.364
    * - north
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
      - M5
@@ -97,12 +97,12 @@ centres along the edge, taken from the routed DEF of run 015.
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - M5
      - 34
-     - x 4.524 to 189.516
+     - x 3.852 to 216.396
    * - south
      - ``tck``, ``trst_n``, ``tdi``, ``tms``, ``tdo``
      - M5
      - 5
-     - x 92.556 to 120.684
+     - x 114.060 to 121.548
    * - south
      - ``clk``, ``rst_n``
      - M5
@@ -114,10 +114,14 @@ edge, so neighbouring copies chain along their north edges.
 
 The abstract covers M1 to M8 whole, because the block's signals use M1 to M7
 and its supply straps M8, so chip wiring goes around the block. On M9 it
-shows VDD and VSS as 24 straps each, 1.6 um wide and running the core's
-height (at least y = 2.15 to 141.49 um). VSS straps are centred at
-x = 3.78 + 9.6k um and VDD straps at x = 6.38 + 9.6k um (k = 0 to 23). The
-narrow straps over the memories are M9 obstructions and no bump site.
+shows VDD and VSS as 47 straps each, 1.4 um wide and running the core's
+height (y = 2.15 to 141.49 um). The straps stand in VDD and VSS pairs every
+4.8 um, with VSS straps centred at x = 3.78 + 4.8k um and VDD straps at
+x = 6.18 + 4.8k um (k = 0 to 46). The 1.0 um spaces between the straps are
+covered by one M9 obstruction from x = 3.08 to 227.68 um, so nothing of the
+chip may be routed over the block on M9 either. A 16 um pad covers three
+straps of its own net and three or four of the other, so the bump's via
+stack must connect only to the straps of its own net under the pad.
 
 Clocks and modes
 ----------------
@@ -172,9 +176,16 @@ behind two-flop synchronizers and are bounded to 1 ns without hold.
      - 1 ns
      - scan capture at core speed
 
-The clock tree of run 012 had 213 ps of insertion delay, 14.0 ps of skew and
-27 ps of clock slew. The timing models carry the insertion delay of each
-clock, so a chip tree balanced to the models meets the block's own.
+At the sign-off of the final layout the clock tree has 224 ps of insertion
+delay to the registers of ``clk`` at SS, 11.8 ps of skew and 27.9 ps of
+clock slew at TT. ``ring_clk`` and ``tck`` arrive at 144 ps and 145 ps at
+SS. The memories are clocked ahead of the registers on purpose, by about
+their hold time. Their clock pins, behind the memory clock gates, arrive
+45.1 to 48.8 ps before the registers' mean at SS and 29.7 to 36.0 ps before
+it at FF (the ECO stage's clock report of run 017).
+
+The timing models carry the insertion delay of each clock, so a chip tree
+balanced to the models meets the block's own.
 
 Port budgets and drivers
 ------------------------
@@ -233,6 +244,11 @@ two copies. The chip must time each ring hop and each TAP hop from one copy
 to the next with the copies' timing models, its own wire and the clock skew
 between the copies.
 
+The final layout meets the budgets in every mode and corner. The sign-off of
+run 017 reads a worst setup slack of 57.1 ps (func at SS) and a worst hold
+slack of 12.4 ps (FF). The tightest output is ``rd_ready``, with 92.8 ps of
+setup slack at SS.
+
 Resets
 ------
 
@@ -248,7 +264,7 @@ Resets
        register and self-test, then clears both count tables in 64 cycles.
        Table contents are kept
    * - ``ring_rst_n``
-     - 40 ns
+     - 40 ns (four ``ring_clk`` cycles)
      - the ring node and the fetch buffer
    * - ``trst_n``
      - 20 ns (one ``tck`` cycle)
@@ -259,13 +275,21 @@ specification (kmc_engine interface, section Resets) gives what the other
 domains see. ``rst_n`` and ``ring_rst_n`` pass through two-flop synchronizers
 of their own clocks on both edges, so ``clk`` and ``ring_clk`` must run while
 they are held and for two cycles after. Samples at the first two rising
-edges after a reset pin changes are still handled as before the change. A
-ring node in reset drops the words that reach it, which cuts the ring for
+edges after a reset pin changes are still handled as before the change.
+``rd_ready`` stays low after ``rst_n`` rises until the 64-cycle clear has
+ended.
+
+A ring node in reset drops the words that reach it, which cuts the ring for
 every copy after it, so the chip should reset the ring nodes together and
 send the first frame so that its first word reaches each copy at the third
 ``ring_clk`` edge after the reset rises, or later. The chip's test controller
 should keep ``trst_n`` high for one ``tck`` cycle after an update that asks
 for a snapshot or a self-test, because the request may be dropped otherwise.
+
+The testbench of run 017 held each reset for exactly its minimum length, in
+traffic and in groups, with the three clocks at their real periods and
+phases drawn from each run's seed. ``ring_rst_n`` was sampled low at exactly
+four ``ring_clk`` edges.
 
 Register ring
 -------------
@@ -281,14 +305,31 @@ length of the ring.
 
 The target sets reply bit 0 when it takes a write or a read and bit 1 when it
 refuses one. A copy refuses while its previous write or read is still being
-carried out (about 11 ring cycles after a write, as the testbench found),
-while ``rst_n`` is asserted or the count tables are being cleared, and while
-a self-test is pending or running. A refused command has no effect, and the
-host reads the reply bits when the frame returns and sends the command
-again. A fetch is never refused. A command taken just before a core reset is
-carried out after it, but one taken while ``rst_n`` and ``ring_rst_n``
-overlap can be lost, so a host that resets either side repeats its last
-command once both are out of reset.
+carried out, while ``rst_n`` is asserted or the count tables are being
+cleared, and while a self-test is pending or running. A refused command has
+no effect, and the host reads the reply bits when the frame returns and
+sends the command again. A fetch is never refused.
+
+A write keeps a copy busy for a short while. In the testbench's ring run of
+run 017 the host sent each frame of a table reload as soon as the last write
+was taken, one frame every nine ring cycles. Each write was refused once and
+taken on its repeat (645 refusals for the 645 words). With three idle ring
+cycles after each write, as in the other runs, no command was refused. A
+copy is therefore busy for more than 9 and at most 12 ring cycles after it
+takes a write, unless the core holds the command longer (a parent table
+write waits until no walk runs). On the chip the reply word of a frame
+returns to the host 22 ring cycles after the frame's first word left it, so
+a host that waits for each reply before it sends the next command to the
+same copy meets this refusal only behind such a held write.
+
+A command taken just before a core reset is carried out after it, but one
+taken while ``rst_n`` and ``ring_rst_n`` overlap can be lost, so a host that
+resets either side repeats its last command once both are out of reset.
+
+Clearing the run bit of the control register closes the read port at once,
+also within a read. ``rd_ready`` falls, and no further beat is taken until
+the bit is set again. A self-test asked for in that state waits until the
+run bit is set and the read's last beat has been taken.
 
 Test access port
 ----------------
@@ -313,6 +354,11 @@ The scan ports of the sixteen copies are separate, 16 chains a copy.
 Power
 -----
 
+The sign-off counts the power of the workload run (``+test=workload``) over
+its steady part only, from 84,580 to 88,391 ns, where reads follow each other
+at 43 cycles a read. The table loads and the drain around it are left out.
+The memories are counted at their Liberty power alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -320,18 +366,18 @@ Power
      - value
      - source
    * - workload power of one copy at TT
-     - 87.6 mW
-     - sign-off of run 012
+     - 40.1 mW
+     - sign-off of run 017
    * - of it in the fourteen memories
-     - 74.8 mW
-     - sign-off of run 012
+     - 20.7 mW
+     - sign-off of run 017
    * - of it in the standard cells
-     - 12.8 mW
+     - 19.4 mW
      - the two lines above
-   * - 256 x 128 memory, Liberty
+   * - 256 x 128 memory, Liberty, clocked every cycle
      - 2.82 mW
      - the kit's Liberty at 1.0 GHz
-   * - 64 x 64 memory, Liberty
+   * - 64 x 64 memory, Liberty, both ports clocked every cycle
      - 5.51 mW
      - the kit's Liberty at 1.0 GHz
    * - 256 x 128 memory, specified
@@ -341,24 +387,23 @@ Power
      - 0.6 mW
      - specification
 
-The Liberty figures are 1.345 pJ on each edge of each memory clock, with
-the clock running every cycle, and 128.9 uW of leakage. The count memory
-(64 x 64) has a read and a write clock and so draws twice the clock power of
-the larger memory. The sign-off of run 012 counted each memory at its
-Liberty power plus the specified figure (6 x 4.32 + 8 x 6.11 = 74.8 mW).
-Later sign-offs count the Liberty power alone, and once the memory clocks
-are gated by their enables the memories draw clock power only on the cycles
-that access them. The workload figures will therefore fall, and the chip
-should take them from the final sign-off.
+The Liberty view charges 1.345 pJ on each edge of a memory's port clock and
+128.9 uW of leakage. Each port clock now runs through a clock gate that its
+port's enable opens, so a memory draws clock power only on the cycles that
+access it, and the Liberty figures above are the most it can draw. At the
+workload's activity the fourteen memories draw 20.7 mW by the Liberty view,
+against 13.8 mW at the specified figures (6 x 1.5 + 8 x 0.6 mW). Sixteen
+copies draw 642 mW at TT on this workload. The activity comes from a
+simulation without cell delays, so glitch power is left out, and the
+memories' figures rest on their typical view alone.
 
 Supply grid and IR drop
 -----------------------
 
 The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
-vertically at a pitch of 9.6 um and on M8 horizontally, so that the sixteen
-copies can sit anywhere under the 50 um bump array. Each bump must land on M9
-straps of its own net. A 16 um pad covers straps of both nets, so the bump's
-via stack must connect only to the straps of its own net under the pad.
+vertically every 4.8 um and on M8 horizontally (two pairs in every six rail
+gaps), so that the sixteen copies can sit anywhere under the 50 um bump
+array. Each bump must land on M9 straps of its own net.
 
 The limit is 3% of 0.63 V (18.9 mV) per rail, counted from the M9 straps
 under the bumps to the cells, at 1.25 times the peak power of the sustained
@@ -367,13 +412,15 @@ flat level, so it takes the whole limit. The bumps, the package and any chip
 grid above the straps come on top.
 
 We assume the bump array as the sign-off reads it: bumps at a 50 um pitch
-through (25, 25) um of the block, 16 um pads and VDD and VSS in a
-checkerboard, which puts 8 VDD and 7 VSS bumps over the block. The worst
-alignment that ``flow/bumps.py`` finds on the run 015 layout has a bump at
-(3, 2) um and only 4 bumps of each net over the
-block, with points up to 111 um from the nearest bump of their net. The
-project's analysis also takes its mirror image and both with the nets
-swapped.
+through (25, 25) um of the block, with a VDD bump there, 16 um pads and VDD
+and VSS in a checkerboard. That puts 8 VDD and 7 VSS bumps over the block,
+and no point of the core lies more than 53.7 um from a VDD bump or 74.8 um
+from a VSS bump. The sign-off feeds the grid at the 242 VDD and 220 VSS
+points where these pads cover straps of their own net. The worst alignment
+that ``make ir-check`` finds on the final layout has a bump at (27, 2) um and
+only 4 bumps of each net over the block, with points up to 111.7 um from the
+nearest bump of their net. The check also takes its mirror image and both
+with the nets swapped.
 
 .. list-table::
    :header-rows: 1
@@ -383,24 +430,32 @@ swapped.
      - VSS
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
-     - 5.60%
-     - 5.82%
-     - run 012
+     - 1.59% (11.1 mV)
+     - 2.55% (17.8 mV)
+     - run 017
    * - project's check, sign-off's alignment
-     - 2.50% (15.77 mV)
-     - 2.72% (17.12 mV)
-     - run 012
-   * - project's check, worst alignment (mirrored, nets swapped)
-     -
-     - 3.85% (24.23 mV)
-     - runs 011 and 012
+     - 1.50% (9.46 mV)
+     - 1.62% (10.20 mV)
+     - run 017
+   * - project's check, worst alignment
+     - 2.08% (13.12 mV)
+     - 2.01% (12.67 mV)
+     - run 017
+   * - project's check, worst of its ten cases
+     - 2.82% (17.78 mV), mirrored
+     - 2.48% (15.64 mV), mirrored with nets swapped
+     - run 017
 
-The project's check (``make ir-check``) loads the cells at 1.25 times their
-power in the sign-off's power report and the memories at 1.25 times their
-specified power. Seven of its ten alignment and net cases are over 3%, so the
-block does not meet the limit at every alignment. Chip integration should
-align each copy's bumps as the sign-off assumes where it can, and otherwise
-allow for up to 24.2 mV on VSS inside the block.
+The sign-off loads the grid with the workload power above, the memories at
+their Liberty power, and reads its worst drop at a count memory
+(``u_count_path.g_bank[1].u_bank.g_side[0].u_table.u_macro``). The project's
+check (``make ir-check``) loads the cells at 1.25 times their power in the
+sign-off's power report and the memories at 1.25 times their specified
+power, 41.55 mW in all, 17.25 mW of it in the memories. All ten alignment
+and net cases are under 3%, so the block meets the limit at every alignment
+the check takes, with at least 1.1 mV to spare. Its worst points are leaf
+clock buffers in the west of the core (``clkbuf_leaf_17_clk`` at
+(3.46, 47.79) um and ``clkbuf_leaf_26_clk`` at (25.49, 48.06) um).
 
 Limits of the views
 -------------------
@@ -428,11 +483,17 @@ Limits of the views
   this layout alone. The SDC views keep the budgets' driving cell, which the
   timing models leave out.
 
-Open items
-----------
+Not run
+-------
 
-* The block does not meet the drop limit at every bump alignment (see
-  Supply grid and IR drop).
-* The memory clocks are being gated by their enables. The views, the power
-  and drop figures and the clock tree figures will be written again from
-  the final sign-off.
+* The timing models were not compared arc by arc with flat timing, and no
+  chip top was routed with the abstract.
+* The sign-off's DRC ran on 69 of the 345 windows it draws over the block.
+  ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The kit has no antenna rules.
+* The drop was analysed statically. No dynamic drop was computed.
+* No scan pattern was generated or simulated from the chain order file.
+
+The whole sign-off of run 017 passed every check but the mutant count, which
+is open at 25 of 30 mutants caught. That check concerns the testbench and
+changes nothing in the views.

@@ -3,11 +3,10 @@ kmc_engine test descriptions
 
 Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
-kmc_engine interface, sections Test access port, Scan and Resets, and the
-figures below come from the RTL, from that specification and from named runs.
-Run 012 is the last whole sign-off. Run 015 wrote and read back the hand-off
-views from a layout rebuilt with the scripts of run 012, which has the same
-46,194 placed cells.
+kmc_engine interface, sections Test access port, Scan and Resets. The figures
+below come from the RTL, from that specification and from the final layout,
+which the whole sign-off of run 017 checked and from which the hand-off views
+were written.
 
 Test access port
 ----------------
@@ -133,8 +132,10 @@ read over the TAP:
    finished (64 ``clk`` cycles after the reset ends).
 #. Run ``clk`` at 1.0 GHz and ``tck`` at 50 MHz. ``ring_clk`` is not needed
    while no ring command is open. Hold ``res_ready`` high, or the engine
-   waits until every result has left, and end any read on the port with its
-   ``rd_last`` beat.
+   waits until every result has left. End any read on the port with its
+   ``rd_last`` beat, and leave the run bit set until that beat is taken,
+   because a clear run bit closes the port within a read and the test then
+   waits.
 #. Shift 0b0011 (MBIST_START) into the instruction register. The request is
    made at Update-IR.
 #. Wait in Run-Test/Idle with ``trst_n`` high for at least 131 ``tck``
@@ -145,7 +146,7 @@ read over the TAP:
    cycles. The test has ended when bit 0 is set and bit 1 is clear.
 
 The bench measures 2,561 core cycles from the first operation to the last
-compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 012),
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 017),
 against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
@@ -238,8 +239,8 @@ Shift is timed at 10 ns with ``clk`` and ``ring_clk`` as one waveform. The
 scan inputs and outputs have 5 ns outside the block in shift (the scan row
 of the port budgets in kmc_engine plan). Each chain holds its ``ring_clk``
 flops first, next to ``scan_in``, then its ``clk`` flops. Where a chain
-changes clock, a lockup latch (DLLx1) on the launching ``ring_clk`` is
-transparent while that clock is low and holds the bit through the high
+changes clock, a lockup latch (DLLx1 or DLLx2) on the launching ``ring_clk``
+is transparent while that clock is low and holds the bit through the high
 phase. It adds no shift cycle. Every scan flop passes its inverted output
 (QN) to the next scan input, so a bit comes out of ``scan_out[k]`` inverted
 when the chain has an odd length.
@@ -250,34 +251,35 @@ only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 015, routed layout)
+.. list-table:: Chains (run 017, final layout)
    :header-rows: 1
 
    * - chains
      - scan flops each
      - lockup latches
-   * - 0, 2, 4, 14
+   * - 0, 2, 13, 14
      - 466
      - none
    * - 15
      - 467
      - none
-   * - 1, 3, 6 to 9, 11 to 13
+   * - 1, 3 to 6, 8 to 12
      - 466
      - one
-   * - 5, 10
+   * - 7
      - 467
      - one
 
-The chains hold 7,459 scan flops, 248 of them on ``ring_clk``, and 11 lockup
+The chains hold 7,458 scan flops, 248 of them on ``ring_clk``, and 11 lockup
 latches. One load takes 467 shift cycles, 4.67 us at 100 MHz.
 
 Chain order file
 ~~~~~~~~~~~~~~~~
 
 ``make views`` writes ``kmc_engine_scan_chains.txt`` among the hand-off
-views. It traces each chain in the routed database, through the buffers and
-inverter pairs that repair put on it, and gives one block a chain:
+views. It traces each chain in the final database, written by the ECO stage,
+through the buffers and inverter pairs that repair put on it, and gives one
+block a chain:
 
 .. code-block:: text
 
@@ -299,3 +301,9 @@ the number of shift cycles. Each line gives the instance as in the hand-off
 netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
+
+On the final layout (run 017) the file lists the same cells in the same
+order as the stitch of the placed design, and ``make views-check`` found
+every cell it names in the hand-off netlist with that cell. The scan shift
+simulation of the final netlist passed with that order. No pattern was
+generated or simulated from the file itself.

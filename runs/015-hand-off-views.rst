@@ -145,3 +145,77 @@ Not checked
   shift ran on it. ``make scan-shift-final`` shifts the stitched order.
 - The views will be written again once the memory clocks are gated by their
   enables, and the figures above then change.
+
+Final layout
+------------
+
+Both targets ran again on the final layout of run 017, with the memory clock
+gates, the fixed outline, the grid of run 014 and the ECO stage's 421 hold
+buffers, on two threads while the sign-off ran. ``make views`` took about a
+minute and was told to take the layout files as they stood, so that it could
+not rebuild what the sign-off was reading. ``make views-check`` took four
+minutes. Every view was read, all four modes passed, the GDS passed, and the
+copy with the false path to a missing pin failed as it must.
+
+.. code-block:: text
+
+   views: kmc_engine.lef, block kmc_engine of 229.824 x 143.640 um
+   views: VDD, 47 straps on M9
+   views: VSS, 47 straps on M9
+   views: 331 signal pins, south 41, west 154, east 66, north 70
+   views: obstructions on M1 M2 M3 M4 M5 M6 M7 M8 M9, 68 of them on M9
+   views: rd_ready from its clock, slow 444.93, fast 173.40
+   views: kmc_engine has 46924 instances, 14 of them memories
+   views: chain order names 7458 scan flops and 11 lockup latches of the netlist
+   views: 606 drivers without parasitics, 606 of them without loads
+   views: without layout, as abstracts: fakeram_256x128 (6), fakeregfile_64x64 (8)
+   views: extent 0.000 0.000 229.824 143.640 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of run 012, rebuilt
+     - final layout, run 017
+   * - supply pins on M9
+     - 24 straps of 1.6 um each
+     - 47 straps of 1.4 um each
+   * - M9 obstructions
+     - 80 narrow memory straps
+     - one over the strap field, 67 stubs at the straps' ends
+   * - netlist instances
+     - 46,208
+     - 46,924
+   * - chain order
+     - 7,459 flops, 11 lockup latches
+     - 7,458 flops, 11 lockup latches
+   * - drivers without parasitics, all unloaded
+     - 638
+     - 606
+   * - GDS cells
+     - 287
+     - 284
+   * - func, SS setup and hold (ps)
+     - 35.8, 27.3
+     - 49.6, 32.3
+   * - func, FF setup and hold (ps)
+     - 298.8, 10.3
+     - 294.3, 12.6
+   * - shift, SS and FF setup (ps)
+     - 755.4, 888.4
+     - 796.0, 906.0
+
+The narrow M9 straps over the memories went with the grid of run 014. The
+abstract now gives the 1.0 um spaces between the supply straps as one M9
+obstruction from x = 3.08 to 227.68 um over the core's height, and 67 short
+pieces (1.4 x 0.031 um) where VSS straps reach beyond the pin shapes at
+their ends. The check takes these, since it asks only that M1 to M8 be
+covered whole and that obstructions lie on M1 to M9 alone. The traced chain order lists
+the same cells in the same order as the stitch, and the sign-off of the same
+layout read 57.1 ps of setup and 12.4 ps of hold slack.
+
+Still not checked on the final views: the timing models against flat timing
+arc by arc (the writer again warned that they leave out exceptions given
+with ``-through`` or ``-to``), a top routed with the abstract, and a scan
+shift from the chain order file itself. ``make scan-shift-final`` passed on
+the final netlist with the stitched order.

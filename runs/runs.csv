@@ -22,3 +22,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013-eco-stage-larger-margins,eco,39.5,0.0,21.9,7,0,not read
 014-peak-drop-grid,detailed route,48.8,0.0,10.0,0,0,17217
 014-peak-drop-grid-second-m8,eco,42.9,0.0,12.6,2,0,not read
+017-whole-sign-off,eco,57.1,0.0,12.4,2,0,17037
