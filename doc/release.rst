@@ -63,3 +63,18 @@ From a clean checkout, with ``build/`` linked to a scratch folder:
 
 Verdict
 -------
+``signoff run signoff/kmc_engine.toml --release`` ran on commit 7fb5f15,
+whose build is that of run 017 (the commits after 8200876 change documents
+and run records only), and ended as follows:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL kmc_engine (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release an open item fails, so the verdict is SIGNOFF FAIL on the mutant
+count alone. Every other check passed, and the figures of ``runs/signoff.csv``
+matched the layout (record, 20 of 20). Release 1.0 is therefore cut from a
+block that is not signed off, with the mutant count as its one open item.
