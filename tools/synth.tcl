@@ -40,6 +40,10 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
+# Enables of register groups become clock gates of the kit's gate cell. The test enable that the cell
+# leaves tied is joined to the scan enable by the floorplan.
+set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS) -max_bits $env(CLOCK_GATE_MAX_BITS)
+
 # The stages guide the equivalence check. Those of an earlier run go first, so that none is taken for
 # this run's.
 file delete -force $env(SYNTH_DIR)/stages
