@@ -41,7 +41,7 @@ all: place check-layout gds picture
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: FORCE
-	$(call inputs,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/config.mk,$(SYNTHESIS_VERSION) LANES=$(LANES) $(DONT_USE_CELLS))
+	$(call inputs,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/config.mk,$(SYNTHESIS_VERSION) LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -f $@

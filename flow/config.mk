@@ -11,6 +11,13 @@ export LANES ?= 5
 # frees HOLD_CELLS.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 export HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+# Register enables become clock gates of the kit's gate cell. A gate takes about as much clock power
+# as one register's clock pin, so it needs at least 4 bits behind it to pay. At most 32 bits hang on
+# one gate, so the words of 60 to 128 bits (probe windows, beat buffer, result entries) take several
+# gates on one enable and each gate drives one cluster of the tree.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS = 4
+export CLOCK_GATE_MAX_BITS = 32
 
 # FLOORPLAN
 # The outline was sized once, at RTL freeze, as the 1.6:1 rectangle whose core holds the frozen

@@ -40,3 +40,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 dict for {kind count} $left { puts "scan: left out $count on $kind" }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. They join the net of the
+# instantiated gates' test enable (scan enable or scan mode), so that shift and capture clock every
+# register behind them.
+set test_enables {}
+foreach inst [$block getInsts] {
+    if {[string match {*.u_icg} [$inst getName]]} {
+        lappend test_enables [[$inst findITerm SE] getNet]
+    }
+}
+set test_enables [lsort -unique $test_enables]
+if {[llength $test_enables] != 1 || [lindex $test_enables 0] eq "NULL"} {
+    error "scan: the instantiated clock gates share no single test enable net"
+}
+set test_enable [lindex $test_enables 0]
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $test_enable} continue
+    $pin disconnect
+    $pin connect $test_enable
+    incr joined
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "scan: clock gate [$inst getName] had its test enable on [$net getName], not on a tie cell"
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: $joined inferred clock gates joined to test enable [$test_enable getName]"
