@@ -5,6 +5,7 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
-# Options of the layout tool's own tree builder: a bound on skew and on the slew at the registers
-# (ps), and latencies set on pins built as skew.
-export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -latency_as_skew
+# Options of the layout tool's own tree builder: a bound on skew, the slew that leaves aim at and its
+# limit at the registers (ps, slow corner), and latencies set on pins built as skew. The tool's own
+# aim of 37.5 ps gave leaves of 9 to 16 registers, and 55 ps lets a leaf drive about twice as many.
+export CTS_ARGS = -max_skew 30 -max_slew 55 -max_sink_slew 70 -latency_as_skew
