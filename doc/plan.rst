@@ -264,6 +264,60 @@ in phase at 100 MHz.
   each reset does alone and its minimum length are given in kmc_engine
   interface, section Resets.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Registers that load under an enable held 5.7 of the 40.1 mW of release 1.0
+(run 017), because every one was a flop with a multiplexer feeding it back
+and took its clock in every cycle. From release 1.1 synthesis turns these
+enables into clock gates of the kit's gate cell (``ICGx1_ASAP7_75t_R``, the
+cell behind ``kmc_clock_gate``), without a change to the RTL.
+
+* A gate is inferred for every enable shared by at least 4 register bits,
+  and at most 32 bits hang on one gate. The gate cell costs about as much
+  clock power in a cycle as one flop's clock pin, so groups of fewer than 4
+  bits save too little when idle. The largest groups are words of 60 to 128
+  bits (probe windows, the beat buffer, result queue entries), and 32 bits
+  keep each gate's sinks within one cluster of the tree, so a wide word gets
+  several gates on one enable. The first trial gave 274 gates over 4,351
+  bits, 269 on ``clk`` and 7 on ``ring_clk``.
+* Synthesis ties the test enable of an inferred gate low. The floorplan
+  stage joins it to the net that drives the instantiated gates' test
+  enable (``scan_en`` or ``scan_mode``), so in shift and in capture every
+  gate is open and every scan flop takes its clock.
+* The tree is built through the gates. A gate stands ahead of its sinks'
+  own subtree, so its clock arrives earlier than theirs, and the enable must
+  meet the gate's setup at that earlier edge. The clock gating check of the
+  cell's Liberty view times it in every mode and corner. Synthesis keeps the
+  multiplexer where an enable is clearly late.
+* The TAP's registers reset asynchronously on ``trst_n`` and keep their
+  multiplexers, so no gate runs on ``tck``. The destination registers of the
+  ring and TAP handshakes load on the synchronized request, so their gates
+  are enabled from the destination domain. The held source words are gated
+  by enables of their own domain and do not change while a request is open.
+* Registers with a synchronous reset have the reset in their enable, so a
+  gate is open while ``rst_n`` is held and the reset still reaches them. A
+  gate's latch powers up unknown and is set by the first low phase of the
+  clock.
+
+Three groups of data registers loaded in every cycle, valid or not, and
+held 3.2 mW between them in the first gated build (run 018): the lanes' compare words
+and fingerprints with their delay line, the table banks' output words, and
+the extractor's k-mer registers. Their data are read only behind a valid
+bit, so from release 1.1 each loads only when its data are valid, and the
+clock gates of synthesis then cover them too.
+
+* A compare unit's delay stage loads behind the valid bit that enters it,
+  and the compare register behind the last stage's valid bit. ``word_bank``
+  then holds the last probe's bank while the lane idles.
+* A table bank's output word loads in the cycle after a functional read
+  (``read_done``, one register with a reset). A probe in the request
+  register at edge 2 is read at edge 3, its word loads at edge 4, and the
+  lane's compare register takes it at edge 5, so a lane reads the word only
+  in the cycle after its own read.
+* A k-mer register loads only with a step that makes its lane valid, so the
+  hash and the lane window stay still while the extractor idles.
+
 Modes
 -----
 
@@ -716,7 +770,7 @@ branches, and CI runs coverage with the mutants from then on. A later change
 to the RTL needs a reason from a report, a review or a failing test, named
 in its commit and its run record.
 
-Three changes came after freeze, each in run 016:
+Four changes came after freeze, the first three in run 016 and the last in run 020:
 
 * Clock gates on every memory port clock, for the memories' share of the
   workload power in the sign-off of run 012 (review rows M1 to M3).
@@ -728,3 +782,8 @@ Three changes came after freeze, each in run 016:
   and the count banks hold that read's updates until the side's clear is
   done. The bench's walks run measured 52 cycles a read against 50 on
   150-base reads whose five paths lie in one count bank (review row M4).
+* The lanes' compare registers and delay line, the table banks' output
+  words and the extractor's k-mers load only behind their valid bits, for
+  release 1.1's power recovery. In the first gated build (run 018) these
+  registers loaded in every cycle and drew 3.2 mW of the workload's power
+  (review rows E1 to E3).

@@ -36,10 +36,20 @@ module kmc_compare (
     end
   end
 
+  // Each stage loads only behind a valid probe, so an idle lane clocks no data register.
   always_ff @(posedge clk) begin
-    stage_bank <= {stage_bank[STAGES-2:0], issue_bank};
-    stage_fingerprint <= {stage_fingerprint[STAGES-2:0], issue_fingerprint};
-    stage_side <= {stage_side[STAGES-2:0], issue_side};
+    if (issue_valid) begin
+      stage_bank[0] <= issue_bank;
+      stage_fingerprint[0] <= issue_fingerprint;
+      stage_side[0] <= issue_side;
+    end
+    for (int s = 1; s < STAGES; s++) begin
+      if (stage_valid[s-1]) begin
+        stage_bank[s] <= stage_bank[s-1];
+        stage_fingerprint[s] <= stage_fingerprint[s-1];
+        stage_side[s] <= stage_side[s-1];
+      end
+    end
   end
 
   assign word_bank = stage_bank[STAGES-1];
@@ -59,9 +69,11 @@ module kmc_compare (
   end
 
   always_ff @(posedge clk) begin
-    compare_word <= word;
-    compare_fingerprint <= stage_fingerprint[STAGES-1];
-    compare_side <= stage_side[STAGES-1];
+    if (stage_valid[STAGES-1]) begin
+      compare_word <= word;
+      compare_fingerprint <= stage_fingerprint[STAGES-1];
+      compare_side <= stage_side[STAGES-1];
+    end
   end
 
   // SLOT MATCH

@@ -259,7 +259,9 @@ module kmc_extractor #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      kmer[l] <= forward[l] < reverse[l] ? forward[l] : reverse[l];
+      if (step && window_lanes[l]) begin
+        kmer[l] <= forward[l] < reverse[l] ? forward[l] : reverse[l];
+      end
     end
     step_side <= side;
     step_kmers <= window_kmers;

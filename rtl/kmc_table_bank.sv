@@ -56,8 +56,22 @@ module kmc_table_bank (
   );
 
   // OUTPUT REGISTER
+  // The word loads only in the cycle after a functional read. A lane takes it one edge later, so it sees
+  // the word of its own read whatever the memory shows in other cycles.
+  logic read_done;
+
   always_ff @(posedge clk) begin
-    word <= read_data;
+    if (rst) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= memory_ce && !memory_we && !bist_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      word <= read_data;
+    end
   end
 
 endmodule
