@@ -20,11 +20,11 @@ export CLOCK_GATE_MIN_BITS = 4
 export CLOCK_GATE_MAX_BITS = 32
 
 # FLOORPLAN
-# The outline was sized once, at RTL freeze, as the 1.6:1 rectangle whose core holds the frozen
-# netlist's cells after the scan swap and the macros at 53% (run 012), and it stays fixed. The core
-# keeps 2.16 um (eight rows) inside the die on every side.
-export DIE_AREA = 0 0 229.824 143.640
-export CORE_AREA = 2.16 2.16 227.664 141.480
+# The outline is the 1.6:1 rectangle whose core holds the netlist's cells after the scan swap and the
+# macros at 53%. It was sized at RTL freeze (run 012) and again for release 1.1, whose clock gates took
+# out the enable multiplexers (run 020). The core keeps 2.16 um (eight rows) inside the die on every side.
+export DIE_AREA = 0 0 225.936 141.210
+export CORE_AREA = 2.16 2.16 223.776 139.050
 export CORE_UTILIZATION = 53
 export DIE_ASPECT = 1.6
 export MACRO_HALO = 1.08
