@@ -277,14 +277,16 @@ cell behind ``kmc_clock_gate``), without a change to the RTL.
   and at most 32 bits hang on one gate. The gate cell costs about as much
   clock power in a cycle as one flop's clock pin, so groups of fewer than 4
   bits save too little when idle. The largest groups are words of 60 to 128
-  bits (probe windows, the beat buffer, result queue entries), and 32 bits
-  keep each gate's sinks within one cluster of the tree, so a wide word gets
-  several gates on one enable. The first trial gave 274 gates over 4,351
-  bits, 269 on ``clk`` and 7 on ``ring_clk``.
+  bits (probe windows, the beat buffer, result queue entries), so a wide
+  word gets several gates on one enable. As built, synthesis infers 348
+  gates over 6,295 bits, 341 on ``clk`` and 7 on ``ring_clk``. 24 of them
+  stand behind the walkers' and the self-test sequencer's own gates.
 * Synthesis ties the test enable of an inferred gate low. The floorplan
   stage joins it to the net that drives the instantiated gates' test
   enable (``scan_en`` or ``scan_mode``), so in shift and in capture every
-  gate is open and every scan flop takes its clock.
+  gate is open and every scan flop takes its clock. Capture therefore does
+  not observe a stuck enable of these gates, which the functional test and
+  the self-test must find instead (review row G1).
 * The tree is built through the gates. A gate stands ahead of its sinks'
   own subtree, so its clock arrives earlier than theirs, and the enable must
   meet the gate's setup at that earlier edge. The clock gating check of the
