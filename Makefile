@@ -236,8 +236,9 @@ check-layout: $(BUILD)/place.odb
 	grep '^FAIL  column T0 orientation' $(BUILD)/check_turned.log
 
 # Each mode's constraints are read on the placed design. An unconstrained endpoint, a register with no
-# clock or two, a loop or a constraint that matches nothing fails the target. A copy of the functional
-# constraints with a false path to a pin that does not exist must fail it too.
+# clock or two, a loop or a constraint that matches nothing fails the target, except behind a clock gate
+# that case analysis holds shut. A copy of the functional constraints with a false path to a pin that
+# does not exist must fail it, and so must a copy of the self-test constraints without ring_clk.
 check-constraints: $(BUILD)/place.odb
 	for mode in $(MODES); do \
 	    MODE=$$mode CHECK_SDC=constraints/kmc_engine_$$mode.sdc $(LAYOUT) flow/check_constraints.tcl \
@@ -250,6 +251,11 @@ check-constraints: $(BUILD)/place.odb
 	MODE=func CHECK_SDC=$(BUILD)/constraints_bad.sdc $(LAYOUT) flow/check_constraints.tcl \
 	    > $(BUILD)/constraints_bad.log 2>&1 || true
 	grep -q -i -E "^Warning|not found|matches nothing" $(BUILD)/constraints_bad.log
+	{ echo 'source constraints/kmc_engine_bist.sdc'; echo 'delete_clock [get_clocks ring_clk]'; } \
+	    > $(BUILD)/constraints_unclocked.sdc
+	MODE=bist CHECK_SDC=$(BUILD)/constraints_unclocked.sdc $(LAYOUT) flow/check_constraints.tcl \
+	    > $(BUILD)/constraints_unclocked.log 2>&1 || true
+	grep -q "^Warning: unclocked register/latch pins: u_ring_node" $(BUILD)/constraints_unclocked.log
 
 # CONTINUOUS INTEGRATION
 # tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only.
