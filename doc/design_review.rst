@@ -257,6 +257,117 @@ which runs all twelve.
      - Closed. All passed (run 016). A long read filling the other side
        during a whole-side clear was argued, not simulated.
 
+   * - G1
+     - The inferred gates take the memory gates' test enable, which is high
+       whenever ``scan_mode`` is, so every gate is open in capture. A stuck
+       enable of a gate (a result queue entry whose upper half never loads)
+       then unloads the same values as a good part, and scan cannot find
+       it. The multiplexer selects that these enables drove before were
+       observed in capture.
+     - serious
+     - None in the design. Release 1.1 asks for the inferred gates' test
+       enable to follow the memory gates' (``scan_en`` or ``scan_mode``), so
+       that shift and capture clock every register. The untested enables
+       are stated in kmc_engine test for the test team.
+     - Scan shift on the placed and routed netlists
+     - Not fixed, by the release's requirement. Listed as a weakness.
+   * - G2
+     - The gates take the floorplan's cells from 6,302 um2 to about
+       5,720 um2, which is 51% of the frozen core, and the layout check
+       holds the starting utilization to 53% within one point.
+     - serious
+     - The outline is sized again at 53% for the gated netlist (die
+       225.936 x 141.210 um), the straps and feed points follow it, and
+       the abstract is issued again.
+     - Layout check in CI, sign-off grid and ir, ``make ir-check``
+     - Open until run 022.
+   * - G3
+     - A gate's clock pin is earlier than its registers' by the gate and
+       its subtree, which synthesis does not see. An enable with less slack
+       than that passes synthesis and fails after the tree, and the read and
+       result handshake inputs that now end at gate enables lose the same
+       amount of their budget.
+     - minor
+     - None in synthesis. The timing of every mode and corner includes the
+       clock gating checks of the gate cells with the built tree, and the
+       port budgets count from the tree, so a late enable or port fails the
+       sign-off.
+     - Sign-off slack and port checks in all four modes
+     - Open until run 022.
+   * - G4
+     - Inferred gates behind the walkers' and the self-test sequencer's own
+       gates put two gates in series. In the sequencer the inner gates
+       never close during a test, so they save nothing, and the registers
+       see the reset only if the outer gate opens on it.
+     - minor
+     - Kept. Both outer gates have ``rst`` in their enable (RTL), the 24
+       inner gates are timed in every mode, and with the outer gate closed
+       they draw nothing.
+     - Sign-off slack in bist mode, the four-state reset check
+     - Open until run 022.
+   * - G5
+     - A four-state run of the RTL has no gate latch, and a latch powers up
+       unknown, so nothing checks that registers behind a gate are known
+       after reset.
+     - minor
+     - The four-state reset check runs on the placed netlist, after the
+       test enables are joined, with the cell models of the gates.
+     - ``make xcheck`` (RTL and placed netlist)
+     - Open until run 022. The routed netlist is not run in four states.
+   * - G6
+     - The first trial's count per clock added up to 276 for 274 gates, so
+       it did not show that no gate landed on ``tck``, where a gate on the
+       falling-edge instruction register would delay Update-IR by a cycle.
+     - minor
+     - Counted again on the netlist of run 020: 341 gates on ``clk``, 7 on
+       ``ring_clk``, none on ``tck``. The TAP's registers reset
+       asynchronously and keep their multiplexers. No exclusion was added.
+     - Gate count by clock in run 020, TAP runs of the gate-level
+       simulation
+     - Open until run 022.
+   * - G7
+     - ``make ir-check`` scales the workload's average cell power, and the
+       gates make that average lower than the power with all lanes hitting.
+     - minor
+     - None. The check takes the steady window of the sustained workload,
+       which the bench marks and which the locked bench cannot split
+       further. Listed as a weakness.
+     - ``make ir-check``
+     - Not fixed.
+   * - E1
+     - Mutants of the new enables restore release 1.0's loading and change
+       nothing at the ports, so no bench run can catch them.
+     - minor
+     - None. Such a mutant is equivalent at the ports. The sign-off drew one
+       (the k-mer enable of lane 4, a control mutant) and lists it as a
+       survivor.
+     - Sign-off mutants
+     - Open until run 022.
+   * - E2
+     - The reason given for the table word's enable (the memory holds its
+       output between reads) is not what makes it correct. What matters is
+       that a lane takes the word one edge after its own read.
+     - minor
+     - The RTL comment and the plan give the timing rule. The proposed
+       assertion in the probe path was not added.
+     - Bench runs ring and backpressure with table loads in traffic
+     - Open until run 022.
+   * - E3
+     - The plan said that the RTL does not change and listed three changes
+       after freeze.
+     - minor
+     - Plan corrected: four changes after freeze, this one with its run.
+     - Reading of the plan
+     - Closed.
+
+Rows G1 to G7 come from a fifth review, of the register clock gates of
+release 1.1, given the requirements and the plan only. Rows E1 to E3 come
+from a sixth, of the data register enables, given the plan and the changed
+RTL; its reviewer also simulated the old and the new units side by side
+(8 seeds of 200,000 cycles for the lanes and banks, 10 of 300,000 for the
+extractor) and found no port difference, including reads shorter than 31
+bases, partial last steps, self-test and a core reset in traffic.
+
 Rows M1 to M3 come from a third review, of the clock gates that were added to
 the memory ports after RTL freeze, and row M4 from a fourth, of the earlier
 release of a walked count side. The reviewer also worked these cases and

@@ -230,7 +230,13 @@ are covered by the self-test alone. All scan ports stand on the south edge.
      - one pulse of ``clk`` (timed at 1.0 GHz) or of ``ring_clk``
        (timed at 100 MHz)
 
-Either control opens every clock gate. During scan ``tck`` is held low with
+Either control opens every clock gate: the 26 gates of the RTL (memory
+ports, walkers, self-test sequencer, probe window writes) and the 348 that
+synthesis infers from register enables. In capture every register therefore
+loads its next value whatever its enable says, so a pattern cannot observe
+a stuck enable of an inferred gate or a fault in logic that feeds only such
+enables. Those faults are left to the functional test and the memory
+self-test, and fault coverage should be counted with the gates open. During scan ``tck`` is held low with
 ``trst_n`` asserted, and ``rst_n`` and ``ring_rst_n`` are held high. The reset
 synchronizers are scan flops, so capture takes the core and ring resets from
 the loaded pattern.
