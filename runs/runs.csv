@@ -23,3 +23,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-peak-drop-grid,detailed route,48.8,0.0,10.0,0,0,17217
 014-peak-drop-grid-second-m8,eco,42.9,0.0,12.6,2,0,not read
 017-whole-sign-off,eco,57.1,0.0,12.4,2,0,17037
+018-register-clock-gates,eco,37.4,0.0,12.5,0,0,not read
+019-clock-tree-leaves,eco,37.0,0.0,12.8,0,0,not read
+020-data-enables-and-outline,eco,32.0,0.0,12.9,0,0,not read
+021-power-recovery,eco,47.3,0.0,13.3,1,0,not read
+022-whole-sign-off,eco,44.8,0.0,12.1,0,0,16740
