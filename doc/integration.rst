@@ -10,9 +10,10 @@ described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
 The figures come from the final layout, which the ECO stage wrote and the
-whole sign-off of run 017 checked, and from the hand-off views written from
-that layout. The layout has the memory clock gates, the fixed outline and the
-grid of M9 pairs every 4.8 um with two M8 pairs in every six rail gaps.
+whole sign-off of run 022 checked, and from the hand-off views written from
+that layout. The layout has the memory clock gates, the register clock gates
+that synthesis infers, the outline of release 1.1 and the grid of M9 pairs
+every 5.08 um with two M8 pairs in every six rail gaps.
 
 Views
 -----
@@ -20,7 +21,7 @@ Views
 ``make views`` writes the hand-off views from the ECO stage's database into
 ``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
 back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
-(run 017).
+(run 022).
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +58,17 @@ back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
      - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. It has 46,924 instances, 14 of them memories. The
+memory views of the kit. It has 43,635 instances, 14 of them memories. The
 SDC files name objects of that netlist only and source nothing.
 
 Outline and pins
 ----------------
 
-The block is 229.824 x 143.640 um (33,011.9 um2) with its origin at the
+The block is 225.936 x 141.210 um (31,904.4 um2) with its origin at the
 lower left corner, and the core sits 2.16 um inside the outline. Signal pins
 are 0.024 x 0.084 um shapes that touch the outline, on M4 on the west and
 east edges and on M5 on the south and north edges. Positions below are pin
-centres along the edge, taken from the final DEF of run 017.
+centres along the edge, taken from the final DEF of run 022.
 
 .. list-table::
    :header-rows: 1
@@ -82,46 +83,47 @@ centres along the edge, taken from the final DEF of run 017.
        ``rd_valid``, ``rd_last``, ``rd_ready``
      - M4
      - 154
-     - y 33.612 to 62.316
+     - y 44.556 to 75.564
    * - east
      - ``res_data[63:0]``, ``res_valid``, ``res_ready``
      - M4
      - 66
-     - y 44.076 to 56.364
+     - y 26.988 to 53.964
    * - north
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
      - M5
      - 70
-     - x 31.116 to 41.580
+     - x 31.116 to 39.468
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - M5
      - 34
-     - x 3.852 to 216.396
+     - x 7.116 to 213.900
    * - south
      - ``tck``, ``trst_n``, ``tdi``, ``tms``, ``tdo``
      - M5
      - 5
-     - x 114.060 to 121.548
+     - x 95.628 to 123.372
    * - south
      - ``clk``, ``rst_n``
      - M5
      - 2
-     - x 114.444 and 115.980
+     - x 113.388 and 114.060
 
 The ring's input and output pins both stand at the west end of the north
 edge, so neighbouring copies chain along their north edges.
 
 The abstract covers M1 to M8 whole, because the block's signals use M1 to M7
 and its supply straps M8, so chip wiring goes around the block. On M9 it
-shows VDD and VSS as 47 straps each, 1.4 um wide and running the core's
-height (y = 2.15 to 141.49 um). The straps stand in VDD and VSS pairs every
-4.8 um, with VSS straps centred at x = 3.78 + 4.8k um and VDD straps at
-x = 6.18 + 4.8k um (k = 0 to 46). The 1.0 um spaces between the straps are
-covered by one M9 obstruction from x = 3.08 to 227.68 um, so nothing of the
-chip may be routed over the block on M9 either. A 16 um pad covers three
-straps of its own net and three or four of the other, so the bump's via
-stack must connect only to the straps of its own net under the pad.
+shows 42 VDD and 43 VSS straps, 1.4 um wide and running the core's height
+(y = 2.15 to 139.06 um). The straps stand in VDD and VSS pairs every
+5.08 um, with VSS straps centred at x = 8.424 + 5.08k um (k = 0 to 42) and
+VDD straps at x = 10.824 + 5.08k um (k = 0 to 41). The spaces between the
+straps (1.0 and 1.28 um) are covered by one M9 obstruction from x = 7.72 to
+222.48 um, so nothing of the chip may be routed over the block on M9 either.
+A 16 um pad covers two or three straps of its own net and reaches three or
+four of the other, so the bump's via stack must connect only to the straps
+of its own net under the pad.
 
 Clocks and modes
 ----------------
@@ -176,13 +178,13 @@ behind two-flop synchronizers and are bounded to 1 ns without hold.
      - 1 ns
      - scan capture at core speed
 
-At the sign-off of the final layout the clock tree has 224 ps of insertion
-delay to the registers of ``clk`` at SS, 11.8 ps of skew and 27.9 ps of
-clock slew at TT. ``ring_clk`` and ``tck`` arrive at 144 ps and 145 ps at
+At the sign-off of the final layout the clock tree has 247 ps of insertion
+delay to the registers of ``clk`` at SS, 18.6 ps of skew and 34.6 ps of
+clock slew at TT. ``ring_clk`` and ``tck`` arrive at 160 ps and 109 ps at
 SS. The memories are clocked ahead of the registers on purpose, by about
 their hold time. Their clock pins, behind the memory clock gates, arrive
-45.1 to 48.8 ps before the registers' mean at SS and 29.7 to 36.0 ps before
-it at FF (the ECO stage's clock report of run 017).
+47.1 to 60.7 ps before the registers' mean at SS and 29.0 to 41.0 ps before
+it at FF (the ECO stage's clock report of run 022).
 
 The timing models carry the insertion delay of each clock, so a chip tree
 balanced to the models meets the block's own.
@@ -245,9 +247,9 @@ to the next with the copies' timing models, its own wire and the clock skew
 between the copies.
 
 The final layout meets the budgets in every mode and corner. The sign-off of
-run 017 reads a worst setup slack of 57.1 ps (func at SS) and a worst hold
-slack of 12.4 ps (FF). The tightest output is ``rd_ready``, with 92.8 ps of
-setup slack at SS.
+run 022 reads a worst setup slack of 44.8 ps (func at SS) and a worst hold
+slack of 12.1 ps (FF). The tightest port is the output ``rd_ready``, with
+91.1 ps of setup slack at SS.
 
 Resets
 ------
@@ -286,7 +288,7 @@ send the first frame so that its first word reaches each copy at the third
 should keep ``trst_n`` high for one ``tck`` cycle after an update that asks
 for a snapshot or a self-test, because the request may be dropped otherwise.
 
-The testbench of run 017 held each reset for exactly its minimum length, in
+The testbench of run 022 held each reset for exactly its minimum length, in
 traffic and in groups, with the three clocks at their real periods and
 phases drawn from each run's seed. ``ring_rst_n`` was sampled low at exactly
 four ``ring_clk`` edges.
@@ -311,7 +313,7 @@ no effect, and the host reads the reply bits when the frame returns and
 sends the command again. A fetch is never refused.
 
 A write keeps a copy busy for a short while. In the testbench's ring run of
-run 017 the host sent each frame of a table reload as soon as the last write
+run 022 the host sent each frame of a table reload as soon as the last write
 was taken, one frame every nine ring cycles. Each write was refused once and
 taken on its repeat (645 refusals for the 645 words). With three idle ring
 cycles after each write, as in the other runs, no command was refused. A
@@ -366,13 +368,13 @@ The memories are counted at their Liberty power alone.
      - value
      - source
    * - workload power of one copy at TT
-     - 40.1 mW
-     - sign-off of run 017
+     - 35.3 mW
+     - sign-off of run 022
    * - of it in the fourteen memories
      - 20.7 mW
-     - sign-off of run 017
+     - sign-off of run 022
    * - of it in the standard cells
-     - 19.4 mW
+     - 14.6 mW
      - the two lines above
    * - 256 x 128 memory, Liberty, clocked every cycle
      - 2.82 mW
@@ -393,15 +395,27 @@ port's enable opens, so a memory draws clock power only on the cycles that
 access it, and the Liberty figures above are the most it can draw. At the
 workload's activity the fourteen memories draw 20.7 mW by the Liberty view,
 against 13.8 mW at the specified figures (6 x 1.5 + 8 x 0.6 mW). Sixteen
-copies draw 642 mW at TT on this workload. The activity comes from a
+copies draw 564 mW at TT on this workload. The activity comes from a
 simulation without cell delays, so glitch power is left out, and the
 memories' figures rest on their typical view alone.
+
+Release 1.1 adds 348 clock gates over 6,295 register bits, which synthesis
+infers from the registers' enables, besides the memory clock gates. Their
+test enable is joined to ``scan_en`` or ``scan_mode`` like that of the
+memory gates, and every gate is open in scan shift and capture. In operation
+a register behind a closed gate takes no clock. The block's power therefore
+depends on its activity more than in release 1.0, and a workload that loads
+more registers in a cycle than this one will draw more. The gates also
+reduced the cell area, and the outline was sized again at 53% starting
+utilization, from 229.824 x 143.640 um in release 1.0 to
+225.936 x 141.210 um. The pins, the straps and the M9 obstruction moved
+with it, and the chip must use the abstract of release 1.1.
 
 Supply grid and IR drop
 -----------------------
 
 The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
-vertically every 4.8 um and on M8 horizontally (two pairs in every six rail
+vertically every 5.08 um and on M8 horizontally (two pairs in every six rail
 gaps), so that the sixteen copies can sit anywhere under the 50 um bump
 array. Each bump must land on M9 straps of its own net.
 
@@ -413,14 +427,15 @@ grid above the straps come on top.
 
 We assume the bump array as the sign-off reads it: bumps at a 50 um pitch
 through (25, 25) um of the block, with a VDD bump there, 16 um pads and VDD
-and VSS in a checkerboard. That puts 8 VDD and 7 VSS bumps over the block,
-and no point of the core lies more than 53.7 um from a VDD bump or 74.8 um
-from a VSS bump. The sign-off feeds the grid at the 242 VDD and 220 VSS
-points where these pads cover straps of their own net. The worst alignment
-that ``make ir-check`` finds on the final layout has a bump at (27, 2) um and
-only 4 bumps of each net over the block, with points up to 111.7 um from the
-nearest bump of their net. The check also takes its mirror image and both
-with the nets swapped.
+and VSS in a checkerboard. That puts 6 VDD and 6 VSS bumps over the
+straps, and no point of the core lies more than 87.7 um from a VDD bump or
+76.3 um from a VSS bump. The column of bumps at x = 225 um stands east of
+the last strap and is not counted, which errs on the safe side. The sign-off
+feeds the grid at the 176 VDD and 198 VSS points where these pads cover
+straps of their own net. The worst alignment that ``make ir-check`` finds on
+the final layout has a VSS bump at (22, 2) um and only 4 bumps of each net
+over the straps, with points up to 112.5 um from the nearest bump of their
+net. The check also takes its mirror image and both with the nets swapped.
 
 .. list-table::
    :header-rows: 1
@@ -430,32 +445,32 @@ with the nets swapped.
      - VSS
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
-     - 1.59% (11.1 mV)
-     - 2.55% (17.8 mV)
-     - run 017
+     - 1.85% (12.9 mV)
+     - 2.07% (14.5 mV)
+     - run 022
    * - project's check, sign-off's alignment
-     - 1.50% (9.46 mV)
-     - 1.62% (10.20 mV)
-     - run 017
+     - 1.88% (11.85 mV)
+     - 1.45% (9.11 mV)
+     - run 022
    * - project's check, worst alignment
-     - 2.08% (13.12 mV)
-     - 2.01% (12.67 mV)
-     - run 017
+     - 2.19% (13.81 mV)
+     - 2.24% (14.11 mV)
+     - run 022
    * - project's check, worst of its ten cases
-     - 2.82% (17.78 mV), mirrored
-     - 2.48% (15.64 mV), mirrored with nets swapped
-     - run 017
+     - 2.49% (15.69 mV), mirrored
+     - 2.31% (14.54 mV), mirrored with nets swapped
+     - run 022
 
 The sign-off loads the grid with the workload power above, the memories at
-their Liberty power, and reads its worst drop at a count memory
-(``u_count_path.g_bank[1].u_bank.g_side[0].u_table.u_macro``). The project's
+their Liberty power, and reads its worst drop, on VSS, at a count memory
+(``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro``). The project's
 check (``make ir-check``) loads the cells at 1.25 times their power in the
 sign-off's power report and the memories at 1.25 times their specified
-power, 41.55 mW in all, 17.25 mW of it in the memories. All ten alignment
+power, 35.48 mW in all, 17.25 mW of it in the memories. All ten alignment
 and net cases are under 3%, so the block meets the limit at every alignment
-the check takes, with at least 1.1 mV to spare. Its worst points are leaf
-clock buffers in the west of the core (``clkbuf_leaf_17_clk`` at
-(3.46, 47.79) um and ``clkbuf_leaf_26_clk`` at (25.49, 48.06) um).
+the check takes, with at least 3.2 mV to spare. Its worst points are leaf
+clock buffers in the west of the core (``clkbuf_leaf_24_clk`` at
+(57.83, 68.85) um and ``clkbuf_leaf_37_clk`` at (51.62, 14.58) um).
 
 Limits of the views
 -------------------
@@ -494,6 +509,6 @@ Not run
 * The drop was analysed statically. No dynamic drop was computed.
 * No scan pattern was generated or simulated from the chain order file.
 
-The whole sign-off of run 017 passed every check but the mutant count, which
-is open at 25 of 30 mutants caught. That check concerns the testbench and
-changes nothing in the views.
+The whole sign-off of run 022 passed all 28 checks that apply to the block
+(SIGNOFF PASS). The mutant count among them stands at 26 of 30 mutants
+caught.

@@ -39,7 +39,7 @@ export IO_PLACER_V = M5
 # POWER GRID
 # M9 pairs of VSS and VDD, whose pitch and offset the floorplan moves to suit the channels. The floorplan
 # sizes the channels for pairs of STRAP_WIDTH straps. The grid lays GRID_STRAP_PAIRS pairs in each of
-# its pitches (4.8 um apart at 9.6 um), so that a rail meets a stack of its net twice as often. Straps
+# its pitches (5.08 um apart at 10.16 um in run 022), so that a rail meets a stack of its net twice as often. Straps
 # of 1.0 um and wider need 1.0 um to each other, and 1.4 um is the widest that then fills the pitch.
 # M8 pairs lie midway between rails, two pairs in every six rail gaps: offsets name strap centres, the
 # VSS straps sit between the fifth and sixth and between the third and fourth rails, and pitch and
