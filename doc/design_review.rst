@@ -280,7 +280,8 @@ which runs all twelve.
        225.936 x 141.210 um), the straps and feed points follow it, and
        the abstract is issued again.
      - Layout check in CI, sign-off grid and ir, ``make ir-check``
-     - Open until run 022.
+     - Closed. Run 022: utilization 53.1%, grid and ir pass (2.07% at
+       most), ``make ir-check`` 2.49% at the worst alignment.
    * - G3
      - A gate's clock pin is earlier than its registers' by the gate and
        its subtree, which synthesis does not see. An enable with less slack
@@ -293,7 +294,8 @@ which runs all twelve.
        port budgets count from the tree, so a late enable or port fails the
        sign-off.
      - Sign-off slack and port checks in all four modes
-     - Open until run 022.
+     - Closed. Run 022 passes both in every mode and corner. The gate
+       enables are timed, and the worst setup path is not one of them.
    * - G4
      - Inferred gates behind the walkers' and the self-test sequencer's own
        gates put two gates in series. In the sequencer the inner gates
@@ -304,7 +306,7 @@ which runs all twelve.
        inner gates are timed in every mode, and with the outer gate closed
        they draw nothing.
      - Sign-off slack in bist mode, the four-state reset check
-     - Open until run 022.
+     - Closed. Both pass in run 022.
    * - G5
      - A four-state run of the RTL has no gate latch, and a latch powers up
        unknown, so nothing checks that registers behind a gate are known
@@ -313,7 +315,8 @@ which runs all twelve.
      - The four-state reset check runs on the placed netlist, after the
        test enables are joined, with the cell models of the gates.
      - ``make xcheck`` (RTL and placed netlist)
-     - Open until run 022. The routed netlist is not run in four states.
+     - Closed for the placed netlist (run 022). The routed netlist is not
+       run in four states.
    * - G6
      - The first trial's count per clock added up to 276 for 274 gates, so
        it did not show that no gate landed on ``tck``, where a gate on the
@@ -324,7 +327,7 @@ which runs all twelve.
        asynchronously and keep their multiplexers. No exclusion was added.
      - Gate count by clock in run 020, TAP runs of the gate-level
        simulation
-     - Open until run 022.
+     - Closed. Gate-level simulation passes 24 of 24 in run 022.
    * - G7
      - ``make ir-check`` scales the workload's average cell power, and the
        gates make that average lower than the power with all lanes hitting.
@@ -342,7 +345,8 @@ which runs all twelve.
        (the k-mer enable of lane 4, a control mutant) and lists it as a
        survivor.
      - Sign-off mutants
-     - Open until run 022.
+     - Closed. Run 022 catches 26 of 30 and 16 of 20 in control logic,
+       with that mutant among the survivors.
    * - E2
      - The reason given for the table word's enable (the memory holds its
        output between reads) is not what makes it correct. What matters is
@@ -351,7 +355,7 @@ which runs all twelve.
      - The RTL comment and the plan give the timing rule. The proposed
        assertion in the probe path was not added.
      - Bench runs ring and backpressure with table loads in traffic
-     - Open until run 022.
+     - Closed. The bench passes 17 of 17 in run 022.
    * - E3
      - The plan said that the RTL does not change and listed three changes
        after freeze.
@@ -393,8 +397,11 @@ anything further in it is not recorded.
 Status
 ------
 
-All twenty rows are closed. The covering runs passed in the whole sign-off
-of run 017 (bench 17 of 17, gate-level simulation, timing, clocks, ir) and
-in the project's own checks after it: the layout check, the constraint check,
-equivalence, the four-state reset check, the scan shift on the placed and
-routed netlists and ``make ir-check``.
+Of the thirty rows, G1 and G7 are not fixed and stand as weaknesses (the
+capture test with every clock gate open, and the drop check's load taken
+from the workload's steady window). The other rows are closed. The covering
+runs passed in the whole sign-off of run 022 (bench 17 of 17, gate-level
+simulation, timing, clocks, ir, mutants) and in the project's own checks on
+that build: the layout check, the constraint check, equivalence, the
+four-state reset check, the scan shift on the placed and routed netlists and
+``make ir-check``.
