@@ -105,5 +105,11 @@ The setup margin shrank by 12.3 ps against release 1.0, for 4.9 mW of power
 edges to the clock, and the enable paths end at a gate ahead of its
 registers.
 
-Not run here: ``make views views-check`` and the release run, which follow
-in the release note.
+``make views views-check`` on the same build wrote every view and read each
+back: the abstract and both timing models in OpenROAD, the netlist with
+both SPEFs in a timing session for each of the four modes, and the GDS in
+KLayout (1,052,002 instances of 299 cells, extent 225.936 x 141.210 um). The
+copy of the functional constraints with a false path to a missing pin failed
+it, as it must. The release run is recorded in the release note.
+
+Layout picture: doc/layout.png, drawn from this run's DEF.
