@@ -1,14 +1,89 @@
-kmc_engine release 1.0
-======================
+kmc_engine releases
+===================
 
-Release 1.0 hands ``kmc_engine`` to chip integration as a hard block, placed
-sixteen times. It is the routed layout of run 017, built from a clean
-checkout of commit 8200876 with the commands below. **The block is not
-signed off.** The whole sign-off ends SIGNOFF OPEN with one open item, and
-the release bars of the sign-off command fail on it (see Verdict).
+Each release hands ``kmc_engine`` to chip integration as a hard block,
+placed sixteen times. Release 1.1 replaces release 1.0 and keeps its ports,
+modes, pin edges and function. Its outline is smaller, so the chip
+floorplan takes the new abstract.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of run 022, built from a clean checkout of
+commit a174edd. It recovers power at the same function and cycle timing:
+synthesis turns register enables into 348 clock gates, the lanes' compare
+registers, the table banks' output words and the extractor's k-mers load
+only behind their valid bits, the clock tree's leaves drive more registers,
+and the outline is sized again at 53% starting utilization for the smaller
+netlist (runs 018 to 020). **The block is signed off:** the whole sign-off
+ends SIGNOFF PASS, and nothing is open.
+
+Figures
+~~~~~~~
+
+From run 022: 35.25 mW of workload power at TT (40.10 mW in release 1.0),
+20.67 mW of it in the memories; setup +44.8 ps and hold +12.1 ps in every
+mode and corner; 43,621 placed cells on a die of 225.936 x 141.210 um
+(31,904.4 um2); a static drop of 1.85% (VDD) and 2.07% (VSS) in the
+sign-off and at most 2.49% at 1.25 times the peak over every bump alignment;
+43 cycles a read on the workload and 49 with five paths in one count bank;
+a memory self-test of 2,561 cycles; 26 of 30 mutants caught (16 of 20 in
+control logic). The memories' timing and power rest on their typical
+Liberty, so those figures are estimates.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline shrinks from 229.824 x 143.640 um to 225.936 x 141.210 um.
+  Pins keep their edges, and their positions are in the new LEF.
+* The power now follows activity more closely: 348 inferred clock gates
+  close while their registers' data do not change. Their test enable
+  follows ``scan_en`` or ``scan_mode``, as the memory gates' does, so every
+  gate is open in shift and in capture (kmc_engine test, section Scan).
+* The timing models and SPEF are those of run 022's layout.
+
+Delivered and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are as for release 1.0 below, written by ``make views`` from the
+build of run 022 and read back by ``make views-check``. From a clean
+checkout of the release commit, with ``build/`` linked to a scratch folder:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS=--record THREADS=8
+   make views views-check
+   signoff run signoff/kmc_engine.toml --release
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/kmc_engine.toml --release`` ran on commit 7f426ef,
+whose build is that of run 022 (the commits after a174edd change the
+project's constraint check, documents, comments and run records only), and
+ended as follows:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1197 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every release bar passed, and the figures of ``runs/signoff.csv`` matched
+the layout (record, 20 of 20). Release 1.1 is tagged ``v1.1``.
+
+Release 1.0
+-----------
+
+Release 1.0 handed ``kmc_engine`` to chip integration as a hard block. It is
+the routed layout of run 017, built from a clean checkout of commit 8200876
+with the commands below. **That block was not signed off.** The whole
+sign-off ended SIGNOFF OPEN with one open item, and the release bars of the
+sign-off command failed on it (see its verdict).
 
 Delivered
----------
+~~~~~~~~~
 
 ``make views`` writes these into ``build/kmc_engine/views/``, and ``make
 views-check`` reads each of them back with the open tools (runs/015, section
@@ -29,7 +104,7 @@ netlist in the sign-off's gate-level simulation (gatesim, 24 of 24 in run
 017), and ``make scan-shift-final`` shifts through every chain of it.
 
 Figures
--------
+~~~~~~~
 
 From run 017: setup +57.1 ps and hold +12.4 ps in every mode and corner,
 46,910 placed cells on 33,011.9 um2, 40.1 mW of workload power, a static
@@ -41,7 +116,7 @@ memories' timing and power rest on their typical Liberty, so those figures
 are estimates.
 
 Open
-----
+~~~~
 
 * Mutants: 25 of 30 caught over all modules against 26 (17 of 20 in control
   logic pass). Four survivors change only idle clock and read activity or an
@@ -51,18 +126,22 @@ Open
   as a limit of the command, and no own check stands in for it.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-From a clean checkout, with ``build/`` linked to a scratch folder:
+Release 1.0 is tagged ``v1.0`` on commit 6e1bd3b, whose build is that of
+commit 8200876. It rebuilds from a checkout of that tag, with ``build/``
+linked to a scratch folder. The later commits change its outline, RTL and
+flow, so a checkout of ``main`` gives release 1.1 instead.
 
 .. code-block:: sh
 
+   git checkout v1.0
    make signoff SIGNOFF_FLAGS=--record THREADS=8
    make views views-check
    signoff run signoff/kmc_engine.toml --release
 
 Verdict
--------
+~~~~~~~
 ``signoff run signoff/kmc_engine.toml --release`` ran on commit 7fb5f15,
 whose build is that of run 017 (the commits after 8200876 change documents
 and run records only), and ended as follows:
