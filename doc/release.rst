@@ -71,7 +71,8 @@ ended as follows:
    SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every release bar passed, and the figures of ``runs/signoff.csv`` matched
-the layout (record, 20 of 20). Release 1.1 is tagged ``v1.1``.
+the layout (record, 20 of 20). Release 1.1 is this note's commit, which
+also carries the tag ``v1.1``, and it rebuilds from a checkout of it.
 
 Release 1.0
 -----------
@@ -128,14 +129,14 @@ Open
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.0 is tagged ``v1.0`` on commit 6e1bd3b, whose build is that of
-commit 8200876. It rebuilds from a checkout of that tag, with ``build/``
-linked to a scratch folder. The later commits change its outline, RTL and
-flow, so a checkout of ``main`` gives release 1.1 instead.
+Release 1.0 is commit 6e1bd3b, whose build is that of commit 8200876. It
+rebuilds from a checkout of that commit, with ``build/`` linked to a scratch
+folder. The later commits change its outline, RTL and flow, so a checkout of
+``main`` gives release 1.1 instead.
 
 .. code-block:: sh
 
-   git checkout v1.0
+   git checkout 6e1bd3b
    make signoff SIGNOFF_FLAGS=--record THREADS=8
    make views views-check
    signoff run signoff/kmc_engine.toml --release
