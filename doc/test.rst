@@ -5,7 +5,7 @@ Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
 kmc_engine interface, sections Test access port, Scan and Resets. The figures
 below come from the RTL, from that specification and from the final layout,
-which the whole sign-off of run 017 checked and from which the hand-off views
+which the whole sign-off of run 022 checked and from which the hand-off views
 were written.
 
 Test access port
@@ -146,7 +146,7 @@ read over the TAP:
    cycles. The test has ended when bit 0 is set and bit 1 is clear.
 
 The bench measures 2,561 core cycles from the first operation to the last
-compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 017),
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 022),
 against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
@@ -257,26 +257,26 @@ only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 017, final layout)
+.. list-table:: Chains (run 022, final layout)
    :header-rows: 1
 
    * - chains
      - scan flops each
      - lockup latches
-   * - 0, 2, 13, 14
+   * - 0, 8, 14
      - 466
      - none
-   * - 15
+   * - 13, 15
      - 467
      - none
-   * - 1, 3 to 6, 8 to 12
+   * - 1, 3, 4, 6, 9, 11, 12
      - 466
      - one
-   * - 7
+   * - 2, 5, 7, 10
      - 467
      - one
 
-The chains hold 7,458 scan flops, 248 of them on ``ring_clk``, and 11 lockup
+The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 11 lockup
 latches. One load takes 467 shift cycles, 4.67 us at 100 MHz.
 
 Chain order file
@@ -308,7 +308,7 @@ netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
 
-On the final layout (run 017) the file lists the same cells in the same
+On the final layout (run 022) the file lists the same cells in the same
 order as the stitch of the placed design, and ``make views-check`` found
 every cell it names in the hand-off netlist with that cell. The scan shift
 simulation of the final netlist passed with that order. No pattern was
