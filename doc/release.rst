@@ -71,8 +71,9 @@ ended as follows:
    SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every release bar passed, and the figures of ``runs/signoff.csv`` matched
-the layout (record, 20 of 20). Release 1.1 is this note's commit, which
-also carries the tag ``v1.1``, and it rebuilds from a checkout of it.
+the layout (record, 20 of 20). Release 1.1 is the commit tagged ``v1.1``,
+whose changes after 7f426ef are documents only, and it rebuilds from a
+checkout of it.
 
 Release 1.0
 -----------
