@@ -548,6 +548,82 @@ BIST
   port finish, holds ``rd_ready`` low, waits until all results have left,
   and then runs. The tables must be loaded again afterwards.
 
+Capture with the gates' enables (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 every clock gate's test enable is ``scan_en`` or
+``scan_mode``, so all 374 gates are open in capture and a pattern cannot see
+a stuck gate enable or any logic that feeds only enables (review row G1).
+Release 1.2 makes the test enable ``scan_en`` alone. In shift every gate is
+open as before. In capture (``scan_mode`` 1, ``scan_en`` 0) every gate
+follows its functional enable, so a capture pulse is a cycle of operation at
+every register: the 348 gates that synthesis infers on ``clk`` and
+``ring_clk`` and the RTL's gates of the walkers, the self-test sequencer and
+the probe window writes.
+
+* The memory gates follow their enables in capture too. A macro's own
+  enables (``ce_in`` and ``we_in`` of the 256x128, the read and write
+  enables of the 64x64) carry the same signal as its gate's enable, so the
+  memories do exactly the same in capture whether their gates are open or
+  not. Leaving them open would need the register gates' test enables moved
+  to another net, which is some 350 pin connections instead of one, and
+  would clock every idle memory in each capture pulse. The macros are not
+  scanned, and a pattern generator models their outputs as it did before.
+* The masks of release 1.1 are final, so the change is a metal-only ECO on
+  its routed database. The test enable is one OR cell (``_4459_``) whose
+  inputs are the input buffer of ``scan_mode`` (``input3918``) and a net of
+  the ``scan_en`` tree (``net2163``), and a tree of 36 buffers and inverters
+  carries its output to the 374 test enable pins. The ECO moves the input of
+  ``input3918`` from the ``scan_mode`` port to ``net2163``, about 4 um away,
+  so both inputs of the OR carry ``scan_en``. No cell is added, removed,
+  moved or resized, and two nets are routed again (``scan_mode``, which
+  loses its only load, and ``net2163``).
+* ``scan_mode`` is then read by nothing. The port stays, because the pins
+  and the outline are frozen and the constraints name it in their case
+  analysis. The sign-off configuration of the ECO lists it as an unread
+  input with that reason, and the integration notes tell the chip to drive
+  it as before or tie it.
+* The RTL change is one line of ``kmc_engine`` (the test enable becomes
+  ``scan_en``), kept as a patch beside the ECO script, so that the frozen
+  RTL still rebuilds release 1.1 and the ECO's netlist is proved equal to
+  the patched copy.
+
+Timing of the change, mode by mode:
+
+* Operation and self-test hold ``scan_en`` and ``scan_mode`` low, so
+  nothing changes there.
+* Capture: case analysis now holds the test enable at 0 instead of 1. Each
+  gate's enable is then checked against the gate's clock at 1.0 GHz in
+  capture, by the same paths, clock tree and uncertainty as in operation,
+  where they pass in every corner. In release 1.1 these checks were dropped
+  in capture because the test enable was constant high. An at-speed capture
+  that launches from the loaded state therefore has the margin of
+  operation, and the first capture edge after shift needs only that
+  ``scan_en`` has fallen before the low phase of the clock ahead of it,
+  when the gate's latch is transparent.
+* Shift: the test enable was a constant before and is now ``scan_en``, so
+  the path from the ``scan_en`` port through the OR and its tree to the 374
+  gates is timed at 10 ns. It leaves the ``scan_en`` tree at a net that
+  already meets hold at the scan flops it drives. A gate stands ahead of
+  its registers in the clock tree, so its clock edge is earlier than theirs,
+  and with the OR and its tree added on the data side hold at the gates has
+  more margin than at those flops, at FF too.
+* Lockup latches stand only in the scan path between ``ring_clk`` and
+  ``clk`` flops. Shift opens every gate as before, so the shift timing of
+  the chains does not change, and in capture the flops take their
+  functional data.
+* The 7 gates on ``ring_clk`` take the same test enable and follow their
+  enables in a ``ring_clk`` capture pulse. The 24 inferred gates behind the
+  walkers' and the sequencer's own gates load only when both gates are
+  open, as in operation.
+
+The change is checked on the ECO's routed netlist: from random scan loads
+one ``clk`` pulse in capture and one in operation must unload the same
+values register by register (release 1.1's netlist must differ), each
+register gate's enable stuck at 0 and at 1 is injected and counted as
+found or not by the same patterns, and the scan shift, the bench at gate
+level, the self-test and the four-state reset check run on it.
+
 Size
 ----
 
