@@ -255,7 +255,9 @@ which runs all twelve.
        overflow and saturate as second cases of the backpressure, short,
        random, ring and bist runs
      - Closed. All passed (run 016). A long read filling the other side
-       during a whole-side clear was argued, not simulated.
+       during a whole-side clear, and a read filling the side being
+       cleared, are simulated in the overflow run (case overflow_clear),
+       which passes.
 
    * - G1
      - The inferred gates take the memory gates' test enable, which is high

@@ -155,8 +155,13 @@ of Test cases.
        Prints ``FIGURE cycles_per_read N``, the average over the middle
        three quarters of the results rounded up, and fails above 50. It also
        prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the
-       bounds of that window, for the power workload.
-     - throughput, R1, S1, S6
+       bounds of that window, for the power workload. After the drain the
+       bucket words in which case peak differs are written, and its reads
+       go back to back with ``res_ready`` high. The run prints the peak
+       window (``FIGURE peak_from_ns``, ``FIGURE peak_to_ns``) and its
+       figures ``peak_probe_share`` and ``peak_walk_share``, and fails when
+       ``peak_probe_share`` is below 85 (see Peak window).
+     - throughput, R1, S1, S6, peak load
    * - ``+test=conflicts +case=conflicts +seed=3``
      - Five taxa in one count bank, results compared in order. The last
        reads hit eight taxa of one count bank in shuffled order, so the
@@ -177,8 +182,18 @@ of Test cases.
        random back-pressure.
      - R4
    * - ``+test=overflow +seed=6``
-     - Cases overflow and saturate.
-     - S2
+     - Cases overflow, overflow_clear and saturate. After case overflow only
+       the bucket words in which overflow_clear differs are written. Its
+       reads set a filling read against a whole-side clear: an overflowed
+       read followed at once by reads of 150 bases, the second of which
+       fills the overflowed side while it is cleared, then a second
+       overflowed read followed by a read of 1,000 bases whose hits fill the
+       other side during that clear. Next, an overflowed read's result is
+       held while a read with no base and one of 150 bases are offered, and
+       the state register must show the engine not idle. Last, a state read
+       sent as soon as an overflowed result has left must show the engine
+       idle, with clearing and self-test clear.
+     - S2, M4
    * - ``+test=backpressure +seed=7``
      - Cases misses and walkbank, with gaps in 30% of the read cycles,
        ``res_ready`` high in 35% of cycles and stalls of 200 to 1,200 cycles
@@ -290,6 +305,79 @@ A read that meets tables cleared by the self-test must come out unclassified
 with no hits, and the bench writes that result itself from the read's
 length. Everywhere else the expected result is the model's.
 
+Peak window
+-----------
+
+The static drop limit is judged at 1.25 times the peak load, all lanes
+hitting and both walkers busy (kmc_engine plan, section Budgets). The five
+lanes share four table banks, each of which serves one probe a cycle, so no
+more than four lanes probe, and hit, in any one cycle. The peak that the
+engine can reach is therefore four hitting probes in every cycle with the
+walkers at work, and case peak is built for it:
+
+- Reads 0 to 39 repeat a unit of 64 bases whose k-mers fall on the four
+  banks in equal shares, so the lane windows always hold a probe for every
+  bank. Each read is 780 to 820 bases and counts 32 taxa of path length
+  seven and eight, eight in each count bank.
+- The 32 walks of a read fit in the fill of the next one (about 196
+  cycles), so the fill and not the walks sets the pace.
+- Read 40 hits four taxa of path length two, so its result leaves soon
+  after its last probe and the window ends close to the lanes' last busy
+  cycle.
+
+The bench derives its figures from the ports and the case files alone:
+
+- The window runs from the edge that takes the first beat of read 4 to the
+  edge that takes the last result, so every probe and walk of reads 4 to 40
+  falls inside it. With C cycles in the window and K k-mers in those reads,
+  taken from the expected result words, which must show every k-mer hit,
+  at least K - 3C cycles have four probes. ``peak_probe_share`` is
+  (K - 3C) / C in percent.
+- A walk that visits d taxa climbs d - 1 levels at two cycles a level.
+  ``walks.hex`` gives the walks and the visited taxa of each read, so
+  ``peak_walk_share``, 2 x (sum of d - 1) / 4C in percent, is a lower bound
+  on the use of the four walk slots. It is printed and not judged, since it
+  cannot show that both walkers work at once.
+
+At seed 2 the window covers 7,272 cycles from 100,930 to 108,201 ns. The
+probe share reads 89 at seeds 1, 2, 3, 7 and 21. One cycle more a read
+lowers it by about two points, so the limit of 85 leaves about two cycles a
+read, and a fill at the 3.5 probes a cycle of random k-mers would read
+about 50.
+
+``make bench-monitor`` counts the same cycles inside the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - cycles
+     - probes
+     - four probes
+     - both walkers busy
+     - all four walk slots
+   * - steady (workload)
+     - 3,812
+     - 10,677
+     - 39%
+     - 50%
+     - 37%
+   * - peak (bench bound)
+     - 7,272
+     - 28,355 or more
+     - 89% or more
+     - not bounded
+     - 52% or more of the slot cycles
+   * - peak (inside)
+     - 7,272
+     - 28,384
+     - 91%
+     - 83%
+     - 63%
+
+No cycle has all five lanes hitting, so a share of such cycles would read
+0 in every window.
+
 Choices where the specification is open
 ---------------------------------------
 
@@ -311,6 +399,10 @@ Choices where the specification is open
 - A beat on the port when ``rst_n`` falls may be replaced while the reset
   is asserted. The bench holds each beat from the first ``clk`` edge that
   samples ``rst_n`` high until the beat is taken.
+- The engine may hold ``rd_ready`` low for any number of cycles, so around
+  the whole-side clears of the overflow run the bench requires only that
+  every beat is taken within 50,000 cycles and every result arrives within
+  20,000.
 - Whether a read waiting for room in the result queue still counts as a
   running walk is left open, so the ring run does not require the commands
   that follow its held parent write to be refused. It requires every
@@ -325,6 +417,12 @@ case with one expected result changed fails on that result.
 ``make bench-four-state`` runs the twelve entries in four states. The
 commands are in ``tools/bench.mk``. Logs and verdicts go to
 ``build/kmc_engine/bench/``.
+
+``make bench-monitor`` builds the bench with ``tests/kmc_peak_monitor.sv``
+bound into the RTL and runs the workload entry and the overflow entry. The
+monitor is no part of the sign-off's bench. It reports the probes and walk
+slots of the steady and peak windows (see Peak window) and lists every
+whole-side clear with the hits taken during it on either side.
 
 Other checks
 ------------
@@ -407,6 +505,19 @@ runs take about 21 s of simulation in the sign-off's Verilator build.
   never committed, all twelve pass, and each of four faults put into it (a
   wrong hit count, ``rd_ready`` high in reset, ``res_data`` changing while
   held, and a read every 92 cycles) fails the runs meant to catch it.
+
+- Review row M4 is now simulated in the overflow run. All of its results
+  match the model, and the state register reads as required. The monitor
+  shows the three clears that the case aims at: 120 hits of the next read
+  taken on the side being cleared (twice, once with the overflowed result
+  held at the port) and 135 hits of the 1,000-base read taken on the other
+  side during a clear. Whether the last state read is sampled inside its
+  clear cannot be seen at the ports and was not measured.
+- Case peak adds 19 us of simulated time to the workload run (93 bucket
+  writes and 41 reads), and case overflow_clear about 35 us to the overflow
+  run, most of it its 273 bucket writes. The sign-off's bench check passed
+  all 17 items in 30 s with the build, on a machine shared with other work,
+  where the twelve runs took 2.8 to 9.2 s each.
 
 Coverage passes its bars, and the mutant figures are in runs/010. The bench
 ran on the synthesized and routed netlists in the sign-off's gate-level

@@ -203,6 +203,8 @@ class Case:
         km.write_hex(folder / "beats.hex", [km.pack_beat(*b) for b in beats], 38)
         km.write_hex(folder / "results.hex", [km.pack_result(r) for r in results], 16)
         km.write_hex(folder / "sizes.hex", [len(beats), len(results)], 8)
+        km.write_hex(folder / "walks.hex",
+                     [km.pack_walks(*km.walk_work(parents, r["counts"])) for r in results], 8)
 
         lengths = [len(bases) for bases, _, _ in self.reads]
         stats = {
@@ -487,6 +489,11 @@ give rd_bases above 64 on their last beat. The case ends with a run of
 
 
 # OVERFLOW
+def bank_taxa(case, bank, count):
+    pool = [t for t in sorted(case.taxonomy.length) if t and t & 3 == bank]
+    return case.rng.sample(pool, count)
+
+
 def case_overflow():
     case = Case("overflow", 606, """
 Overflow of the candidate lists. Reads count nine or more taxa in one count
@@ -499,8 +506,7 @@ eight taxa in every bank (no overflow), or ten and more in every bank.
     tax.grow(500)
 
     def pick(bank, count):
-        pool = [t for t in sorted(tax.length) if t and t & 3 == bank]
-        return rng.sample(pool, count)
+        return bank_taxa(case, bank, count)
 
     for bank in range(4):
         for extra in (1, 2, 4):
@@ -565,6 +571,147 @@ saturates the k-mers field. Last beats are mostly partly filled.
     case.add(segments([(a, 1100)]))
     case.add(segments([(t, 290) for t in path] + [(None, 70)]))
     case.add(segments([(b, 600), (a, 1200), (None, 800), (path[3], 1600)]))
+    return case
+
+# OVERFLOW CLEAR
+def case_overflow_clear():
+    case = case_overflow()
+    case.name = "overflow_clear"
+    case.summary = """
+Whole-side clears under a filling read. The tables are those of case overflow
+with the entries of these reads added. Reads 0 to 7 go back to back: an
+overflowed read (twelve taxa in count bank 0), three reads of 150 bases, a
+second overflowed read (nine taxa in count bank 2), a read of 1,000 bases
+whose fill outlasts that read's scan, walks and clear, and two reads of 150
+bases. Read 8 overflows (ten taxa in count bank 3) and is followed by a read
+with no base and two of 150 bases. Read 12 overflows (nine taxa in count bank
+1) and nothing follows it. The reads of 150 bases are windows of one sequence
+whose k-mers hit five taxa in blocks. The long read is five stretches of 200
+bases, each a repeated unit whose k-mers hit one of the same five taxa.
+"""
+    case.reads = []
+    rng = case.rng
+
+    def overflowed(bank, count):
+        counts = [(t, rng.randrange(1, 3)) for t in bank_taxa(case, bank, count)]
+        counts += [(t, rng.randrange(1, 4)) for t in bank_taxa(case, (bank + 1) % 4, 3)]
+        return counted_read(case, counts, misses=4)
+
+    taxa = [bank_taxa(case, bank, 1)[0] for bank in range(4)]
+    taxa.append(bank_taxa(case, rng.randrange(4), 1)[0])
+    rng.shuffle(taxa)
+    genome = Genome(rng, case.tables, split_blocks(rng, taxa, 170, 12))
+    long_read = []
+    for taxon in taxa:
+        while True:
+            saved = case.tables.snapshot()
+            part = periodic(rng, rng.randrange(7, 20), 200)
+            if insert_all(case.tables, part, taxon):
+                break
+            case.tables.restore(saved)
+        long_read += part
+
+    case.add(overflowed(0, 12))
+    for _ in range(3):
+        case.add(genome.window(rng, 150))
+    case.add(overflowed(2, 9))
+    case.add(long_read)
+    for _ in range(2):
+        case.add(genome.window(rng, 150))
+    case.add(overflowed(3, 10))
+    case.add([])
+    for _ in range(2):
+        case.add(genome.window(rng, 150))
+    case.add(overflowed(1, 9))
+    return case
+
+
+# PEAK
+def spread_unit(case, period):
+    """Bases of a repeating unit whose k-mers are new and spread over the table banks.
+
+    Each table bank gets exactly a quarter of the unit's k-mers, and four
+    k-mers in a row should fall on four banks. Bases are redrawn one at a time
+    and a change is kept when the spread does not get worse.
+    """
+    rng = case.rng
+    slots = case.tables.slots
+
+    def score(unit):
+        kmers = km.canonical_kmers(unit + unit[:km.KMER_BASES - 1])
+        if len(set(kmers)) < period:
+            return None
+        used = {}
+        for k in kmers:
+            index, fingerprint = Tables.locate(k)
+            if any(e >> 31 and (e >> 11) & 0xFFFFF == fingerprint for e in slots[index]):
+                return None
+            used[index] = used.get(index, 0) + 1
+        if any(n + sum(1 for e in slots[i] if e) > km.SLOTS for i, n in used.items()):
+            return None
+        banks = [km.kmer_hash(k) & 3 for k in kmers]
+        uneven = sum(abs(banks.count(b) - period // 4) for b in range(4))
+        ring = banks + banks[:3]
+        return sum(len(set(ring[i:i + 4])) == 4 for i in range(period)) - 50 * uneven
+
+    unit = random_bases(rng, period)
+    best = score(unit)
+    while best is None:
+        unit = random_bases(rng, period)
+        best = score(unit)
+    for _ in range(3000):
+        i = rng.randrange(period)
+        old = unit[i]
+        unit[i] = rng.randrange(4)
+        value = score(unit)
+        if value is None or value < best:
+            unit[i] = old
+        else:
+            best = value
+    return unit
+
+
+def case_peak():
+    case = case_workload()
+    case.name = "peak"
+    case.summary = """
+Peak load on the tables of case workload, with 96 entries added. Reads 0 to
+39 repeat a unit of 64 bases whose 64 k-mers fall on the four table banks in
+equal shares and hit 32 taxa, eight in each count bank, two k-mers each,
+with the taxa taken in turn over the count banks. The taxa are the deepest of
+the workload's taxonomy (paths of seven and eight taxa). The reads are 780
+to 820 bases from random points of the unit. Read 40 closes the run, 800
+bases of a unit of 32 bases whose k-mers hit four taxa of path length two,
+one in each count bank. Every k-mer hits. Tags count up from 0.
+"""
+    case.reads = []
+    case.rng = random.Random(1212)
+    case.fill_rng = random.Random(2212)
+    rng = case.rng
+    tax = case.taxonomy
+
+    def assign(unit, taxa):
+        kmers = km.canonical_kmers(unit + unit[:km.KMER_BASES - 1])
+        for index, kmer in enumerate(kmers):
+            if not case.tables.insert(kmer, taxa[index % len(taxa)]):
+                raise RuntimeError("no room in the tables for the peak unit")
+
+    def repeat(unit, length):
+        start = rng.randrange(len(unit))
+        return (unit * (length // len(unit) + 2))[start:start + length]
+
+    deep = [sorted((t for t in tax.length if t and t & 3 == bank), key=lambda t: (-tax.length[t], t))[:8]
+            for bank in range(4)]
+    heavy = spread_unit(case, 64)
+    assign(heavy, [deep[j % 4][j // 4] for j in range(32)])
+    shallow = [min((t for t in tax.length if t and t & 3 == bank), key=lambda t: (tax.length[t], t))
+               for bank in range(4)]
+    light = spread_unit(case, 32)
+    assign(light, shallow)
+
+    for _ in range(40):
+        case.add(repeat(heavy, rng.randrange(780, 821, 5)))
+    case.add(repeat(light, 800))
     return case
 
 
@@ -751,7 +898,7 @@ is random bases with no hit.
 
 BUILDERS = [case_workload, case_conflicts, case_walks, case_malformed, case_short,
             case_overflow, case_saturate, case_walkbank, case_misses, case_random,
-            case_walkbank_long]
+            case_walkbank_long, case_peak, case_overflow_clear]
 
 
 def readme(rows):
@@ -770,9 +917,16 @@ def readme(rows):
         "",
         "A case is a folder with the tables (buckets.hex, parents.hex), the read",
         "beats in send order (beats.hex), the expected result words in read order",
-        "(results.hex), the beat and read counts (sizes.hex) and a short",
-        "description (case.txt). The bases past the end of a read's last beat are",
-        "random and must be ignored.",
+        "(results.hex), the walks of each read (walks.hex), the beat and read",
+        "counts (sizes.hex) and a short description (case.txt). The bases past the",
+        "end of a read's last beat are random and must be ignored. A line of",
+        "walks.hex holds the number of walks of the read (its counted taxa) in bits",
+        "31:16 and the taxa that those walks visit in bits 15:0, a malformed walk",
+        "counting eight.",
+        "",
+        "Cases peak and overflow_clear keep the tables of workload and overflow and",
+        "add the entries of their own reads, so a run moves on to them by writing",
+        "only the bucket words that differ.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

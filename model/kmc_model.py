@@ -109,6 +109,15 @@ def walk(parents, leaf):
     return None
 
 
+def walk_work(parents, counts):
+    """Walks of a read and the taxa they visit, a malformed walk counting eight."""
+    visited = 0
+    for leaf in counts:
+        path = walk(parents, leaf)
+        visited += DEPTH if path is None else len(path)
+    return len(counts), visited
+
+
 def lowest_common_ancestor(paths):
     common = set(paths[0])
     for path in paths[1:]:
@@ -273,24 +282,33 @@ def load_case(folder):
     beats = [unpack_beat(w) for w in read_hex(folder / "beats.hex", 38)]
     results = read_hex(folder / "results.hex", 16)
     sizes = read_hex(folder / "sizes.hex", 8)
+    walks = read_hex(folder / "walks.hex", 8)
     if len(buckets) != BANKS * BUCKETS or len(parents) != TAXA // 8:
         raise ValueError(f"{folder}: table files have the wrong length")
-    return buckets, parents, beats, results, sizes
+    return buckets, parents, beats, results, sizes, walks
+
+
+def pack_walks(walks, visited):
+    return (walks << 16) | visited
 
 
 def check_case(folder):
     """Reclassify a case from its files; a list of mismatch messages."""
-    buckets, parents, beats, results, sizes = load_case(folder)
+    buckets, parents, beats, results, sizes, walks = load_case(folder)
     reads = beats_to_reads(beats)
     errors = []
     if sizes != [len(beats), len(reads)]:
         errors.append(f"sizes {sizes} against {len(beats)} beats, {len(reads)} reads")
-    if len(results) != len(reads):
-        errors.append(f"{len(results)} results for {len(reads)} reads")
-    for index, ((bases, tag), expected) in enumerate(zip(reads, results)):
-        word = classify_word(bases, tag, buckets, parents)
+    if len(results) != len(reads) or len(walks) != len(reads):
+        errors.append(f"{len(results)} results and {len(walks)} walk words for {len(reads)} reads")
+    for index, ((bases, tag), expected, work) in enumerate(zip(reads, results, walks)):
+        fields = classify(bases, tag, buckets, parents)
+        word = pack_result(fields)
         if word != expected:
             errors.append(f"read {index}: model {word:016x}, file {expected:016x}")
+        model_work = pack_walks(*walk_work(parents, fields["counts"]))
+        if model_work != work:
+            errors.append(f"read {index}: walks {model_work:08x}, file {work:08x}")
     return errors
 
 

@@ -123,6 +123,7 @@ module kmc_engine_tb;
   logic [151:0] beats [MAX_BEATS];
   logic [63:0]  results [MAX_READS];
   logic [31:0]  sizes [2];
+  logic [31:0]  walks [MAX_READS];    // walks of a read in bits 31:16, taxa they visit in bits 15:0
   int beat_count = 0;
   int read_count = 0;
   int read_first [MAX_READS + 1];
@@ -145,10 +146,10 @@ module kmc_engine_tb;
   // holds in the last place, so a short file is caught.
   task automatic load_case(input string name);
     string folder;
-    string files [6];
+    string files [7];
     int bases;
     folder = {"tests/cases/", name, "/"};
-    files = '{"sizes.hex", "buckets.hex", "parents.hex", "beats.hex", "results.hex", "case.txt"};
+    files = '{"sizes.hex", "buckets.hex", "parents.hex", "beats.hex", "results.hex", "walks.hex", "case.txt"};
     foreach (files[i]) begin
       if (!file_exists({folder, files[i]})) begin
         fail({"case file ", folder, files[i], " is missing"});
@@ -172,13 +173,17 @@ module kmc_engine_tb;
       parents[i] = '1;
     for (int i = 0; i < beat_count; i++)
       beats[i] = '1;
-    for (int i = 0; i < read_count; i++)
+    for (int i = 0; i < read_count; i++) begin
       results[i] = '1;
+      walks[i] = '1;
+    end
     $readmemh({folder, "buckets.hex"}, buckets);
     $readmemh({folder, "parents.hex"}, parents);
     $readmemh({folder, "beats.hex"}, beats, 0, beat_count - 1);
     $readmemh({folder, "results.hex"}, results, 0, read_count - 1);
-    if (buckets[1023] == '1 || parents[255] == '1 || beats[beat_count - 1] == '1 || results[read_count - 1] == '1) begin
+    $readmemh({folder, "walks.hex"}, walks, 0, read_count - 1);
+    if (buckets[1023] == '1 || parents[255] == '1 || beats[beat_count - 1] == '1 || results[read_count - 1] == '1 ||
+        walks[read_count - 1] == '1) begin
       fail($sformatf("case %s: a file is shorter than sizes.hex and the table sizes say", name));
       finish_run();
     end
@@ -432,6 +437,8 @@ module kmc_engine_tb;
   // The source drives SKEW after a rising edge of clk and samples rd_ready
   // at the edge. Noise fills the fields that the engine must ignore.
   int gap_percent = 0;
+  realtime taken_time = 0;  // the clk edge that took the last beat
+  realtime read_start_time [MAX_READS];
   bit beat_held = 0;  // rst_n left a beat on the port, which must stay until taken
   bit noise = 0;
   bit stream_abort = 0;
@@ -496,8 +503,10 @@ module kmc_engine_tb;
     beat_held = 0;
     forever begin
       @(posedge clk);
-      if (rd_ready === 1'b1 && rst_n === 1'b1)
+      if (rd_ready === 1'b1 && rst_n === 1'b1) begin
+        taken_time = $realtime;
         break;
+      end
       if (stream_abort)
         return;
       waited++;
@@ -530,6 +539,8 @@ module kmc_engine_tb;
           offer_beat(b, taken);
           if (!taken)
             break;
+          if (b == read_first[read])
+            read_start_time[read] = taken_time;
         end
         if (!taken)
           break;
@@ -633,6 +644,17 @@ module kmc_engine_tb;
     ring.write(ADDR_CONTROL, 128'(run));
   endtask
 
+  // What the engine's tables hold, as far as load_tables and update_tables wrote them
+  logic [127:0] loaded_buckets [1024];
+  logic [127:0] loaded_parents [256];
+
+  task automatic forget_tables();
+    foreach (loaded_buckets[k])
+      loaded_buckets[k] = 0;
+    foreach (loaded_parents[w])
+      loaded_parents[w] = 0;
+  endtask
+
   task automatic load_tables();
     int writes;
     writes = 0;
@@ -641,14 +663,37 @@ module kmc_engine_tb;
         ring.write(ADDR_BUCKET + 32'(k), buckets[k]);
         writes++;
       end
+      loaded_buckets[k] = buckets[k];
     end
     for (int w = 0; w < 256; w++) begin
       if (parents[w] != 0) begin
         ring.write(ADDR_PARENT + 32'(w), parents[w]);
         writes++;
       end
+      loaded_parents[w] = parents[w];
     end
     $display("tables: %0d words written at %0.1f ns", writes, $realtime);
+  endtask
+
+  // Only the words in which the loaded case differs from the tables written before
+  task automatic update_tables();
+    int writes;
+    writes = 0;
+    for (int k = 0; k < 1024; k++) begin
+      if (buckets[k] != loaded_buckets[k]) begin
+        ring.write(ADDR_BUCKET + 32'(k), buckets[k]);
+        loaded_buckets[k] = buckets[k];
+        writes++;
+      end
+    end
+    for (int w = 0; w < 256; w++) begin
+      if (parents[w] != loaded_parents[w]) begin
+        ring.write(ADDR_PARENT + 32'(w), parents[w]);
+        loaded_parents[w] = parents[w];
+        writes++;
+      end
+    end
+    $display("tables: %0d words changed at %0.1f ns", writes, $realtime);
   endtask
 
   // TEST ACCESS PORT
@@ -783,6 +828,7 @@ module kmc_engine_tb;
     logic [31:0] status;
     select(IR_MBIST_START);
     zero_tables = 1;
+    forget_tables();
     wait_mbist(40, 1, where, status);
     check_mbist_done(status, where);
     last_mbist = status;
@@ -897,14 +943,68 @@ module kmc_engine_tb;
   endfunction
 
   // RUNS
+  realtime steady_from_time = 0;  // power windows
+  realtime steady_to_time = 0;
+  realtime peak_from_time = 0;
+  realtime peak_to_time = 0;
+
   task automatic test_workload();
     int first, figure;
     first = results_total;
     stream_measured("cycles_per_read", figure);
     if (figure >= 0) begin
-      $display("FIGURE steady_from_ns %0d", int'(result_time[(first + read_count / 8) % LOG]));
-      $display("FIGURE steady_to_ns %0d", int'(result_time[(first + read_count - 1 - read_count / 8) % LOG]));
+      steady_from_time = result_time[(first + read_count / 8) % LOG];
+      steady_to_time = result_time[(first + read_count - 1 - read_count / 8) % LOG];
+      $display("FIGURE steady_from_ns %0d", int'(steady_from_time));
+      $display("FIGURE steady_to_ns %0d", int'(steady_to_time));
     end
+    test_peak();
+  endtask
+
+  // PEAK LOAD
+  // The window runs from the edge that takes the first beat of read
+  // PEAK_FIRST to the edge that takes the last result, so every k-mer and
+  // walk of those reads falls inside it. The five lanes share four table
+  // banks, which serve one probe a cycle each, so K probes in C cycles put
+  // four probes in at least K - 3C of the cycles. A walk climbs one level
+  // every two cycles, which bounds the cycles the four walk slots are busy.
+  localparam int PEAK_FIRST = 4;
+  localparam int PEAK_MIN_SHARE = 85;  // a cycle more a read costs about two points
+
+  task automatic test_peak();
+    int first, last, kmers, climbs, cycles, share, walk_share;
+    load_case("peak");
+    update_tables();
+    align();
+    sink_ready();
+    gap_percent = 0;
+    first = results_total;
+    stream(0, read_count);
+    drain(200000);
+
+    last = read_count - 1;
+    kmers = 0;
+    climbs = 0;
+    for (int r = PEAK_FIRST; r <= last; r++) begin
+      if (results[r][51:42] != results[r][63:52] || results[r][63:52] == 0)
+        fail($sformatf("case peak: read %0d has %0d hits of %0d k-mers, every k-mer must hit", r, results[r][51:42],
+                       results[r][63:52]));
+      kmers += int'(results[r][63:52]);
+      climbs += int'(walks[r][15:0]) - int'(walks[r][31:16]);
+    end
+    peak_from_time = read_start_time[PEAK_FIRST];
+    peak_to_time = result_time[(first + last) % LOG];
+    cycles = int'((peak_to_time - peak_from_time) / period) + 1;
+    share = 100 * (kmers - 3 * cycles) / cycles;
+    walk_share = 100 * 2 * climbs / (4 * cycles);
+    $display("FIGURE peak_from_ns %0d", int'(peak_from_time));
+    $display("FIGURE peak_to_ns %0d", int'(peak_to_time));
+    $display("peak: %0d k-mers and %0d walk climbs in %0d cycles", kmers, climbs, cycles);
+    $display("FIGURE peak_probe_share %0d", share);
+    $display("FIGURE peak_walk_share %0d", walk_share);
+    if (share < PEAK_MIN_SHARE)
+      fail($sformatf("peak: four hitting probes in at least %0d%% of the window's cycles, %0d%% required", share,
+                     PEAK_MIN_SHARE));
   endtask
 
   // The loaded case back to back with res_ready high, measured as the
@@ -924,6 +1024,60 @@ module kmc_engine_tb;
       if (figure > 50)
         fail($sformatf("%s: %0d cycles a read, the specification allows 50", figure_name, figure));
     end
+  endtask
+
+  // The overflow case, then reads whose hits fill one count side while the
+  // other, overflowed side is cleared whole, then the second case.
+  task automatic test_overflow(input string second_case);
+    run_cases("");
+    clear_under_fill();
+    switch_case(second_case);
+    stream(0, read_count);
+    drain(200000);
+  endtask
+
+  localparam int CLEAR_OVERFLOWED [4] = '{0, 4, 8, 12};
+
+  task automatic clear_under_fill();
+    int done, waited;
+    load_case("overflow_clear");
+    foreach (CLEAR_OVERFLOWED[i]) begin
+      if (results[CLEAR_OVERFLOWED[i]][39] !== 1'b1) begin
+        fail($sformatf("case overflow_clear: read %0d does not overflow", CLEAR_OVERFLOWED[i]));
+        finish_run();
+      end
+    end
+    update_tables();
+    align();
+    sink_ready();
+    done = results_since_reset;
+
+    // Back to back
+    stream(0, 8);
+    wait_results(done + 8, 20000);
+
+    // Results held behind an overflowed read, with the next reads offered at once
+    sink_mode = SINK_HOLD;
+    stream_behind(8, 3);
+    waited = 0;
+    while (res_valid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (res_valid !== 1'b1)
+      fail("result port: no result of the overflowed read offered in 20000 cycles");
+    repeat (300) @(posedge clk);
+    expect_state(1, 0, "with an overflowed result held");
+    sink_ready();
+    wait_stream();
+    stream(11, 1);
+    wait_results(done + 12, 20000);
+
+    // The state read goes out as the last overflowed result leaves, while its side may still be
+    // cleared, and must show the engine idle.
+    stream(12, 1);
+    wait_results(done + 13, 20000);
+    expect_state(1, 1, "just after an overflowed result");
   endtask
 
   task automatic test_walks(input string second_case);
@@ -1789,6 +1943,7 @@ module kmc_engine_tb;
           run_cases(later_case);
         end
         "walks": test_walks(later_case);
+        "overflow": test_overflow(later_case);
         "random": test_random();
         default: run_cases(later_case);
       endcase
