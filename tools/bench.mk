@@ -16,7 +16,7 @@ BENCH_COUNT := $(shell $(BENCH_JSON) 'len(d["bench"]["plusargs"])' 2>/dev/null)
 BENCH_MODELS = $(wildcard sim/*.v) -f $(BENCH_DIR)/cells/cells.f
 BENCH_OPTIONS = --timescale 1ns/1ps
 
-.PHONY: bench bench-four-state bench-list bench-runs bench-runs-four-state bench-broken
+.PHONY: bench bench-four-state bench-list bench-runs bench-runs-four-state bench-broken bench-monitor
 
 bench-list:
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_COUNT)" || { echo "bench: no bench in design.json"; exit 1; }
@@ -41,7 +41,7 @@ BENCH_BROKEN = $(BENCH_DIR)/broken
 bench-broken:
 	rm -rf $(BENCH_BROKEN)
 	mkdir -p $(BENCH_BROKEN)/tests/cases
-	cp -r tests/cases/workload $(BENCH_BROKEN)/tests/cases/
+	cp -r tests/cases/workload tests/cases/peak $(BENCH_BROKEN)/tests/cases/
 	awk 'NR == 5 {$$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2)} {print}' \
 	    tests/cases/workload/results.hex > $(BENCH_BROKEN)/tests/cases/workload/results.hex
 	! cmp -s tests/cases/workload/results.hex $(BENCH_BROKEN)/tests/cases/workload/results.hex
@@ -55,6 +55,25 @@ bench-runs: $(addprefix $(BENCH_DIR)/runs/,$(addsuffix .verdict,$(shell seq 1 $(
 
 $(BENCH_DIR)/runs/%.verdict:
 	$(call bench_run,$*,timeout $(BENCH_RUN_SECONDS) $(BENCH_DIR)/obj/bench,$(BENCH_DIR)/runs)
+
+# PEAK MONITOR
+# The workload entry again with tests/kmc_peak_monitor.sv bound into the RTL, which measures inside the
+# engine what the bench bounds from its ports in the peak window. Not part of the sign-off's bench.
+BENCH_MONITOR = $(BENCH_DIR)/monitor
+
+bench-monitor: bench-list
+	rm -rf $(BENCH_MONITOR)
+	mkdir -p $(BENCH_MONITOR)
+	poppy verilate --binary --timing $(BENCH_OPTIONS) -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
+	    --Mdir $(BENCH_MONITOR)/obj -o bench $(BENCH_SOURCES) $(BENCH_MODELS) tests/kmc_peak_monitor.sv \
+	    > $(BENCH_MONITOR)/build.log 2>&1 || { tail -n 20 $(BENCH_MONITOR)/build.log; exit 1; }
+	$(BENCH_MONITOR)/obj/bench $$(sed -n '1p' $(BENCH_DIR)/plusargs.txt) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_MONITOR)/workload.log 2>&1
+	grep -E '^(FIGURE peak|monitor|BENCH)' $(BENCH_MONITOR)/workload.log
+	$(BENCH_MONITOR)/obj/bench +test=overflow +seed=6 +period_ns=$(BENCH_PERIOD) > $(BENCH_MONITOR)/overflow.log 2>&1
+	grep -E '^(monitor|BENCH)' $(BENCH_MONITOR)/overflow.log
+	grep -q '^BENCH PASS' $(BENCH_MONITOR)/workload.log
+	grep -q '^BENCH PASS' $(BENCH_MONITOR)/overflow.log
 
 # FOUR STATES
 # Each run compiles the design again, so the runs go side by side with one simulation thread each.
