@@ -1,6 +1,7 @@
 BUILD ?= build/kmc_engine
 THREADS ?= 8
 SHELL = /bin/bash
+comma = ,
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
@@ -126,6 +127,78 @@ $(BUILD)/final.def: $(BUILD)/eco.inputs
 	test -s $@ && test -s $(BUILD)/final.v && test -s $(BUILD)/eco.odb && test -s $(BUILD)/scan_chains_routed.txt
 	test $$(grep -c '^[a-z_]* *after ' $(BUILD)/eco_changes.txt) -ge 2
 
+# CAPTURE ECO (RELEASE 1.2)
+# A metal-only change of release 1.1's final database, whose RTL and flow stay frozen. The RTL change
+# is a patch applied to a copy, which is synthesized once more for the equivalence checks. The start
+# is checked against the sum of release 1.1's routed DEF, so that the ECO never starts from another.
+ECO_BUILD ?= build/kmc_engine_eco
+ECO_PATCHES = $(wildcard eco/*.patch)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_START_SUM = eco/release_1.1.sha256
+
+.PHONY: capture-eco eco-rtl eco-synth release-check
+capture-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/synth.v $(ECO_BUILD)/design.json
+eco-rtl: $(ECO_BUILD)/rtl.f
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/rtl.inputs: FORCE
+	@mkdir -p $(ECO_BUILD)
+	$(call inputs,$(RTL_FILES) $(ECO_PATCHES),)
+
+$(ECO_BUILD)/rtl.f: $(ECO_BUILD)/rtl.inputs
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
+	! diff -q -r rtl $(ECO_BUILD)/rtl > /dev/null
+	printf '%s\n' $(ECO_RTL_FILES) > $@
+
+# The sign-off's design file of the ECO: design.json with the patched copy in place of the RTL.
+$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl.f
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [f.replace("rtl/", sys.argv[1] + "/rtl/", 1) for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_BUILD) $@
+	for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $@); do \
+	    test -s $$file || exit 1; \
+	done
+
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/rtl.f FORCE
+	$(call inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/config.mk,$(SYNTHESIS_VERSION) LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
+	rm -f $@
+	RTL_LIST=$(ECO_BUILD)/rtl.f SYNTH_SDC=constraints/kmc_engine_func.sdc SYNTH_DIR=$(ECO_BUILD) \
+	    $(SYNTHESIS) > $(ECO_BUILD)/synth.log 2>&1
+	test -s $@
+
+# The sum of run 022's commit rebuilt. A copy with one line changed must fail the comparison.
+release-check: $(BUILD)/final.def
+	sha256sum --check --strict $(ECO_START_SUM)
+	mkdir -p $(ECO_BUILD)
+	sed '0,/^DESIGN /s//DESIGN changed_/' $(BUILD)/final.def > $(ECO_BUILD)/start_changed.def
+	! cmp -s $(BUILD)/final.def $(ECO_BUILD)/start_changed.def
+	sed 's|$(BUILD)/final.def|$(ECO_BUILD)/start_changed.def|' $(ECO_START_SUM) > $(ECO_BUILD)/start_changed.sha256
+	! sha256sum --check --strict --status $(ECO_BUILD)/start_changed.sha256
+	rm -f $(ECO_BUILD)/start_changed.def
+
+$(ECO_BUILD)/capture_eco.inputs: $(BUILD)/final.def FORCE
+	@mkdir -p $(ECO_BUILD)
+	$(call inputs,$(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/final.def flow/capture_eco.tcl $(ECO_SCRIPTS) flow/config.mk $(SDC_FILES),$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/capture_eco.inputs
+	rm -f $@ $(ECO_BUILD)/final.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.spef $(ECO_BUILD)/capture_eco.txt
+	$(MAKE) --no-print-directory release-check
+	ECO_START=$(BUILD) ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/capture_eco.tcl 2>&1 | tee $(ECO_BUILD)/capture_eco.log
+	test -s $@ && test -s $(ECO_BUILD)/final.v && test -s $(ECO_BUILD)/eco.odb && test -s $(ECO_BUILD)/capture_eco.txt
+	cmp $(BUILD)/scan_chains_routed.txt $(ECO_BUILD)/scan_chains_routed.txt
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
+	$(call stream_gds,$(ECO_BUILD))
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/layout_picture.py
+	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout of release 1.2)
+
 # GDS AND PICTURE
 # The routed DEF is merged with the kit's cell layouts. The memories have no layout of their own and
 # stay abstract in the GDS.
@@ -136,93 +209,125 @@ GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.def
+# The layout technology is written beside each DEF, because it finds the LEFs from the DEF's folder.
+define stream_gds
 	rm -f $@
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(CELL_LEFS)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
+	    --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(CELL_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log
 	test -s $@
+endef
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(call stream_gds,$(BUILD))
 
 picture: $(BUILD)/final.png
 
 # Memories, placed cells coloured by unit, and pins coloured by interface, from the routed DEF. The
 # README's picture is this file.
-$(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
-	python3 flow/layout_picture.py $(BUILD)/final.def $@ --title "$(DESIGN_NAME), routed layout" \
+define layout_picture
+	python3 flow/layout_picture.py $< $@ --title "$(1)" \
 	    --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 	test -s $@
+endef
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
+	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout)
 
 # HAND-OFF VIEWS
 # Each corner's timing model and parasitics come from a session with that corner alone, and each
 # mode's constraints from a session of their own. The timing models are written from copies of the
 # constraints without set_driving_cell, whose driver would otherwise be counted into every arc.
+# VIEWS_BUILD names the layout whose views are written, release 1.1's by default.
 VIEW_CORNERS = slow fast
-views: $(BUILD)/final.gds $(BUILD)/final.def
-	rm -rf $(BUILD)/views
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/final.gds $(BUILD)/views/$(DESIGN_NAME).gds
-	rm -rf $(BUILD)/views_constraints
-	mkdir -p $(BUILD)/views_constraints
+VIEWS_BUILD ?= $(BUILD)
+views: $(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/final.def
+	rm -rf $(VIEWS_BUILD)/views
+	mkdir -p $(VIEWS_BUILD)/views
+	cp $(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/views/$(DESIGN_NAME).gds
+	rm -rf $(VIEWS_BUILD)/views_constraints
+	mkdir -p $(VIEWS_BUILD)/views_constraints
 	for file in $(SDC_FILES); do \
-	    sed '/^set_driving_cell/d' $$file > $(BUILD)/views_constraints/$$(basename $$file) || exit 1; \
+	    sed '/^set_driving_cell/d' $$file > $(VIEWS_BUILD)/views_constraints/$$(basename $$file) || exit 1; \
 	done
-	! grep -l set_driving_cell $(BUILD)/views_constraints/*.sdc
+	! grep -l set_driving_cell $(VIEWS_BUILD)/views_constraints/*.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_SDC_DIR=$(BUILD)/views_constraints $(LAYOUT) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || exit 1; \
-	    test -s $(BUILD)/views/$(DESIGN_NAME)_$$corner.lib && test -s $(BUILD)/views/$(DESIGN_NAME)_$$corner.spef || exit 1; \
+	    BUILD=$(VIEWS_BUILD) VIEW_CORNER=$$corner VIEW_SDC_DIR=$(VIEWS_BUILD)/views_constraints $(LAYOUT) flow/views.tcl > $(VIEWS_BUILD)/views_$$corner.log 2>&1 || exit 1; \
+	    test -s $(VIEWS_BUILD)/views/$(DESIGN_NAME)_$$corner.lib && test -s $(VIEWS_BUILD)/views/$(DESIGN_NAME)_$$corner.spef || exit 1; \
 	done
 	for mode in $(MODES); do \
-	    VIEW_CORNER=slow VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views_$$mode.log 2>&1 || exit 1; \
-	    test -s $(BUILD)/views/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
+	    BUILD=$(VIEWS_BUILD) VIEW_CORNER=slow VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl > $(VIEWS_BUILD)/views_$$mode.log 2>&1 || exit 1; \
+	    test -s $(VIEWS_BUILD)/views/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
 	done
-	test -s $(BUILD)/views/$(DESIGN_NAME).lef && test -s $(BUILD)/views/$(DESIGN_NAME).v
-	test $$(grep -c '^chain ' $(BUILD)/views/$(DESIGN_NAME)_scan_chains.txt) -eq $(SCAN_CHAINS)
+	test -s $(VIEWS_BUILD)/views/$(DESIGN_NAME).lef && test -s $(VIEWS_BUILD)/views/$(DESIGN_NAME).v
+	test $$(grep -c '^chain ' $(VIEWS_BUILD)/views/$(DESIGN_NAME)_scan_chains.txt) -eq $(SCAN_CHAINS)
 
 # Every view is read back by the open tools: the abstract and both timing models in OpenROAD, the
 # netlist with both parasitics and one mode's constraints in a session of OpenSTA for each mode, and
 # the GDS in KLayout. A warning, an unmatched object or a missing file fails the target. A copy of
 # the functional constraints with a false path to a pin that does not exist must fail it too.
-VIEWS_CHECK = VIEWS=$(BUILD)/views CHECK_DIR=$(BUILD)/views_check
+VIEWS_CHECK = VIEWS=$(VIEWS_BUILD)/views CHECK_DIR=$(VIEWS_BUILD)/views_check
 
 .PHONY: views-check
 views-check:
-	rm -rf $(BUILD)/views_check
-	mkdir -p $(BUILD)/views_check
+	rm -rf $(VIEWS_BUILD)/views_check
+	mkdir -p $(VIEWS_BUILD)/views_check
 	$(VIEWS_CHECK) openroad -no_splash -threads $(THREADS) -exit flow/views_check_abstract.tcl \
-	    > $(BUILD)/views_check/abstract.log 2>&1
-	if grep -n -E '^\[(WARNING|ERROR)' $(BUILD)/views_check/abstract.log; then exit 1; fi
-	grep '^views: abstract and timing models passed' $(BUILD)/views_check/abstract.log
+	    > $(VIEWS_BUILD)/views_check/abstract.log 2>&1
+	if grep -n -E '^\[(WARNING|ERROR)' $(VIEWS_BUILD)/views_check/abstract.log; then exit 1; fi
+	grep '^views: abstract and timing models passed' $(VIEWS_BUILD)/views_check/abstract.log
 	for mode in $(MODES); do \
-	    $(VIEWS_CHECK) CHECK_MODE=$$mode CHECK_SDC=$(BUILD)/views/$(DESIGN_NAME)_$$mode.sdc \
-	        sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(BUILD)/views_check/$$mode.log 2>&1 || exit 1; \
-	    if grep -n -E '^(Warning|Error)' $(BUILD)/views_check/$$mode.log; then exit 1; fi; \
-	    grep "^views: mode $$mode passed" $(BUILD)/views_check/$$mode.log || exit 1; \
+	    $(VIEWS_CHECK) CHECK_MODE=$$mode CHECK_SDC=$(VIEWS_BUILD)/views/$(DESIGN_NAME)_$$mode.sdc \
+	        sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(VIEWS_BUILD)/views_check/$$mode.log 2>&1 || exit 1; \
+	    if grep -n -E '^(Warning|Error)' $(VIEWS_BUILD)/views_check/$$mode.log; then exit 1; fi; \
+	    grep "^views: mode $$mode passed" $(VIEWS_BUILD)/views_check/$$mode.log || exit 1; \
 	done
-	python3 flow/views_check_gds.py $(BUILD)/views/$(DESIGN_NAME).gds --netlist $(BUILD)/views/$(DESIGN_NAME).v \
+	python3 flow/views_check_gds.py $(VIEWS_BUILD)/views/$(DESIGN_NAME).gds --netlist $(VIEWS_BUILD)/views/$(DESIGN_NAME).v \
 	    --design $(DESIGN_NAME) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --abstract $(MACRO_NAMES) \
-	    | tee $(BUILD)/views_check/gds.log
-	{ cat $(BUILD)/views/$(DESIGN_NAME)_func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
-	    > $(BUILD)/views_check/$(DESIGN_NAME)_bad.sdc
-	! $(VIEWS_CHECK) CHECK_MODE=func CHECK_SDC=$(BUILD)/views_check/$(DESIGN_NAME)_bad.sdc \
-	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(BUILD)/views_check/bad.log 2>&1
-	grep -n "no_such_register/D' not found" $(BUILD)/views_check/bad.log
+	    | tee $(VIEWS_BUILD)/views_check/gds.log
+	{ cat $(VIEWS_BUILD)/views/$(DESIGN_NAME)_func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
+	    > $(VIEWS_BUILD)/views_check/$(DESIGN_NAME)_bad.sdc
+	! $(VIEWS_CHECK) CHECK_MODE=func CHECK_SDC=$(VIEWS_BUILD)/views_check/$(DESIGN_NAME)_bad.sdc \
+	    sta -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl > $(VIEWS_BUILD)/views_check/bad.log 2>&1
+	grep -n "no_such_register/D' not found" $(VIEWS_BUILD)/views_check/bad.log
 
 # SIGN-OFF
-# The whole sign-off of the routed layout, which reads the files named in signoff/kmc_engine.toml.
-# The project's own scripts run after it, each whatever the others gave, and any failure fails the target.
-# SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+# The whole sign-off of release 1.1's routed layout (signoff/kmc_engine.toml) and of its capture ECO
+# (signoff/kmc_engine_eco.toml), each followed by the project's own scripts. Every step runs whatever
+# the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options such as --record to
+# the sign-off command.
 SIGNOFF_FLAGS ?=
+RELEASE_CHECKS = check-layout check-constraints checks scan-shift-final ir-check
+ECO_OWN_CHECKS = release-check check-constraints-eco checks-eco capture-check stuck-enables ir-check-eco ir-check-peak
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
+.PHONY: check-constraints-eco ir-check-eco ir-check-peak
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v capture-eco
 	status=0; \
 	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in check-layout check-constraints checks scan-shift-final ir-check; do \
+	for target in $(RELEASE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	signoff run signoff/kmc_engine_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+check-constraints-eco: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-constraints CHECK_DB=$(ECO_BUILD)/eco.odb
+
+ir-check-eco: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory ir-check IR_BUILD=$(ECO_BUILD) IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv
+
+# The drop at 1.25 times the cells' power over the workload's peak window, which the sign-off's power
+# check gives on a configuration of its own, and the memories at their specified power.
+ir-check-peak: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	signoff run signoff/$(DESIGN_NAME)_eco_peak.toml --only power
+	$(MAKE) --no-print-directory ir-check IR_BUILD=$(ECO_BUILD) IR_DIR=$(ECO_BUILD)/ir_peak \
+	    IR_POWER=build/signoff/$(DESIGN_NAME)_eco_peak/power/instances.tsv
 
 # CHECKS
 # The check runs on the layout, which must pass, and on a copy with T0 turned the wrong way, which must fail.
@@ -239,23 +344,28 @@ check-layout: $(BUILD)/place.odb
 # clock or two, a loop or a constraint that matches nothing fails the target, except behind a clock gate
 # that case analysis holds shut. A copy of the functional constraints with a false path to a pin that
 # does not exist must fail it, and so must a copy of the self-test constraints without ring_clk.
-check-constraints: $(BUILD)/place.odb
+# CHECK_DB names the database, the placed one of release 1.1 by default, and the logs go beside it.
+CHECK_DB ?= $(BUILD)/place.odb
+CHECK_LOGS = $(dir $(CHECK_DB))constraints
+
+check-constraints: $(CHECK_DB)
+	mkdir -p $(CHECK_LOGS)
 	for mode in $(MODES); do \
-	    MODE=$$mode CHECK_SDC=constraints/kmc_engine_$$mode.sdc $(LAYOUT) flow/check_constraints.tcl \
-	        > $(BUILD)/constraints_$$mode.log 2>&1 || exit 1; \
-	    grep -q "^mode $$mode" $(BUILD)/constraints_$$mode.log || exit 1; \
-	    if grep -n -i -E "^Warning|not found|matches nothing" $(BUILD)/constraints_$$mode.log; then exit 1; fi; \
+	    MODE=$$mode CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/kmc_engine_$$mode.sdc $(LAYOUT) flow/check_constraints.tcl \
+	        > $(CHECK_LOGS)/$$mode.log 2>&1 || exit 1; \
+	    grep -q "^mode $$mode" $(CHECK_LOGS)/$$mode.log || exit 1; \
+	    if grep -n -i -E "^Warning|not found|matches nothing" $(CHECK_LOGS)/$$mode.log; then exit 1; fi; \
 	done
 	{ echo 'source constraints/kmc_engine_func.sdc'; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	    > $(BUILD)/constraints_bad.sdc
-	MODE=func CHECK_SDC=$(BUILD)/constraints_bad.sdc $(LAYOUT) flow/check_constraints.tcl \
-	    > $(BUILD)/constraints_bad.log 2>&1 || true
-	grep -q -i -E "^Warning|not found|matches nothing" $(BUILD)/constraints_bad.log
+	MODE=func CHECK_DB=$(CHECK_DB) CHECK_SDC=$(BUILD)/constraints_bad.sdc $(LAYOUT) flow/check_constraints.tcl \
+	    > $(CHECK_LOGS)/bad.log 2>&1 || true
+	grep -q -i -E "^Warning|not found|matches nothing" $(CHECK_LOGS)/bad.log
 	{ echo 'source constraints/kmc_engine_bist.sdc'; echo 'delete_clock [get_clocks ring_clk]'; } \
 	    > $(BUILD)/constraints_unclocked.sdc
-	MODE=bist CHECK_SDC=$(BUILD)/constraints_unclocked.sdc $(LAYOUT) flow/check_constraints.tcl \
-	    > $(BUILD)/constraints_unclocked.log 2>&1 || true
-	grep -q "^Warning: unclocked register/latch pins: u_ring_node" $(BUILD)/constraints_unclocked.log
+	MODE=bist CHECK_DB=$(CHECK_DB) CHECK_SDC=$(BUILD)/constraints_unclocked.sdc $(LAYOUT) flow/check_constraints.tcl \
+	    > $(CHECK_LOGS)/unclocked.log 2>&1 || true
+	grep -q "^Warning: unclocked register/latch pins: u_ring_node" $(CHECK_LOGS)/unclocked.log
 
 # CONTINUOUS INTEGRATION
 # tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only.
@@ -293,14 +403,17 @@ $(BUILD)/place.v: $(BUILD)/place.odb flow/write_netlist.tcl
 # STATIC DROP
 # The drop at the specified load over the bump array at its worst alignments. Cell powers come from the
 # sign-off's power report of the same layout (IR_POWER), and a missing report fails the check.
+# IR_BUILD names the layout and IR_DIR the folder of the results.
 IR_POWER ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+IR_BUILD ?= $(BUILD)
+IR_DIR ?= $(IR_BUILD)/ir
 
 .PHONY: ir-check
-ir-check: $(BUILD)/final.def
-	rm -rf $(BUILD)/ir
-	mkdir -p $(BUILD)/ir
+ir-check: $(IR_BUILD)/final.def
+	rm -rf $(IR_DIR)
+	mkdir -p $(IR_DIR)
 	test -s $(IR_POWER)
-	python3 flow/bumps.py $(BUILD)/final.def --pads $(BUILD)/ir/pads
-	IR_DEF=$(BUILD)/final.def IR_POWER=$(IR_POWER) IR_PADS=$(BUILD)/ir/pads IR_OUT=$(BUILD)/ir \
-	    openroad -no_splash -threads $(THREADS) -exit flow/ir_drop.tcl 2>&1 | tee $(BUILD)/ir/ir_drop.log
-	test -s $(BUILD)/ir/ir_drop.rpt
+	python3 flow/bumps.py $(IR_BUILD)/final.def --pads $(IR_DIR)/pads
+	IR_DEF=$(IR_BUILD)/final.def IR_POWER=$(IR_POWER) IR_PADS=$(IR_DIR)/pads IR_OUT=$(IR_DIR) \
+	    openroad -no_splash -threads $(THREADS) -exit flow/ir_drop.tcl 2>&1 | tee $(IR_DIR)/ir_drop.log
+	test -s $(IR_DIR)/ir_drop.rpt

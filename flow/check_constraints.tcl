@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/libraries.tcl
 
-read_db $::env(BUILD)/place.odb
+read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 puts "mode $::env(MODE)"
 
