@@ -8,7 +8,7 @@ CELL_MODELS = $(CHECKS)/cells/cells.f
 MACRO_MODELS = $(wildcard sim/*.v)
 SIMULATE = tools/simulate.sh
 
-.PHONY: checks equivalence xcheck scan-shift scan-shift-final
+.PHONY: checks equivalence xcheck scan-shift scan-shift-final checks-eco equivalence-eco xcheck-final
 checks: equivalence xcheck scan-shift
 
 $(CELL_MODELS): tools/cell_models.sh
@@ -72,3 +72,37 @@ scan-shift-final: $(BUILD)/final.v $(BUILD)/scan_chains.txt $(CELL_MODELS)
 	$(SIMULATE) kmc_scan_tb $(CHECKS)/scan_shift_final.log -nospecify \
 	    '+define+KMC_SCAN_CHAINS="$(abspath $(CHECKS))/scan_final/chains.svh"' \
 	    $(CHECKS)/scan_final/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_scan_tb.sv
+
+# CAPTURE ECO (RELEASE 1.2)
+# The ECO's routed netlist is proved equal to the patched RTL with only scan_en held, so that the clock
+# gates' test enable is compared with scan_mode free. Release 1.1's routed netlist must fail that proof.
+# The routed netlists lose fill and taps, which have no function.
+ECO_CHECKS = $(ECO_BUILD)/checks
+
+checks-eco: equivalence-eco xcheck-final
+	$(MAKE) --no-print-directory scan-shift-final BUILD=$(ECO_BUILD)
+
+$(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.v
+	mkdir -p $(ECO_CHECKS)
+	python3 flow/strip_netlist.py --cell 'FILLER*' --cell 'TAPCELL*' $< $@
+
+# The equivalence script takes the taps off itself.
+$(ECO_CHECKS)/final_taps.v: $(ECO_BUILD)/final.v
+	mkdir -p $(ECO_CHECKS)
+	python3 flow/strip_netlist.py --cell 'FILLER*' $< $@
+
+$(ECO_CHECKS)/release_final_taps.v: $(BUILD)/final.v
+	mkdir -p $(ECO_CHECKS)
+	python3 flow/strip_netlist.py --cell 'FILLER*' $< $@
+
+equivalence-eco: $(ECO_CHECKS)/final_taps.v $(ECO_CHECKS)/release_final_taps.v $(ECO_BUILD)/synth.v
+	BUILD=$(ECO_BUILD) EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(ECO_CHECKS)/final_taps.v \
+	    $(ECO_CHECKS)/eqcheck_final 0
+	@echo "equivalence-eco: release 1.1's netlist must fail"
+	BUILD=$(ECO_BUILD) EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(ECO_CHECKS)/release_final_taps.v \
+	    $(ECO_CHECKS)/eqcheck_release_final 1
+
+# The four-state reset check on the ECO's routed netlist (release 1.1 ran it on the placed one).
+xcheck-final: $(ECO_CHECKS)/final.v $(CELL_MODELS)
+	$(SIMULATE) kmc_xcheck_tb $(ECO_CHECKS)/xcheck_final.log +define+KMC_NETLIST -nospecify \
+	    $(ECO_CHECKS)/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_xcheck_tb.sv

@@ -45,7 +45,8 @@ cp -r "$BUILD/stages" "$work/in/stages"
 
 # JOB
 # With three clocks the pulse rule is off, so glitches and crossings go unchecked. Scan is held in
-# functional mode.
+# functional mode unless EQCHECK_CONSTANTS frees scan_mode, which the capture ECO of release 1.2 needs.
+constants=${EQCHECK_CONSTANTS:-"{scan_en: 0, scan_mode: 0}"}
 library_list=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -59,7 +60,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk', 'tck']
 control_rule: off
-constants: {scan_en: 0, scan_mode: 0}
+constants: $constants
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $budget
