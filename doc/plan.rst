@@ -229,8 +229,8 @@ of the 256x128, ``rclk`` and ``wclk`` of the 64x64) whether or not the port
 is enabled, so an idle cycle costs as much as an access. The first whole
 sign-off put 74.8 of the 87.6 mW of workload power in the memories (run 012).
 Each port clock therefore runs through a ``kmc_clock_gate`` enabled by that
-port's enable after the self-test multiplexer, with ``scan_en`` or
-``scan_mode`` as its test enable. This change came after RTL freeze, for the
+port's enable after the self-test multiplexer, with the gates' common test
+enable (``scan_en`` from release 1.2). This change came after RTL freeze, for the
 power report of run 012. Its review is in the review table, rows M1 onwards.
 
 Clocks, resets and crossings
@@ -283,10 +283,10 @@ cell behind ``kmc_clock_gate``), without a change to the RTL.
   stand behind the walkers' and the self-test sequencer's own gates.
 * Synthesis ties the test enable of an inferred gate low. The floorplan
   stage joins it to the net that drives the instantiated gates' test
-  enable (``scan_en`` or ``scan_mode``), so in shift and in capture every
-  gate is open and every scan flop takes its clock. Capture therefore does
-  not observe a stuck enable of these gates, which the functional test and
-  the self-test must find instead (review row G1).
+  enable. In release 1.1 that net is ``scan_en`` or ``scan_mode``, so every
+  gate is open in capture and a stuck enable is not observed (review row
+  G1). From release 1.2 it is ``scan_en``, and each gate follows its enable
+  in capture (section Capture with the gates' enables).
 * The tree is built through the gates. A gate stands ahead of its sinks'
   own subtree, so its clock arrives earlier than theirs, and the enable must
   meet the gate's setup at that earlier edge. The clock gating check of the
@@ -486,8 +486,9 @@ slew (run 008).
 
 Clock gates stand behind ``kmc_clock_gate`` (an integrated clock gate with
 a test enable), one for each lane group, bank interface and walker, and one
-for the BIST sequencer. The test enable is ``scan_en`` or ``scan_mode``, so
-every gate passes the clock in shift and in capture. ``ring_clk`` has a
+for the BIST sequencer. The test enable is ``scan_en`` from release 1.2, so
+every gate passes the clock in shift and follows its enable in capture.
+``ring_clk`` has a
 small tree at the ring node and the ring side of the bridge in the
 north-west corner, and ``tck`` one at the TAP in the south band.
 
@@ -594,13 +595,20 @@ Timing of the change, mode by mode:
   nothing changes there.
 * Capture: case analysis now holds the test enable at 0 instead of 1. Each
   gate's enable is then checked against the gate's clock at 1.0 GHz in
-  capture, by the same paths, clock tree and uncertainty as in operation,
-  where they pass in every corner. In release 1.1 these checks were dropped
-  in capture because the test enable was constant high. An at-speed capture
-  that launches from the loaded state therefore has the margin of
-  operation, and the first capture edge after shift needs only that
-  ``scan_en`` has fallen before the low phase of the clock ahead of it,
-  when the gate's latch is transparent.
+  capture, by the paths, clock tree and uncertainty of operation. In
+  release 1.1 these checks were dropped in capture because the test enable
+  was constant high. Capture leaves the BIST select free, where operation
+  holds it at 0 and bist at 1, so capture also times the paths from the
+  select register through the self-test multiplexers to the memory gates'
+  enables, which no mode timed before.
+* Patterns launch off capture only. ``scan_en`` changes only while
+  ``clk`` and ``ring_clk`` are held low, and at least the shift budget
+  (5 ns) ahead of the next rising edge, when it falls into capture and when
+  it rises again for the unload, because every gate must be open again
+  before the first unload edge. A gate's latch is transparent while its
+  clock is low, so only setup to the rising edge counts, and shift times
+  it. Launch off shift would need ``scan_en`` at every gate within one core
+  period, which no mode times.
 * Shift: the test enable was a constant before and is now ``scan_en``, so
   the path from the ``scan_en`` port through the OR and its tree to the 374
   gates is timed at 10 ns. It leaves the ``scan_en`` tree at a net that
@@ -616,6 +624,13 @@ Timing of the change, mode by mode:
   enables in a ``ring_clk`` capture pulse. The 24 inferred gates behind the
   walkers' and the sequencer's own gates load only when both gates are
   open, as in operation.
+
+A memory gate drives only the clock pin of a macro, which is not scanned,
+so its enable is still not observed by scan. Stuck at 0 it stops every
+access and the self-test finds it; stuck at 1 it only costs the memory's
+idle clock power, and no test finds it. Patterns of release 1.1 expect every
+gated register to load in capture and fail on release 1.2, so the chip's
+patterns must be generated again from the netlist of release 1.2.
 
 The change is checked on the ECO's routed netlist: from random scan loads
 one ``clk`` pulse in capture and one in operation must unload the same
