@@ -230,16 +230,23 @@ are covered by the self-test alone. All scan ports stand on the south edge.
      - one pulse of ``clk`` (timed at 1.0 GHz) or of ``ring_clk``
        (timed at 100 MHz)
 
-Either control opens every clock gate: the 26 gates of the RTL (memory
-ports, walkers, self-test sequencer, probe window writes) and the 348 that
-synthesis infers from register enables. In capture every register therefore
-loads its next value whatever its enable says, so a pattern cannot observe
-a stuck enable of an inferred gate or a fault in logic that feeds only such
-enables. Those faults are left to the functional test and the memory
-self-test, and fault coverage should be counted with the gates open. During scan ``tck`` is held low with
-``trst_n`` asserted, and ``rst_n`` and ``ring_rst_n`` are held high. The reset
-synchronizers are scan flops, so capture takes the core and ring resets from
-the loaded pattern.
+From release 1.2 the test enable of every clock gate is ``scan_en`` alone.
+Shift opens all 374 gates: the 26 of the RTL (memory ports, walkers,
+self-test sequencer, probe window writes) and the 348 that synthesis infers
+from register enables. In capture each gate follows its functional enable,
+so a capture pulse loads the registers as one cycle of operation does, and a
+pattern can observe a stuck gate enable and the logic that feeds it. In
+release 1.1 the test enable was ``scan_en`` or ``scan_mode``, which held
+every gate open in capture too, so those faults could not be observed. The
+metal ECO of release 1.2 moved the input of the ``scan_mode`` input buffer
+(``input3918``) onto the ``scan_en`` tree, so the OR cell of the two now
+sees ``scan_en`` on both inputs and ``scan_mode`` drives no cell. Fault
+coverage is counted with the gates following their enables. The memory
+gates follow theirs as well, so a capture pulse can write a memory.
+
+During scan ``tck`` is held low with ``trst_n`` asserted, and ``rst_n`` and
+``ring_rst_n`` are held high. The reset synchronizers are scan flops, so
+capture takes the core and ring resets from the loaded pattern.
 
 Shift is timed at 10 ns with ``clk`` and ``ring_clk`` as one waveform. The
 scan inputs and outputs have 5 ns outside the block in shift (the scan row
@@ -313,3 +320,123 @@ order as the stitch of the placed design, and ``make views-check`` found
 every cell it names in the hand-off netlist with that cell. The scan shift
 simulation of the final netlist passed with that order. No pattern was
 generated or simulated from the file itself.
+
+Capture checks
+~~~~~~~~~~~~~~
+
+Two checks in ``tools/checks.mk`` simulate the routed netlist in the
+testbench ``kmc_capture_tb``. It loads random patterns through the sixteen
+chains at 100 MHz, applies one capture pulse of ``clk`` or of ``ring_clk``,
+and unloads through ``scan_out`` while the next pattern goes in. The first
+pattern is shifted through twice without a pulse and must come out
+unchanged. The memories have no reset and are clocked in shift with whatever
+the registers hold, so the bench runs in two states from a fixed random
+start (seed 1). Runs that are compared start from the same state and load the
+same patterns, and their memories then hold the same words. Each run also
+records the gate enables and the flop data inputs just before the pulse.
+``flow/capture_compare.py`` checks that every register took its data input
+where its clock pulsed with every gate on its path enabled, and held its
+value elsewhere.
+
+- ``make capture-check`` loads 16 patterns for each clock, once with
+  ``scan_mode`` 1 (capture) and once with ``scan_mode`` 0 (operation), and
+  compares the unloads register by register. The ECO's netlist must agree in
+  every register, and the netlist before the ECO must show the mismatch.
+- ``make stuck-enables`` holds the ENA pin of each of the 352 register gates
+  at 0 and then at 1, and runs 64 patterns of the gate's own clock in capture.
+  A fault is detected when an unload differs from the fault-free run. The 22
+  gates that clock only memory macros are left out. The faults are put in by
+  ``tb/kmc_icg_fault.sv``, a model of the kit's gate cells that replaces the
+  kit's in these runs only. It is kept in ``tb/`` rather than ``sim/``,
+  because every simulation reads all of ``sim/`` as macro models and would
+  then lose the kit's gate model. The report
+  (``checks/stuck/*/stuck_enables.csv`` in the build folder) gives each
+  fault's first differing load, or the reason it was missed, taken from the
+  fault-free run. The check fails if any fault disagrees with that
+  prediction, if a fault is detected before the ECO, if a fault-free run
+  differs from a second one, if the example fault (``u_ring_node`` gate 1
+  held at 1) is missed, or if a gate name matches no instance.
+
+Both take the netlists by variable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``ECO_NETLIST``
+     - ``build/kmc_engine_eco/final.v``
+     - routed netlist of release 1.2, which must pass
+   * - ``PRE_ECO_NETLIST``
+     - ``$(BUILD)/final.v``
+     - routed netlist of release 1.1, which must fail
+   * - ``CAPTURE_CHAINS``
+     - ``$(BUILD)/scan_chains.txt``
+     - chain order of both, which the ECO did not change
+   * - ``CAPTURE_LOADS``, ``STUCK_LOADS``
+     - 16, 64
+     - patterns for each clock
+   * - ``CAPTURE_SEED``
+     - 1
+     - start state, and the ``clk`` patterns (the ``ring_clk`` patterns
+       take the next seed)
+   * - ``CAPTURE_JOBS``
+     - 8
+     - build threads and runs side by side
+
+The figures below were taken on the routed netlists of the ECO and of
+release 1.1, which differ in that one connection alone. Every run agreed with
+its own trace, and a second start state (``CAPTURE_SEED=2``) gave the same
+verdicts. With 8 runs side by side on a shared machine, ``make
+capture-check`` took under half a minute and ``make stuck-enables`` about
+seven minutes.
+
+.. list-table:: Capture against operation, 16 patterns for each clock
+   :header-rows: 1
+
+   * - pulse
+     - ECO
+     - before the ECO
+   * - ``clk``
+     - all 7,462 registers agree
+     - 29,766 bits of 5,756 registers differ, in all 16 loads
+   * - ``ring_clk``
+     - all 7,462 registers agree
+     - 1,512 bits of 198 registers differ, in all 16 loads
+
+.. list-table:: Stuck gate enables, 64 patterns for each clock
+   :header-rows: 1
+
+   * - faults
+     - ECO
+     - before the ECO
+   * - on 345 ``clk`` gates
+     - 690, 642 detected
+     - 690, none detected
+   * - on 7 ``ring_clk`` gates
+     - 14, 9 detected
+     - 14, none detected
+   * - missed, ENA at the stuck value in every capture
+     - 49 (44 held at 0, 5 held at 1)
+     -
+   * - missed, ENA off the stuck value but no register behind the gate
+       would change
+     - 4
+     -
+   * - missed, SE 1 in every capture
+     -
+     - 704
+
+On the ECO 614 faults are detected within the first 16 patterns and 639
+within 32, so we run 64. The enables that stay at 0 belong to 30 gates of
+the count banks, 8 of the result queue (``u_result``), one of the walk
+control and five of the ring node, which random loads do not reach. The
+enables that stay at 1 are those of the hit queues of lanes 0, 1, 3 and 4
+and of one self-test gate. Gates 9 and 10 of each walker (the ``sum``
+registers) change their enable in 43 to 48 captures, but in every capture
+with the enable low the data inputs already equal the registers' values, so
+the data logic appears to hold them by itself. These faults are left to the
+functional test. A trial that ran every fault with the patterns of both
+clocks detected none with the other clock's patterns, so each fault runs
+with its own clock's alone.
