@@ -8,7 +8,8 @@ CELL_MODELS = $(CHECKS)/cells/cells.f
 MACRO_MODELS = $(wildcard sim/*.v)
 SIMULATE = tools/simulate.sh
 
-.PHONY: checks equivalence xcheck scan-shift scan-shift-final checks-eco equivalence-eco xcheck-final
+.PHONY: checks equivalence xcheck scan-shift scan-shift-final capture-check stuck-enables stuck-runs
+.PHONY: checks-eco equivalence-eco xcheck-final
 checks: equivalence xcheck scan-shift
 
 $(CELL_MODELS): tools/cell_models.sh
@@ -106,3 +107,161 @@ equivalence-eco: $(ECO_CHECKS)/final_taps.v $(ECO_CHECKS)/release_final_taps.v $
 xcheck-final: $(ECO_CHECKS)/final.v $(CELL_MODELS)
 	$(SIMULATE) kmc_xcheck_tb $(ECO_CHECKS)/xcheck_final.log +define+KMC_NETLIST -nospecify \
 	    $(ECO_CHECKS)/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_xcheck_tb.sv
+
+# CAPTURE AGAINST OPERATION
+# From release 1.2 the clock gates' test enable is scan_en alone, so one capture pulse must load every
+# register as one cycle of operation does. The check runs on the ECO's routed netlist, which must pass,
+# and on the netlist before it (release 1.1), whose gates take scan_mode too and stand open in capture,
+# so it must fail. The bench is built with poppy verilate and runs in two states from a fixed random
+# start, the same for both phases, and the memories, which are clocked through the shift, then hold the
+# same words in both. Each run is also checked against its own trace of gate enables and flop inputs.
+ECO_NETLIST ?= build/kmc_engine_eco/final.v
+PRE_ECO_NETLIST ?= $(BUILD)/final.v
+CAPTURE_CHAINS ?= $(BUILD)/scan_chains.txt
+CAPTURE_LOADS ?= 16
+CAPTURE_SEED ?= 1
+CAPTURE_JOBS ?= 8
+CAPTURE_SECONDS ?= 300
+CAPTURE = $(CHECKS)/capture
+CAPTURE_COMPILE = poppy verilate --binary --timing --timescale 1ns/1ps -j $(CAPTURE_JOBS) \
+    --top-module kmc_capture_tb --x-initial unique --x-assign unique
+CAPTURE_START = +verilator+rand+reset+2 +verilator+seed+$(CAPTURE_SEED)
+
+# Patterns of a folder, one file a pulse. Arguments: folder, loads.
+define capture_patterns
+	python3 flow/capture_patterns.py --chains $(SCAN_CHAINS) --loads $(2) --seed $(CAPTURE_SEED) \
+	    $(CAPTURE_CHAINS) $(1)/clk.txt
+	python3 flow/capture_patterns.py --chains $(SCAN_CHAINS) --loads $(2) --seed $$(( $(CAPTURE_SEED) + 1 )) \
+	    $(CAPTURE_CHAINS) $(1)/ring_clk.txt
+endef
+
+# A netlist stripped, probed and compiled. Arguments: folder, netlist, cell list, more sources.
+define capture_build
+	test -s $(2) || { echo "capture: no netlist $(2)"; exit 1; }
+	mkdir -p $(1)
+	python3 flow/strip_netlist.py --cell 'FILLER*' --cell 'TAPCELL*' $(2) $(1)/final.v
+	python3 flow/capture_probes.py --chains $(SCAN_CHAINS) $(1)/final.v $(CAPTURE_CHAINS) $(1)/probes.svh \
+	    $(1)/gates.txt
+	$(CAPTURE_COMPILE) --Mdir $(1)/obj -o capture '+define+KMC_CAPTURE_PROBES="$(abspath $(1))/probes.svh"' \
+	    $(4) $(1)/final.v -f $(3) $(MACRO_MODELS) tb/kmc_capture_tb.sv > $(1)/build.log 2>&1 \
+	    || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+# One run in the shell, with $$folder, $$pulse and $$name set. Arguments: patterns folder, more plusargs.
+define capture_run
+timeout $(CAPTURE_SECONDS) $$folder/obj/capture $(CAPTURE_START) +patterns=$(1)/$$pulse.txt +pulse=$$pulse \
+    +unload=$$folder/$$name.txt $(2) > $$folder/$$name.log 2>&1 && grep -q '^capture: PASS$$' $$folder/$$name.log \
+    || { echo "capture: run failed, see $$folder/$$name.log"; tail -n 5 $$folder/$$name.log; exit 1; }
+endef
+
+capture-check: $(CELL_MODELS)
+	rm -rf $(CAPTURE)
+	mkdir -p $(CAPTURE)
+	$(call capture_patterns,$(CAPTURE),$(CAPTURE_LOADS))
+	$(call capture_build,$(CAPTURE)/eco,$(ECO_NETLIST),$(CELL_MODELS))
+	$(call capture_build,$(CAPTURE)/pre_eco,$(PRE_ECO_NETLIST),$(CELL_MODELS))
+	for folder in $(CAPTURE)/eco $(CAPTURE)/pre_eco; do \
+	    for pulse in clk ring_clk; do \
+	        for phase in capture operation; do \
+	            name=$${phase}_$$pulse; \
+	            $(call capture_run,$(CAPTURE),+phase=$$phase +trace); \
+	            python3 flow/capture_compare.py $$folder/gates.txt $(CAPTURE)/$$pulse.txt $$folder/$$name.txt || exit 1; \
+	        done; \
+	    done; \
+	done
+	for pulse in clk ring_clk; do \
+	    python3 flow/capture_compare.py $(CAPTURE)/eco/gates.txt $(CAPTURE)/$$pulse.txt \
+	        $(CAPTURE)/eco/capture_$$pulse.txt $(CAPTURE)/eco/operation_$$pulse.txt \
+	        | tee $(CAPTURE)/eco/compare_$$pulse.log || exit 1; \
+	done
+	@echo "capture-check: the netlist before the ECO must fail"
+	for pulse in clk ring_clk; do \
+	    python3 flow/capture_compare.py $(CAPTURE)/pre_eco/gates.txt $(CAPTURE)/$$pulse.txt \
+	        $(CAPTURE)/pre_eco/capture_$$pulse.txt $(CAPTURE)/pre_eco/operation_$$pulse.txt \
+	        > $(CAPTURE)/pre_eco/compare_$$pulse.log; \
+	    test $$? -eq 1 || exit 1; \
+	    tail -n 1 $(CAPTURE)/pre_eco/compare_$$pulse.log; \
+	    grep -q "^capture_compare: FAIL, [0-9]* register bits of [0-9]* registers differ in [0-9]* of $(CAPTURE_LOADS) loads ($$pulse pulse)" \
+	        $(CAPTURE)/pre_eco/compare_$$pulse.log || exit 1; \
+	done
+
+# STUCK ENABLES
+# Each register clock gate gets its ENA stuck at 0 and at 1 in turn, through a model of the gate cells
+# that replaces the kit's in these runs (tb/kmc_icg_fault.sv). A fault is detected where an unload
+# differs from the fault-free one, and each run stops at the first load that differs. A fault runs with
+# the patterns of its own clock alone, because the other clock's pulse never reaches the gate and SE
+# holds every gate open in shift. The 22 gates that clock only memories are left out. On the netlist
+# before the ECO no fault may be detected. Each report must agree with what the fault-free trace
+# predicts for every fault, a fault-free run must agree with itself, the example fault must be detected
+# and a gate name that matches no instance must fail its run.
+STUCK_LOADS ?= 64
+STUCK_EXAMPLE ?= u_ring_node.clockgate$$_1
+STUCK_EXAMPLE_VALUE ?= 1
+STUCK_EXAMPLE_PULSE ?= ring_clk
+STUCK = $(CHECKS)/stuck
+FAULT_CELL_MODELS = $(CHECKS)/cells_fault/cells.f
+
+$(FAULT_CELL_MODELS): tools/cell_models.sh
+	tools/cell_models.sh $(CHECKS)/cells_fault ICG
+
+# The fault-free runs, the fault list and every faulty run of one netlist. Arguments: folder, netlist, label.
+define stuck_netlist
+	$(call capture_build,$(1),$(2),$(FAULT_CELL_MODELS),+define+KMC_STUCK_FAULTS tb/kmc_icg_fault.sv)
+	folder=$(1); \
+	for pulse in clk ring_clk; do \
+	    name=free_$$pulse; \
+	    $(call capture_run,$(STUCK),+phase=capture +trace); \
+	    python3 flow/capture_compare.py $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/$$name.txt || exit 1; \
+	    name=again_$$pulse; \
+	    $(call capture_run,$(STUCK),+phase=capture); \
+	    python3 flow/capture_compare.py $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/free_$$pulse.txt \
+	        $$folder/$$name.txt || exit 1; \
+	done
+	python3 flow/stuck_enables.py faults $(1)/gates.txt $(1)/faults.txt
+	mkdir -p $(1)/runs
+	$(MAKE) --no-print-directory -j $(CAPTURE_JOBS) stuck-runs STUCK_FOLDER=$(1)
+	python3 flow/stuck_enables.py report $(1)/gates.txt $(1)/faults.txt $(1)/runs --label "$(3)" \
+	    --clk-patterns $(STUCK)/clk.txt --ring-patterns $(STUCK)/ring_clk.txt \
+	    --clk-free $(1)/free_clk.txt --ring-free $(1)/free_ring_clk.txt \
+	    --table $(1)/stuck_enables.csv --summary $(1)/summary.txt
+endef
+
+stuck-enables: $(FAULT_CELL_MODELS)
+	rm -rf $(STUCK)
+	mkdir -p $(STUCK)
+	$(call capture_patterns,$(STUCK),$(STUCK_LOADS))
+	$(call stuck_netlist,$(STUCK)/eco,$(ECO_NETLIST),ECO)
+	$(call stuck_netlist,$(STUCK)/pre_eco,$(PRE_ECO_NETLIST),before the ECO)
+	grep -q '^stuck_enables: ECO: [0-9]* faults on [0-9]* register gates, [1-9][0-9]* detected' $(STUCK)/eco/summary.txt
+	grep -q '^stuck_enables: before the ECO: [1-9][0-9]* faults on [0-9]* register gates, 0 detected' \
+	    $(STUCK)/pre_eco/summary.txt
+	@echo "stuck-enables: the example fault must be detected also in a run that does not stop at its difference"
+	folder=$(STUCK)/eco; pulse=$(STUCK_EXAMPLE_PULSE); name=example; \
+	$(call capture_run,$(STUCK),+phase=capture '+stuck_gate=$(STUCK_EXAMPLE)' +stuck_value=$(STUCK_EXAMPLE_VALUE)); \
+	python3 flow/capture_compare.py --show 3 $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/free_$$pulse.txt \
+	    $$folder/$$name.txt > $$folder/example.log; \
+	test $$? -eq 1 || exit 1
+	grep '^capture_compare: FAIL' $(STUCK)/eco/example.log
+	@echo "stuck-enables: a gate name that matches no instance must fail its run"
+	folder=$(STUCK)/eco; pulse=clk; name=unmatched; \
+	! timeout $(CAPTURE_SECONDS) $$folder/obj/capture $(CAPTURE_START) +patterns=$(STUCK)/$$pulse.txt +pulse=$$pulse \
+	    +phase=capture +stuck_gate=no_such_gate +stuck_value=0 +unload=$$folder/$$name.txt > $$folder/$$name.log 2>&1
+	grep -q '^.*capture: 0 clock gates match +stuck_gate=no_such_gate' $(STUCK)/eco/unmatched.log
+
+# One fault of the list in STUCK_FOLDER/faults.txt, run and compared with the fault-free unloads. The
+# faulty unloads are removed once compared.
+ifdef STUCK_FOLDER
+STUCK_FAULTS := $(shell grep -c '^[0-9]' $(STUCK_FOLDER)/faults.txt)
+stuck-runs: $(foreach fault,$(shell seq 1 $(STUCK_FAULTS)),$(STUCK_FOLDER)/runs/$(fault).done)
+
+$(STUCK_FOLDER)/runs/%.done:
+	@folder=$(STUCK_FOLDER); name=runs/$*; \
+	read -r number gate value pulse < <(awk -v fault=$* '$$1 == fault' $$folder/faults.txt); \
+	test "$$number" = "$*" || { echo "stuck: no fault $* in $$folder/faults.txt"; exit 1; }; \
+	$(call capture_run,$(STUCK),+phase=capture +reference=$$folder/free_$$pulse.txt "+stuck_gate=$$gate" +stuck_value=$$value); \
+	python3 flow/capture_compare.py --show 1 $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/free_$$pulse.txt \
+	    $$folder/$$name.txt > $$folder/$$name.compare; \
+	test $$? -le 1 || { cat $$folder/$$name.compare; exit 1; }; \
+	rm $$folder/$$name.txt; \
+	touch $@
+endif
