@@ -271,8 +271,14 @@ which runs all twelve.
        enable to follow the memory gates' (``scan_en`` or ``scan_mode``), so
        that shift and capture clock every register. The untested enables
        are stated in kmc_engine test for the test team.
-     - Scan shift on the placed and routed netlists
-     - Not fixed, by the release's requirement. Listed as a weakness.
+     - Scan shift on the placed and routed netlists. From release 1.2,
+       ``make capture-check`` and ``make stuck-enables`` on the routed
+       netlist of the capture ECO
+     - Closed for the register gates by release 1.2 (run 024): the test
+       enable is ``scan_en`` alone, capture agrees with operation in all
+       7,462 registers, and 651 of the 704 stuck enables of the 352
+       register gates are found (none in release 1.1). The 22 memory gates
+       stay unobserved by scan (row C5).
    * - G2
      - The gates take the floorplan's cells from 6,302 um2 to about
        5,720 um2, which is 51% of the frozen core, and the layout check
@@ -317,8 +323,8 @@ which runs all twelve.
      - The four-state reset check runs on the placed netlist, after the
        test enables are joined, with the cell models of the gates.
      - ``make xcheck`` (RTL and placed netlist)
-     - Closed for the placed netlist (run 022). The routed netlist is not
-       run in four states.
+     - Closed for the placed netlist (run 022) and for the routed netlist
+       of release 1.2 (``make xcheck-final``, run 024).
    * - G6
      - The first trial's count per clock added up to 276 for 274 gates, so
        it did not show that no gate landed on ``tck``, where a gate on the
@@ -334,11 +340,14 @@ which runs all twelve.
      - ``make ir-check`` scales the workload's average cell power, and the
        gates make that average lower than the power with all lanes hitting.
      - minor
-     - None. The check takes the steady window of the sustained workload,
-       which the bench marks and which the locked bench cannot split
-       further. Listed as a weakness.
-     - ``make ir-check``
-     - Not fixed.
+     - The workload run marks a peak window (``peak_from_ns`` to
+       ``peak_to_ns``) with four hitting probes in at least 89% of its
+       cycles, which the bench asserts. The sign-off's power check gives the
+       cells' power over it, and ``make ir-check-peak`` scales it by 1.25.
+       All five lanes never hit in one cycle, because the four table banks
+       take one probe each a cycle.
+     - ``make ir-check-peak``
+     - Closed by release 1.2 (run 024).
    * - E1
      - Mutants of the new enables restore release 1.0's loading and change
        nothing at the ports, so no bench run can catch them.
@@ -365,6 +374,88 @@ which runs all twelve.
      - Plan corrected: four changes after freeze, this one with its run.
      - Reading of the plan
      - Closed.
+   * - C1
+     - The plan's only word to the chip was to drive ``scan_mode`` as before.
+       Patterns made from release 1.1 expect every register to load in
+       capture, and a good part of release 1.2 then fails them (a probe
+       window entry whose write enable is 0 keeps its value).
+     - serious
+     - The plan's sections on memories, register gates and clocking, the
+       integration notes and kmc_engine test say that the gates follow their
+       enables in capture, that ``scan_mode`` has no load, and that patterns
+       must be generated again from the netlist of release 1.2. The views
+       are written again from the ECO's database.
+     - ``make capture-check`` (release 1.1's netlist differs from
+       operation), ``make views views-check`` on the ECO
+     - Closed (run 024).
+   * - C2
+     - The plan asked that ``scan_en`` fall before the low phase ahead of the
+       capture edge, which the shift constraints do not give, and said
+       nothing of its rise: a gate still shut at the first unload edge
+       shifts its chain one place late. Launch off shift would need
+       ``scan_en`` at the gates within 1 ns.
+     - minor
+     - The plan and kmc_engine test state the rule: launch off capture only,
+       and ``scan_en`` changes only while ``clk`` and ``ring_clk`` are low,
+       at least 5 ns ahead of the next rising edge, in both directions.
+       Shift times ``scan_en`` to all 374 test enables at 10 ns.
+     - Sign-off slack in shift mode on the ECO
+     - Closed (run 024). No SDF simulation of the sequence was run.
+   * - C3
+     - Capture leaves the BIST select free, so it newly times the paths from
+       the select register through the self-test multiplexers to the memory
+       gates' enables, which no mode timed before.
+     - minor
+     - None needed. The plan names these paths. The worst setup slack in
+       capture equals that of operation (+44.8 ps), so they have at least
+       that.
+     - Sign-off slack in capture mode on the ECO
+     - Closed (run 024).
+   * - C4
+     - The candidate append enable and the best register's enable depend on
+       a count memory's output, which a pattern generator models as
+       unknown, so those gated registers capture X where release 1.1 had
+       them open and observed their data.
+     - minor
+     - None. No pattern generator runs in the project, so the coverage of
+       release 1.1 and 1.2 was not compared. The stuck-enable check uses
+       the memory models with known contents.
+     - None
+     - Open, listed as a weakness.
+   * - C5
+     - A memory gate clocks only an unscanned macro. Stuck at 0 its memory
+       is never accessed, which only the self-test finds. Stuck at 1 it
+       costs about 2.7 mW a port of idle clock power, and no test finds it.
+     - minor
+     - None in the design. The plan and kmc_engine test say so, and the
+       stuck-enable check leaves the 22 memory gates out.
+     - The self-test run of the bench (stuck at 0), none for stuck at 1
+     - Open for the memory gates. No self-test run with a memory gate
+       forced shut was simulated.
+   * - C6
+     - A one-pulse simulation without delays only shows that ``scan_mode``
+       is disconnected, and an equivalence proof with ``scan_mode`` held at
+       0 would pass release 1.1's netlist too.
+     - minor
+     - The ECO's equivalence check holds only ``scan_en`` and must fail on
+       release 1.1's routed netlist, and the sign-off's equiv and rtl checks
+       of the ECO hold only ``scan_en``. The capture check pulses
+       ``ring_clk`` as well as ``clk`` and checks every register against
+       its data input and gate enables. No SDF or two-pulse simulation runs.
+     - ``make equivalence-eco``, sign-off equiv and rtl of the ECO,
+       ``make capture-check``
+     - Closed for the logic (run 024). Capture timing rests on the
+       sign-off's static timing alone.
+
+Rows C1 to C6 come from a seventh review, of the capture change of
+release 1.2, given the requirements and the plan with the change, before the
+ECO was built. Its reviewer also worked these cases and found them sound:
+the first capture pulse after a load and the second of a pair, the memories
+(whose own enables keep them still whether their gates are open or not), the
+self-test, the lockup latches, hold at FF from ``scan_en`` to the gates, the
+``ring_clk`` gates, gates behind gates, latch power-up, the reset
+synchronizers, and the one-pin edit itself, an OR of ``scan_en`` with a
+buffered copy of it, which cannot glitch.
 
 Rows G1 to G7 come from a fifth review, of the register clock gates of
 release 1.1, given the requirements and the plan only. Rows E1 to E3 come

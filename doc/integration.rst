@@ -353,6 +353,28 @@ controller. ``tck``, ``tms`` and ``trst_n`` go to all copies.
 
 The scan ports of the sixteen copies are separate, 16 chains a copy.
 
+From release 1.2 every clock gate's test enable is ``scan_en`` alone. Shift
+opens every gate, and in capture each gate follows its functional enable,
+so a capture pulse is one cycle of operation at every register. Release 1.2
+is a metal-only change of release 1.1, with the same cells, places, pins and
+outline, but its capture differs, so the chip must take these steps:
+
+* Generate the scan patterns again from the netlist of release 1.2. Patterns
+  of release 1.1 expect every gated register to load in capture and fail on
+  a good part of release 1.2.
+* Launch off capture only. ``scan_en`` changes only while ``clk`` and
+  ``ring_clk`` are held low, and at least 5 ns (the shift budget) ahead of
+  the next rising edge, when it falls for capture and when it rises again
+  for the unload, because every gate must be open again before the first
+  unload edge.
+* ``scan_mode`` is read by nothing in release 1.2. The port is kept, with
+  its pin, so the chip may drive it as for release 1.1 or tie it either way.
+  The block's constraints still set it by case analysis to name the test
+  modes.
+* The memories are not scanned, and their clock gates follow their enables
+  in capture, so a capture pulse can write a memory. Reload the tables
+  after scan test, as after the self-test.
+
 Power
 -----
 
@@ -401,8 +423,8 @@ memories' figures rest on their typical view alone.
 
 Release 1.1 adds 348 clock gates over 6,295 register bits, which synthesis
 infers from the registers' enables, besides the memory clock gates. Their
-test enable is joined to ``scan_en`` or ``scan_mode`` like that of the
-memory gates, and every gate is open in scan shift and capture. In operation
+test enable is joined to that of the memory gates (``scan_en`` or
+``scan_mode`` in release 1.1, ``scan_en`` from release 1.2). In operation
 a register behind a closed gate takes no clock. The block's power therefore
 depends on its activity more than in release 1.0, and a workload that loads
 more registers in a cycle than this one will draw more. The gates also

@@ -438,14 +438,16 @@ A start while a test is pending or running is ignored.
 Scan (south)
 ------------
 
-``scan_mode`` selects test mode, in which every clock gate passes the clock,
-``scan_en`` selects shift (and opens the clock gates too), and the sixteen
-chains run
-from ``scan_in[k]`` to ``scan_out[k]`` on ``clk`` and ``ring_clk``, which the
-tester runs in phase at 100 MHz. Both are held low in operation. The reset
-synchronizers are scan flops in the chains, so capture takes the core and
-ring resets from the loaded pattern. The chain order is a hand-off file of
-the layout.
+``scan_en`` selects shift and opens every clock gate, and the sixteen chains
+run from ``scan_in[k]`` to ``scan_out[k]`` on ``clk`` and ``ring_clk``, which
+the tester runs in phase at 100 MHz. With ``scan_en`` low a capture pulse
+loads every register as one cycle of operation does, each clock gate
+following its enable. ``scan_mode`` is read by nothing from release 1.2 (in
+release 1.1 it held every clock gate open in capture), and it stays a port
+that the constraints use to name the test modes. Both are held low in
+operation. The reset synchronizers are scan flops in the chains, so capture
+takes the core and ring resets from the loaded pattern. The chain order is a
+hand-off file of the layout.
 
 Resets
 ------
