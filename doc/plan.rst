@@ -880,3 +880,8 @@ Four changes came after freeze, the first three in run 016 and the last in run 0
   release 1.1's power recovery. In the first gated build (run 018) these
   registers loaded in every cycle and drew 3.2 mW of the workload's power
   (review rows E1 to E3).
+
+Release 1.2 leaves ``rtl/`` as release 1.1 froze it. Its one change, the
+clock gates' test enable on ``scan_en`` alone (review row G1), is the patch
+``eco/capture_test_enable.patch``, which make applies to a copy for the
+synthesis and equivalence checks of the metal-only ECO.

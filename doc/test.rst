@@ -230,6 +230,9 @@ are covered by the self-test alone. All scan ports stand on the south edge.
      - one pulse of ``clk`` (timed at 1.0 GHz) or of ``ring_clk``
        (timed at 100 MHz)
 
+``scan_mode`` names the test phases for the constraints and is read by no
+cell from release 1.2, so the tester may drive it as in the table or tie it.
+
 From release 1.2 the test enable of every clock gate is ``scan_en`` alone.
 Shift opens all 374 gates: the 26 of the RTL (memory ports, walkers,
 self-test sequencer, probe window writes) and the 348 that synthesis infers
@@ -242,7 +245,28 @@ metal ECO of release 1.2 moved the input of the ``scan_mode`` input buffer
 (``input3918``) onto the ``scan_en`` tree, so the OR cell of the two now
 sees ``scan_en`` on both inputs and ``scan_mode`` drives no cell. Fault
 coverage is counted with the gates following their enables. The memory
-gates follow theirs as well, so a capture pulse can write a memory.
+gates follow theirs as well, so a capture pulse can write a memory. They
+could have been left open, but a macro's own enables carry the same signal
+as its gate's enable, so the memories act the same either way, and following
+keeps the change to one connection. The 22
+memory gates clock only the macros, which are not scanned, so a stuck enable
+of one of them is not observed by scan: stuck at 0 its memory fails the
+self-test, and stuck at 1 it only draws the memory's idle clock power.
+Patterns made for release 1.1 expect every gated register to load in capture
+and fail on release 1.2, so patterns must be generated from the netlist of
+release 1.2.
+
+A pattern launches off capture. Shift and capture must follow these rules:
+
+* ``scan_en`` changes only while ``clk`` and ``ring_clk`` are held low, at
+  least 5 ns before the next rising edge. Every gate's latch is transparent
+  while its clock is low, and shift times ``scan_en`` to all 374 test
+  enables against the 10 ns cycle.
+* After capture ``scan_en`` rises at least 5 ns ahead of the first unload
+  edge, so that every gate is open again for that edge. A gate still shut
+  would hold its registers for one edge and shift their chain one place late.
+* Launch off shift is not supported, because ``scan_en`` is not timed to the
+  gates within one core period.
 
 During scan ``tck`` is held low with ``trst_n`` asserted, and ``rst_n`` and
 ``ring_rst_n`` are held high. The reset synchronizers are scan flops, so
