@@ -490,11 +490,12 @@ anything further in it is not recorded.
 Status
 ------
 
-Of the thirty rows, G1 and G7 are not fixed and stand as weaknesses (the
-capture test with every clock gate open, and the drop check's load taken
-from the workload's steady window). The other rows are closed. The covering
-runs passed in the whole sign-off of run 022 (bench 17 of 17, gate-level
-simulation, timing, clocks, ir, mutants) and in the project's own checks on
-that build: the layout check, the constraint check, equivalence, the
-four-state reset check, the scan shift on the placed and routed netlists and
-``make ir-check``.
+Of the thirty-six rows, C4 and C5 stay open and stand as weaknesses (the
+pattern generator's view of memory outputs at gate enables, which no run
+compares, and the memory gates' enables, which scan does not observe). The
+other rows are closed: G1 and G7 by release 1.2, whose whole sign-off and
+own checks passed in run 024 (both configurations SIGNOFF PASS, bench 17 of
+17, gate-level simulation, timing in every mode, frozen, equivalence of the
+ECO with ``scan_mode`` free, the capture and stuck-enable checks, the
+four-state reset check of the routed netlist, the scan shift and ``make
+ir-check-peak``).

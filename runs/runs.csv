@@ -28,3 +28,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020-data-enables-and-outline,eco,32.0,0.0,12.9,0,0,not read
 021-power-recovery,eco,47.3,0.0,13.3,1,0,not read
 022-whole-sign-off,eco,44.8,0.0,12.1,0,0,16740
+023-capture-eco,capture eco,44.8,0.0,12.1,0,0,16740
+024-whole-sign-off,capture eco,44.8,0.0,12.1,0,0,16740
