@@ -9,19 +9,23 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the final layout, which the ECO stage wrote and the
-whole sign-off of run 022 checked, and from the hand-off views written from
-that layout. The layout has the memory clock gates, the register clock gates
-that synthesis infers, the outline of release 1.1 and the grid of M9 pairs
-every 5.08 um with two M8 pairs in every six rail gaps.
+The figures come from the final layout of release 1.2, which the capture ECO
+wrote on release 1.1's routed database, and from the hand-off views written
+from it. The whole sign-off of run 024 checked it. Release 1.2 has the cells,
+places, clock tree, pins and outline of release 1.1, with one connection
+moved and two nets routed again, so its timing, power and drop equal those
+of release 1.1 (run 024), which run 024 repeated. The layout has the memory
+clock gates, the register clock gates that synthesis infers, and the grid of
+M9 pairs every 5.08 um with two M8 pairs in every six rail gaps.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the ECO stage's database into
-``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
+``make views VIEWS_BUILD=build/kmc_engine_eco`` writes the hand-off views of
+release 1.2 from the capture ECO's database into
+``build/kmc_engine_eco/views/``, and ``make views-check`` reads every one of them
 back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
-(run 022).
+(run 024).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +72,7 @@ The block is 225.936 x 141.210 um (31,904.4 um2) with its origin at the
 lower left corner, and the core sits 2.16 um inside the outline. Signal pins
 are 0.024 x 0.084 um shapes that touch the outline, on M4 on the west and
 east edges and on M5 on the south and north edges. Positions below are pin
-centres along the edge, taken from the final DEF of run 022.
+centres along the edge, taken from the final DEF of run 024.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +188,7 @@ clock slew at TT. ``ring_clk`` and ``tck`` arrive at 160 ps and 109 ps at
 SS. The memories are clocked ahead of the registers on purpose, by about
 their hold time. Their clock pins, behind the memory clock gates, arrive
 47.1 to 60.7 ps before the registers' mean at SS and 29.0 to 41.0 ps before
-it at FF (the ECO stage's clock report of run 022).
+it at FF (the ECO stage's clock report of run 024).
 
 The timing models carry the insertion delay of each clock, so a chip tree
 balanced to the models meets the block's own.
@@ -247,7 +251,7 @@ to the next with the copies' timing models, its own wire and the clock skew
 between the copies.
 
 The final layout meets the budgets in every mode and corner. The sign-off of
-run 022 reads a worst setup slack of 44.8 ps (func at SS) and a worst hold
+run 024 reads a worst setup slack of 44.8 ps (func at SS) and a worst hold
 slack of 12.1 ps (FF). The tightest port is the output ``rd_ready``, with
 91.1 ps of setup slack at SS.
 
@@ -288,7 +292,7 @@ send the first frame so that its first word reaches each copy at the third
 should keep ``trst_n`` high for one ``tck`` cycle after an update that asks
 for a snapshot or a self-test, because the request may be dropped otherwise.
 
-The testbench of run 022 held each reset for exactly its minimum length, in
+The testbench of run 024 held each reset for exactly its minimum length, in
 traffic and in groups, with the three clocks at their real periods and
 phases drawn from each run's seed. ``ring_rst_n`` was sampled low at exactly
 four ``ring_clk`` edges.
@@ -313,7 +317,7 @@ no effect, and the host reads the reply bits when the frame returns and
 sends the command again. A fetch is never refused.
 
 A write keeps a copy busy for a short while. In the testbench's ring run of
-run 022 the host sent each frame of a table reload as soon as the last write
+run 024 the host sent each frame of a table reload as soon as the last write
 was taken, one frame every nine ring cycles. Each write was refused once and
 taken on its repeat (645 refusals for the 645 words). With three idle ring
 cycles after each write, as in the other runs, no command was refused. A
@@ -391,10 +395,10 @@ The memories are counted at their Liberty power alone.
      - source
    * - workload power of one copy at TT
      - 35.3 mW
-     - sign-off of run 022
+     - sign-off of run 024
    * - of it in the fourteen memories
      - 20.7 mW
-     - sign-off of run 022
+     - sign-off of run 024
    * - of it in the standard cells
      - 14.6 mW
      - the two lines above
@@ -469,19 +473,23 @@ net. The check also takes its mirror image and both with the nets swapped.
    * - sign-off, its alignment and load, against 3% of 0.7 V
      - 1.85% (12.9 mV)
      - 2.07% (14.5 mV)
-     - run 022
+     - run 024
    * - project's check, sign-off's alignment
      - 1.88% (11.85 mV)
      - 1.45% (9.11 mV)
-     - run 022
+     - run 024
    * - project's check, worst alignment
      - 2.19% (13.81 mV)
      - 2.24% (14.11 mV)
-     - run 022
+     - run 024
    * - project's check, worst of its ten cases
      - 2.49% (15.69 mV), mirrored
      - 2.31% (14.54 mV), mirrored with nets swapped
-     - run 022
+     - run 024
+   * - project's check at 1.25 times the peak window, worst of ten cases
+     - 2.80% (17.63 mV), mirrored
+     - 2.75% (17.30 mV), mirrored with nets swapped
+     - run 024, ``make ir-check-peak``
 
 The sign-off loads the grid with the workload power above, the memories at
 their Liberty power, and reads its worst drop, on VSS, at a count memory
@@ -492,7 +500,12 @@ power, 35.48 mW in all, 17.25 mW of it in the memories. All ten alignment
 and net cases are under 3%, so the block meets the limit at every alignment
 the check takes, with at least 3.2 mV to spare. Its worst points are leaf
 clock buffers in the west of the core (``clkbuf_leaf_24_clk`` at
-(57.83, 68.85) um and ``clkbuf_leaf_37_clk`` at (51.62, 14.58) um).
+(57.83, 68.85) um and ``clkbuf_leaf_37_clk`` at (51.62, 14.58) um). The peak
+window of the workload run (four hitting probes in at least 89% of its
+cycles, both walkers at work) draws 59.64 mW by the sign-off's power check,
+20.08 mW of it in cells. ``make ir-check-peak`` loads 1.25 times those cells
+and the memories as above, 42.34 mW in all, and stays under 3% at every
+case, with 1.3 mV to spare at the worst.
 
 Limits of the views
 -------------------
@@ -529,8 +542,10 @@ Not run
   ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device. The kit has no antenna rules.
 * The drop was analysed statically. No dynamic drop was computed.
-* No scan pattern was generated or simulated from the chain order file.
+* No scan pattern was generated or simulated from the chain order file, and
+  no SDF simulation of shift and capture was run. Capture timing rests on
+  the sign-off's static timing.
 
-The whole sign-off of run 022 passed all 28 checks that apply to the block
-(SIGNOFF PASS). The mutant count among them stands at 26 of 30 mutants
-caught.
+The whole sign-off of release 1.2 in run 024 passed all 29 checks that apply
+to the block (SIGNOFF PASS), the frozen check among them. The mutant count
+stands at 26 of 30 mutants caught.

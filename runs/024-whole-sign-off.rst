@@ -103,6 +103,10 @@ timing adds 374 endpoints (77,807 against 77,433), the gates' test enables,
 which shift now times, and its worst slack is that of release 1.1 in every
 mode and corner.
 
+The DRC deck ran on 69 of the die's 345 windows, and the ones it drew cover
+the edit (one spans 107.5 to 118.5 um by 2.3 to 22.8 um on M3). Its markers
+of the rules that stock blocks break number 42,081, as in release 1.1.
+
 The layout picture is ``runs/024-layout.png`` (and ``doc/layout.png``). It
 shows the same cells as release 1.1, since the edit is two nets near the
 south edge below T2 and T3.
