@@ -4,7 +4,81 @@ kmc_engine releases
 Each release hands ``kmc_engine`` to chip integration as a hard block,
 placed sixteen times. Release 1.1 replaces release 1.0 and keeps its ports,
 modes, pin edges and function. Its outline is smaller, so the chip
-floorplan takes the new abstract.
+floorplan takes the new abstract. Release 1.2 is a metal-only change of
+release 1.1 with the same cells, places, pins and outline, and changes
+scan capture alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is the capture ECO of run 024, built from a clean checkout of
+commit 3ebd8bc. Release 1.1's masks are taken as final: ``make`` rebuilds
+its routed database from the frozen RTL, constraints and flow, and
+``flow/capture_eco.tcl`` moves one pin on it, the input of ``scan_mode``'s
+input buffer onto the ``scan_en`` tree. The clock gates' test enable is then
+``scan_en`` alone, so a scan capture pulse loads every register as one
+cycle of operation does (review row G1). The RTL change is
+``eco/capture_test_enable.patch``, applied by make to a copy of the frozen
+RTL. **The block is signed off:** both configurations end SIGNOFF PASS in
+run 024, every own check passes, and nothing is open.
+
+Figures
+~~~~~~~
+
+From run 024: no cell added, removed, resized or moved, two nets routed
+again (``scan_mode`` and ``net2163``), M6 to M9 and V5 to V8 unchanged;
+setup +44.8 ps and hold +12.1 ps in every mode and corner, equal to release
+1.1's; 35.25 mW of workload power; a drop of at most 2.80% at 1.25 times
+the peak load over every bump alignment; capture equal to operation in all
+7,462 registers, and 651 of the 704 stuck enables of the 352 register gates
+found by 64 random loads a clock (none in release 1.1).
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The abstract, outline, pins and timing are those of release 1.1. The
+  netlist, the SPEF files and the GDS differ by the one connection and its
+  two nets.
+* Scan patterns must be generated again from the netlist of release 1.2, and
+  must launch off capture, with ``scan_en`` changing only while the clocks
+  are low (kmc_engine test, section Scan).
+* ``scan_mode`` is read by nothing. Drive it as before or tie it.
+
+Delivered and rebuilding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are written by ``make views VIEWS_BUILD=build/kmc_engine_eco``
+from the build of run 024 and read back by ``make views-check``. From a
+clean checkout of the release commit, with ``build/`` linked to a scratch
+folder:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_FLAGS=--record THREADS=8
+   make views views-check VIEWS_BUILD=build/kmc_engine_eco
+   signoff run signoff/kmc_engine_eco.toml --release
+
+The first command rebuilds release 1.1, checks its routed DEF against
+``eco/release_1.1.sha256``, builds the ECO and runs both sign-offs with the
+project's own checks.
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/kmc_engine_eco.toml --release`` ran on the build of
+run 024, in its clean checkout of 3ebd8bc, with the figures that run had just
+recorded, and ended as follows:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 232 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every release bar passed. The commits after 3ebd8bc change documents, run
+records and ``runs/signoff.csv`` only, so release 1.2 rebuilds from the
+release commit as above.
 
 Release 1.1
 -----------
@@ -71,9 +145,11 @@ ended as follows:
    SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every release bar passed, and the figures of ``runs/signoff.csv`` matched
-the layout (record, 20 of 20). Release 1.1 is the commit tagged ``v1.1``,
-whose changes after 7f426ef are documents only, and it rebuilds from a
-checkout of it.
+the layout (record, 20 of 20). Release 1.1 is the commit tagged ``v1.1``
+(e35def4), whose changes after 7f426ef are documents only, and it rebuilds
+from a checkout of it. Its layout also rebuilds from every later commit,
+whose frozen RTL, constraints and flow give the same routed DEF, as
+``make release-check`` compares (run 023).
 
 Release 1.0
 -----------

@@ -5,7 +5,7 @@ Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
 kmc_engine interface, sections Test access port, Scan and Resets. The figures
 below come from the RTL, from that specification and from the final layout,
-which the whole sign-off of run 022 checked and from which the hand-off views
+which the whole sign-off of run 024 checked and from which the hand-off views
 were written.
 
 Test access port
@@ -146,7 +146,7 @@ read over the TAP:
    cycles. The test has ended when bit 0 is set and bit 1 is clear.
 
 The bench measures 2,561 core cycles from the first operation to the last
-compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 022),
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 024),
 against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
@@ -288,7 +288,7 @@ only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 022, final layout)
+.. list-table:: Chains (run 024, final layout)
    :header-rows: 1
 
    * - chains
@@ -339,7 +339,7 @@ netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
 
-On the final layout (run 022) the file lists the same cells in the same
+On the final layout (run 024) the file lists the same cells in the same
 order as the stitch of the placed design, and ``make views-check`` found
 every cell it names in the hand-off netlist with that cell. The scan shift
 simulation of the final netlist passed with that order. No pattern was
@@ -410,7 +410,8 @@ Both take the netlists by variable:
      - build threads and runs side by side
 
 The figures below were taken on the routed netlists of the ECO and of
-release 1.1, which differ in that one connection alone. Every run agreed with
+release 1.1, which differ in that one connection alone, in runs 023 and 024
+alike. Every run agreed with
 its own trace, and a second start state (``CAPTURE_SEED=2``) gave the same
 verdicts. With 8 runs side by side on a shared machine, ``make
 capture-check`` took under half a minute and ``make stuck-enables`` about

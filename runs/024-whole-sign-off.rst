@@ -111,6 +111,18 @@ The layout picture is ``runs/024-layout.png`` (and ``doc/layout.png``). It
 shows the same cells as release 1.1, since the edit is two nets near the
 south edge below T2 and T3.
 
+Release and views
+-----------------
+
+On the same build, ``make views views-check VIEWS_BUILD=build/kmc_engine_eco``
+wrote release 1.2's hand-off views and read every one back, and the
+release run of the ECO's configuration passed every bar:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run
 -------
 
