@@ -123,6 +123,13 @@ release run of the ECO's configuration passed every bar:
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS kmc_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+CI (``.ci/run`` with an empty home) on 5e014f6, whose changes after 3ebd8bc
+are documents and records, ended ``9 passed, 0 failed`` in 9 minutes. An
+earlier CI on 3ebd8bc, run beside the whole sign-off, ended ``8 passed, 1
+failed``: the equivalence check's changed netlist was left undecided at the
+600 s budget (exit 2), which the check counts as a failure. Run again alone
+it was found different in about 1.5 minutes.
+
 Not run
 -------
 
