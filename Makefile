@@ -20,8 +20,8 @@ RTL_FILES := rtl/kmc_pkg.sv $(filter-out rtl/kmc_pkg.sv,$(wildcard rtl/*.sv))
 endif
 MODES = func shift capture bist
 FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl parasitics.tcl report.tcl picture.tcl)
-CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
+CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl timing_classes.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl global_route.tcl clock_report.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl detail_route.tcl)
 ECO_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl eco.tcl clock_report.tcl chains.tcl)
@@ -127,77 +127,35 @@ $(BUILD)/final.def: $(BUILD)/eco.inputs
 	test -s $@ && test -s $(BUILD)/final.v && test -s $(BUILD)/eco.odb && test -s $(BUILD)/scan_chains_routed.txt
 	test $$(grep -c '^[a-z_]* *after ' $(BUILD)/eco_changes.txt) -ge 2
 
-# CAPTURE ECO (RELEASE 1.2)
-# A metal-only change of release 1.1's final database, whose RTL and flow stay frozen. The RTL change
-# is a patch applied to a copy, which is synthesized once more for the equivalence checks. The start
-# is checked against the sum of release 1.1's routed DEF, so that the ECO never starts from another.
-ECO_BUILD ?= build/kmc_engine_eco
-ECO_PATCHES = $(wildcard eco/*.patch)
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
-ECO_START_SUM = eco/release_1.1.sha256
+# RELEASE 1.2
+# The speed grade must fit where release 1.2 sits, so release 1.2's routed DEF is built again from its
+# commit, in a folder of its own, with none of this build's settings and at the thread count of its run,
+# and compared with the sum of that run's DEF.
+# A copy with one line changed must fail the comparison.
+RELEASE_1_2_COMMIT = 4c5693ea3e14d4f7040798cfa15c1b9485610208
+RELEASE_1_2 = build/release_1.2
+RELEASE_1_2_DEF = $(RELEASE_1_2)/source/build/kmc_engine_eco/final.def
+RELEASE_1_2_SUM = signoff/release_1.2.sha256
 
-.PHONY: capture-eco eco-rtl eco-synth release-check
-capture-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/synth.v $(ECO_BUILD)/design.json
-eco-rtl: $(ECO_BUILD)/rtl.f
-eco-synth: $(ECO_BUILD)/synth.v
+.PHONY: release-1.2 release-1.2-check
+release-1.2: $(RELEASE_1_2_DEF)
 
-$(ECO_BUILD)/rtl.inputs: FORCE
-	@mkdir -p $(ECO_BUILD)
-	$(call inputs,$(RTL_FILES) $(ECO_PATCHES),)
-
-$(ECO_BUILD)/rtl.f: $(ECO_BUILD)/rtl.inputs
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
-	! diff -q -r rtl $(ECO_BUILD)/rtl > /dev/null
-	printf '%s\n' $(ECO_RTL_FILES) > $@
-
-# The sign-off's design file of the ECO: design.json with the patched copy in place of the RTL.
-$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl.f
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["files"] = [f.replace("rtl/", sys.argv[1] + "/rtl/", 1) for f in d["files"]]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_BUILD) $@
-	for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $@); do \
-	    test -s $$file || exit 1; \
-	done
-
-$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/rtl.f FORCE
-	$(call inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/config.mk,$(SYNTHESIS_VERSION) LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS))
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	rm -f $@
-	RTL_LIST=$(ECO_BUILD)/rtl.f SYNTH_SDC=constraints/kmc_engine_func.sdc SYNTH_DIR=$(ECO_BUILD) \
-	    $(SYNTHESIS) > $(ECO_BUILD)/synth.log 2>&1
+$(RELEASE_1_2_DEF):
+	rm -rf $(RELEASE_1_2)
+	mkdir -p $(RELEASE_1_2)/source
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/source
+	cd $(RELEASE_1_2)/source && env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TMPDIR=/tmp \
+	    FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	    make --no-print-directory capture-eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
 	test -s $@
 
-# The sum of run 022's commit rebuilt. A copy with one line changed must fail the comparison.
-release-check: $(BUILD)/final.def
-	sha256sum --check --strict $(ECO_START_SUM)
-	mkdir -p $(ECO_BUILD)
-	sed '0,/^DESIGN /s//DESIGN changed_/' $(BUILD)/final.def > $(ECO_BUILD)/start_changed.def
-	! cmp -s $(BUILD)/final.def $(ECO_BUILD)/start_changed.def
-	sed 's|$(BUILD)/final.def|$(ECO_BUILD)/start_changed.def|' $(ECO_START_SUM) > $(ECO_BUILD)/start_changed.sha256
-	! sha256sum --check --strict --status $(ECO_BUILD)/start_changed.sha256
-	rm -f $(ECO_BUILD)/start_changed.def
-
-$(ECO_BUILD)/capture_eco.inputs: $(BUILD)/final.def FORCE
-	@mkdir -p $(ECO_BUILD)
-	$(call inputs,$(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/final.def flow/capture_eco.tcl $(ECO_SCRIPTS) flow/config.mk $(SDC_FILES),$(LAYOUT_VERSION))
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/capture_eco.inputs
-	rm -f $@ $(ECO_BUILD)/final.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.spef $(ECO_BUILD)/capture_eco.txt
-	$(MAKE) --no-print-directory release-check
-	ECO_START=$(BUILD) ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/capture_eco.tcl 2>&1 | tee $(ECO_BUILD)/capture_eco.log
-	test -s $@ && test -s $(ECO_BUILD)/final.v && test -s $(ECO_BUILD)/eco.odb && test -s $(ECO_BUILD)/capture_eco.txt
-	cmp $(BUILD)/scan_chains_routed.txt $(ECO_BUILD)/scan_chains_routed.txt
-	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
-	$(call stream_gds,$(ECO_BUILD))
-
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/layout_picture.py
-	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout of release 1.2)
+release-1.2-check: $(RELEASE_1_2_DEF)
+	sha256sum --check --strict $(RELEASE_1_2_SUM)
+	sed '0,/^DESIGN /s//DESIGN changed_/' $(RELEASE_1_2_DEF) > $(RELEASE_1_2)/final_changed.def
+	! cmp -s $(RELEASE_1_2_DEF) $(RELEASE_1_2)/final_changed.def
+	sed 's|$(RELEASE_1_2_DEF)|$(RELEASE_1_2)/final_changed.def|' $(RELEASE_1_2_SUM) > $(RELEASE_1_2)/final_changed.sha256
+	! sha256sum --check --strict --status $(RELEASE_1_2)/final_changed.sha256
+	rm -f $(RELEASE_1_2)/final_changed.def
 
 # GDS AND PICTURE
 # The routed DEF is merged with the kit's cell layouts. The memories have no layout of their own and
@@ -295,39 +253,49 @@ views-check:
 	grep -n "no_such_register/D' not found" $(VIEWS_BUILD)/views_check/bad.log
 
 # SIGN-OFF
-# The whole sign-off of release 1.1's routed layout (signoff/kmc_engine.toml) and of its capture ECO
-# (signoff/kmc_engine_eco.toml), each followed by the project's own scripts. Every step runs whatever
-# the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options such as --record to
-# the sign-off command.
+# The whole sign-off of the routed layout (signoff/kmc_engine.toml), followed by the project's own
+# scripts, the drop at 1.25 times the peak load and the drop-in check against release 1.2. Every step
+# runs whatever the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options such
+# as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-RELEASE_CHECKS = check-layout check-constraints checks scan-shift-final ir-check
-ECO_OWN_CHECKS = release-check check-constraints-eco checks-eco capture-check stuck-enables ir-check-eco ir-check-peak
+OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
+    ir-check-peak release-1.2-check dropin
 
-.PHONY: check-constraints-eco ir-check-eco ir-check-peak
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v capture-eco
+.PHONY: check-constraints-final ir-check-peak dropin
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 	status=0; \
 	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(RELEASE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	signoff run signoff/kmc_engine_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(ECO_OWN_CHECKS); do \
+	for target in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-check-constraints-eco: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory check-constraints CHECK_DB=$(ECO_BUILD)/eco.odb
+check-constraints-final: $(BUILD)/final.def
+	$(MAKE) --no-print-directory check-constraints CHECK_DB=$(BUILD)/eco.odb
 
-ir-check-eco: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory ir-check IR_BUILD=$(ECO_BUILD) IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv
+# The drop-in check: ports, pins, their order and the outline equal release 1.2's.
+dropin: $(BUILD)/final.def $(RELEASE_1_2_DEF)
+	signoff run signoff/kmc_engine_dropin.toml --only frozen --out $(BUILD)/signoff-dropin
 
-# The drop at 1.25 times the cells' power over the workload's peak window, which the sign-off's power
-# check gives on a configuration of its own, and the memories at their specified power.
-ir-check-peak: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
-	signoff run signoff/$(DESIGN_NAME)_eco_peak.toml --only power
-	$(MAKE) --no-print-directory ir-check IR_BUILD=$(ECO_BUILD) IR_DIR=$(ECO_BUILD)/ir_peak \
-	    IR_POWER=build/signoff/$(DESIGN_NAME)_eco_peak/power/instances.tsv
+# The drop at 1.25 times the peak load. The cells take their power over the workload's peak window, from
+# the sign-off's power check on a configuration of its own. The workload run gives the share of the
+# walk slots' cycles spent climbing in that window, and the walkers' cells are scaled up by it, to
+# both walkers busy in every cycle. The memories
+# take their specified power scaled by the clock from 1.0 GHz, since their dynamic power follows it.
+PEAK_POWER = $(BUILD)/signoff-peak
+PEAK_CLOCK_SCALE = 1.1
+WALKER_CELLS = u_count_path.g_walker* clkbuf_*_u_count_path_g_walker_*
+
+ir-check-peak: $(BUILD)/final.def $(BUILD)/final.gds bench-monitor
+	signoff run signoff/$(DESIGN_NAME)_peak.toml --only power --out $(PEAK_POWER)
+	share=$$(sed -n 's/^FIGURE peak_walk_share \([0-9]*\)$$/\1/p' $(BENCH_MONITOR)/workload.log); \
+	test -n "$$share" && test "$$share" -gt 0 || { echo "ir-check-peak: no walk share in the workload log"; exit 1; }; \
+	walker_scale=$$(python3 -c "print(round(100.0 / $$share, 4))"); \
+	memory_mw=$$(python3 -c "import sys; f = sys.argv[2:]; print(' '.join(f[i] + ' ' + str(round(float(f[i + 1]) * float(sys.argv[1]), 4)) for i in range(0, len(f), 2)))" \
+	    $(PEAK_CLOCK_SCALE) $(IR_MEMORY_MW)); \
+	echo "ir-check-peak: walk slots climbing in $$share% of the window, walker cells scaled by $$walker_scale; memories $$memory_mw mW"; \
+	$(MAKE) --no-print-directory ir-check IR_DIR=$(BUILD)/ir_peak IR_POWER=$(PEAK_POWER)/power/instances.tsv \
+	    IR_MEMORY_MW="$$memory_mw" IR_CELL_SCALE="$(foreach pattern,$(WALKER_CELLS),$(pattern) $$walker_scale)"
 
 # CHECKS
 # The check runs on the layout, which must pass, and on a copy with T0 turned the wrong way, which must fail.

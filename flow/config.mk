@@ -94,6 +94,9 @@ export MEMORY_CLOCK_ADVANCE = 50
 # Margins in ps. Hold is repaired at both corners with the hold buffers freed.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+# Setup endpoints within this slack (ps) are listed by unit and path class at placement and on both
+# sides of the repair after the tree.
+export CLASS_SLACK = 50
 
 # ROUTING
 # Share of each layer's tracks that global routing keeps back for detailed routing, and the worst

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/lookup.tcl
+source $::env(FLOW_DIR)/timing_classes.tcl
 
 read_db $::env(BUILD)/place.odb
 set block [ord::get_db_block]
@@ -49,6 +50,7 @@ estimate_parasitics -placement
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_timing_classes "after the tree, before repair" $::env(CLASS_SLACK) $::env(BUILD)/classes_cts_before.txt
 
 # REPAIR
 repair_design
@@ -68,6 +70,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_timing_classes "after the tree and repair" $::env(CLASS_SLACK) $::env(BUILD)/classes_cts_after.txt
 set stage cts
 source $::env(FLOW_DIR)/clock_report.tcl
 

@@ -37,9 +37,17 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 # Cells draw the workload's power times the scale. A cell that the power table does not name (repair
 # can rename cells between runs) draws the mean of its master in the table, or the table's mean power
 # per area where the master is not in it. Memories draw their specified power times the scale, in
-# place of their Liberty power.
+# place of their Liberty power, or their power in the table where IR_MEMORY_MW gives "table".
 set scale $::env(IR_SCALE)
 set memory_mw [dict create {*}$::env(IR_MEMORY_MW)]
+
+# Cells whose name matches a pattern of IR_CELL_SCALE draw that many times their power in the table, for
+# a unit that is busy in only part of the table's window.
+set cell_scale {}
+if {[info exists ::env(IR_CELL_SCALE)]} { set cell_scale $::env(IR_CELL_SCALE) }
+set scaled_count 0
+set scaled_before 0.0
+set scaled_after 0.0
 set table [open $::env(IR_POWER)]
 set header [split [gets $table] \t]
 set name_column [lsearch -exact $header instance]
@@ -83,7 +91,13 @@ foreach inst [$block getInsts] {
     set cell [$master getName]
     if {[$master isBlock]} {
         if {![dict exists $memory_mw $cell]} { error "ir_drop: no power given for memory $cell" }
-        set power [expr {[dict get $memory_mw $cell] * 1e-3 * $scale}]
+        if {[dict get $memory_mw $cell] eq "table"} {
+            set name [string map {\\ {}} [$inst getName]]
+            if {![dict exists $watts $name]} { error "ir_drop: the power table has no memory $name" }
+            set power [expr {[dict get $watts $name] * $scale}]
+        } else {
+            set power [expr {[dict get $memory_mw $cell] * 1e-3 * $scale}]
+        }
         set memory_total [expr {$memory_total + $power}]
     } else {
         set name [string map {\\ {}} [$inst getName]]
@@ -97,12 +111,25 @@ foreach inst [$block getInsts] {
             set power [expr {$density * [$master getWidth] * [$master getHeight] / $dbu / $dbu * $scale}]
             incr missing
         }
+        foreach {pattern factor} $cell_scale {
+            if {[string match $pattern $name]} {
+                incr scaled_count
+                set scaled_before [expr {$scaled_before + $power}]
+                set power [expr {$power * $factor}]
+                set scaled_after [expr {$scaled_after + $power}]
+                break
+            }
+        }
     }
     psm::set_inst_power $inst [sta::cmd_scene] $power
     set total [expr {$total + $power}]
 }
 puts [format "ir_drop: %.2f mW in all, %.2f mW of it in memories; %d cells by name, %d by their master's mean, %d by area" \
     [expr {$total * 1e3}] [expr {$memory_total * 1e3}] $matched $estimated $missing]
+if {[llength $cell_scale]} {
+    if {$scaled_count == 0} { error "ir_drop: no cell matches IR_CELL_SCALE" }
+    puts [format "ir_drop: %d cells scaled from %.3f to %.3f mW" $scaled_count [expr {$scaled_before * 1e3}] [expr {$scaled_after * 1e3}]]
+}
 if {$matched < 0.9 * ($matched + $estimated + $missing)} {
     error "ir_drop: the power table names under 90% of the powered cells, so it is of another layout"
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/timing_classes.tcl
 
 read_db $::env(BUILD)/place.odb
 read_sdc constraints/kmc_engine_$::env(MODE).sdc
@@ -14,3 +15,6 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
 report_checks -path_delay max -group_path_count 2 -sort_by_slack -fields {fanout capacitance slew} -digits 1
 report_check_types -max_slew -max_capacitance
+if {$::env(MODE) eq "func"} {
+    report_timing_classes "placement, ideal clocks" $::env(CLASS_SLACK) $::env(BUILD)/classes_place.txt
+}

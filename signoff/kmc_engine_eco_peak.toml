@@ -1,20 +1,0 @@
-include = ["signoff/kmc_engine.limits.toml", "signoff/kmc_engine_setup.toml"]
-design = "build/kmc_engine_eco/design.json"
-
-# Only the power check runs on this configuration. It gives the cells' power over the peak window
-# of the workload run, all five lanes hitting and both walkers busy, which make ir-check-peak scales
-# for the drop at the specified load.
-[files]
-synth = "build/kmc_engine_eco/synth.v"
-def = "build/kmc_engine_eco/final.def"
-gds = "build/kmc_engine_eco/final.gds"
-
-[power]
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow after the floorplan"
