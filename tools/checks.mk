@@ -9,7 +9,7 @@ MACRO_MODELS = $(wildcard sim/*.v)
 SIMULATE = tools/simulate.sh
 
 .PHONY: checks equivalence xcheck scan-shift scan-shift-final capture-check stuck-enables stuck-runs
-.PHONY: checks-eco equivalence-eco xcheck-final
+.PHONY: checks-final equivalence-final xcheck-final
 checks: equivalence xcheck scan-shift
 
 $(CELL_MODELS): tools/cell_models.sh
@@ -74,49 +74,51 @@ scan-shift-final: $(BUILD)/final.v $(BUILD)/scan_chains.txt $(CELL_MODELS)
 	    '+define+KMC_SCAN_CHAINS="$(abspath $(CHECKS))/scan_final/chains.svh"' \
 	    $(CHECKS)/scan_final/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_scan_tb.sv
 
-# CAPTURE ECO (RELEASE 1.2)
-# The ECO's routed netlist is proved equal to the patched RTL with only scan_en held, so that the clock
-# gates' test enable is compared with scan_mode free. Release 1.1's routed netlist must fail that proof.
-# The routed netlists lose fill and taps, which have no function.
-ECO_CHECKS = $(ECO_BUILD)/checks
+# ROUTED NETLIST
+# The routed netlist is proved equal to the RTL with only scan_en held, so that the clock gates' test
+# enable is compared with scan_mode free. A copy whose gates take their test enable from scan_mode, as
+# release 1.1's took it from scan_en or scan_mode, must fail that proof. The routed netlists lose fill
+# and taps, which have no function; the equivalence script takes the taps off itself.
+FINAL_CHECKS = $(CHECKS)/final
+FINAL_NETLIST ?= $(BUILD)/final.v
+GATES_SCAN_MODE_NETLIST = $(FINAL_CHECKS)/gates_scan_mode.v
 
-checks-eco: equivalence-eco xcheck-final
-	$(MAKE) --no-print-directory scan-shift-final BUILD=$(ECO_BUILD)
+checks-final: equivalence-final xcheck-final scan-shift-final
 
-$(ECO_CHECKS)/final.v: $(ECO_BUILD)/final.v
-	mkdir -p $(ECO_CHECKS)
+$(FINAL_CHECKS)/final.v: $(FINAL_NETLIST)
+	mkdir -p $(FINAL_CHECKS)
 	python3 flow/strip_netlist.py --cell 'FILLER*' --cell 'TAPCELL*' $< $@
 
-# The equivalence script takes the taps off itself.
-$(ECO_CHECKS)/final_taps.v: $(ECO_BUILD)/final.v
-	mkdir -p $(ECO_CHECKS)
+$(FINAL_CHECKS)/final_taps.v: $(FINAL_NETLIST)
+	mkdir -p $(FINAL_CHECKS)
 	python3 flow/strip_netlist.py --cell 'FILLER*' $< $@
 
-$(ECO_CHECKS)/release_final_taps.v: $(BUILD)/final.v
-	mkdir -p $(ECO_CHECKS)
+$(GATES_SCAN_MODE_NETLIST): $(FINAL_NETLIST) flow/gate_test_enable.py
+	mkdir -p $(FINAL_CHECKS)
+	python3 flow/gate_test_enable.py --net scan_mode $< $@
+	! cmp -s $< $@
+
+$(FINAL_CHECKS)/gates_scan_mode_taps.v: $(GATES_SCAN_MODE_NETLIST)
 	python3 flow/strip_netlist.py --cell 'FILLER*' $< $@
 
-equivalence-eco: $(ECO_CHECKS)/final_taps.v $(ECO_CHECKS)/release_final_taps.v $(ECO_BUILD)/synth.v
-	BUILD=$(ECO_BUILD) EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(ECO_CHECKS)/final_taps.v \
-	    $(ECO_CHECKS)/eqcheck_final 0
-	@echo "equivalence-eco: release 1.1's netlist must fail"
-	BUILD=$(ECO_BUILD) EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(ECO_CHECKS)/release_final_taps.v \
-	    $(ECO_CHECKS)/eqcheck_release_final 1
+equivalence-final: $(FINAL_CHECKS)/final_taps.v $(FINAL_CHECKS)/gates_scan_mode_taps.v $(BUILD)/synth.v
+	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/final_taps.v $(FINAL_CHECKS)/eqcheck_final 0
+	@echo "equivalence-final: the netlist whose gates follow scan_mode must fail"
+	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/gates_scan_mode_taps.v \
+	    $(FINAL_CHECKS)/eqcheck_gates_scan_mode 1
 
-# The four-state reset check on the ECO's routed netlist (release 1.1 ran it on the placed one).
-xcheck-final: $(ECO_CHECKS)/final.v $(CELL_MODELS)
-	$(SIMULATE) kmc_xcheck_tb $(ECO_CHECKS)/xcheck_final.log +define+KMC_NETLIST -nospecify \
-	    $(ECO_CHECKS)/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_xcheck_tb.sv
+# The four-state reset check on the routed netlist (CI runs it on the placed one).
+xcheck-final: $(FINAL_CHECKS)/final.v $(CELL_MODELS)
+	$(SIMULATE) kmc_xcheck_tb $(FINAL_CHECKS)/xcheck_final.log +define+KMC_NETLIST -nospecify \
+	    $(FINAL_CHECKS)/final.v -f $(CELL_MODELS) $(MACRO_MODELS) tb/kmc_xcheck_tb.sv
 
 # CAPTURE AGAINST OPERATION
-# From release 1.2 the clock gates' test enable is scan_en alone, so one capture pulse must load every
-# register as one cycle of operation does. The check runs on the ECO's routed netlist, which must pass,
-# and on the netlist before it (release 1.1), whose gates take scan_mode too and stand open in capture,
+# The clock gates' test enable is scan_en alone, so one capture pulse must load every register as one
+# cycle of operation does. The check runs on the routed netlist, which must pass, and on the copy whose
+# gates take their test enable from scan_mode, as release 1.1's did, and stand open in capture,
 # so it must fail. The bench is built with poppy verilate and runs in two states from a fixed random
 # start, the same for both phases, and the memories, which are clocked through the shift, then hold the
 # same words in both. Each run is also checked against its own trace of gate enables and flop inputs.
-ECO_NETLIST ?= build/kmc_engine_eco/final.v
-PRE_ECO_NETLIST ?= $(BUILD)/final.v
 CAPTURE_CHAINS ?= $(BUILD)/scan_chains.txt
 CAPTURE_LOADS ?= 16
 CAPTURE_SEED ?= 1
@@ -154,13 +156,13 @@ timeout $(CAPTURE_SECONDS) $$folder/obj/capture $(CAPTURE_START) +patterns=$(1)/
     || { echo "capture: run failed, see $$folder/$$name.log"; tail -n 5 $$folder/$$name.log; exit 1; }
 endef
 
-capture-check: $(CELL_MODELS)
+capture-check: $(CELL_MODELS) $(FINAL_NETLIST) $(GATES_SCAN_MODE_NETLIST)
 	rm -rf $(CAPTURE)
 	mkdir -p $(CAPTURE)
 	$(call capture_patterns,$(CAPTURE),$(CAPTURE_LOADS))
-	$(call capture_build,$(CAPTURE)/eco,$(ECO_NETLIST),$(CELL_MODELS))
-	$(call capture_build,$(CAPTURE)/pre_eco,$(PRE_ECO_NETLIST),$(CELL_MODELS))
-	for folder in $(CAPTURE)/eco $(CAPTURE)/pre_eco; do \
+	$(call capture_build,$(CAPTURE)/final,$(FINAL_NETLIST),$(CELL_MODELS))
+	$(call capture_build,$(CAPTURE)/gates_scan_mode,$(GATES_SCAN_MODE_NETLIST),$(CELL_MODELS))
+	for folder in $(CAPTURE)/final $(CAPTURE)/gates_scan_mode; do \
 	    for pulse in clk ring_clk; do \
 	        for phase in capture operation; do \
 	            name=$${phase}_$$pulse; \
@@ -170,19 +172,19 @@ capture-check: $(CELL_MODELS)
 	    done; \
 	done
 	for pulse in clk ring_clk; do \
-	    python3 flow/capture_compare.py $(CAPTURE)/eco/gates.txt $(CAPTURE)/$$pulse.txt \
-	        $(CAPTURE)/eco/capture_$$pulse.txt $(CAPTURE)/eco/operation_$$pulse.txt \
-	        | tee $(CAPTURE)/eco/compare_$$pulse.log || exit 1; \
+	    python3 flow/capture_compare.py $(CAPTURE)/final/gates.txt $(CAPTURE)/$$pulse.txt \
+	        $(CAPTURE)/final/capture_$$pulse.txt $(CAPTURE)/final/operation_$$pulse.txt \
+	        | tee $(CAPTURE)/final/compare_$$pulse.log || exit 1; \
 	done
-	@echo "capture-check: the netlist before the ECO must fail"
+	@echo "capture-check: the netlist whose gates follow scan_mode must fail"
 	for pulse in clk ring_clk; do \
-	    python3 flow/capture_compare.py $(CAPTURE)/pre_eco/gates.txt $(CAPTURE)/$$pulse.txt \
-	        $(CAPTURE)/pre_eco/capture_$$pulse.txt $(CAPTURE)/pre_eco/operation_$$pulse.txt \
-	        > $(CAPTURE)/pre_eco/compare_$$pulse.log; \
+	    python3 flow/capture_compare.py $(CAPTURE)/gates_scan_mode/gates.txt $(CAPTURE)/$$pulse.txt \
+	        $(CAPTURE)/gates_scan_mode/capture_$$pulse.txt $(CAPTURE)/gates_scan_mode/operation_$$pulse.txt \
+	        > $(CAPTURE)/gates_scan_mode/compare_$$pulse.log; \
 	    test $$? -eq 1 || exit 1; \
-	    tail -n 1 $(CAPTURE)/pre_eco/compare_$$pulse.log; \
+	    tail -n 1 $(CAPTURE)/gates_scan_mode/compare_$$pulse.log; \
 	    grep -q "^capture_compare: FAIL, [0-9]* register bits of [0-9]* registers differ in [0-9]* of $(CAPTURE_LOADS) loads ($$pulse pulse)" \
-	        $(CAPTURE)/pre_eco/compare_$$pulse.log || exit 1; \
+	        $(CAPTURE)/gates_scan_mode/compare_$$pulse.log || exit 1; \
 	done
 
 # STUCK ENABLES
@@ -190,8 +192,8 @@ capture-check: $(CELL_MODELS)
 # that replaces the kit's in these runs (tb/kmc_icg_fault.sv). A fault is detected where an unload
 # differs from the fault-free one, and each run stops at the first load that differs. A fault runs with
 # the patterns of its own clock alone, because the other clock's pulse never reaches the gate and SE
-# holds every gate open in shift. The 22 gates that clock only memories are left out. On the netlist
-# before the ECO no fault may be detected. Each report must agree with what the fault-free trace
+# holds every gate open in shift. The 22 gates that clock only memories are left out. On the copy whose
+# gates follow scan_mode no fault may be detected. Each report must agree with what the fault-free trace
 # predicts for every fault, a fault-free run must agree with itself, the example fault must be detected
 # and a gate name that matches no instance must fail its run.
 STUCK_LOADS ?= 64
@@ -226,27 +228,28 @@ define stuck_netlist
 	    --table $(1)/stuck_enables.csv --summary $(1)/summary.txt
 endef
 
-stuck-enables: $(FAULT_CELL_MODELS)
+stuck-enables: $(FAULT_CELL_MODELS) $(FINAL_NETLIST) $(GATES_SCAN_MODE_NETLIST)
 	rm -rf $(STUCK)
 	mkdir -p $(STUCK)
 	$(call capture_patterns,$(STUCK),$(STUCK_LOADS))
-	$(call stuck_netlist,$(STUCK)/eco,$(ECO_NETLIST),ECO)
-	$(call stuck_netlist,$(STUCK)/pre_eco,$(PRE_ECO_NETLIST),before the ECO)
-	grep -q '^stuck_enables: ECO: [0-9]* faults on [0-9]* register gates, [1-9][0-9]* detected' $(STUCK)/eco/summary.txt
-	grep -q '^stuck_enables: before the ECO: [1-9][0-9]* faults on [0-9]* register gates, 0 detected' \
-	    $(STUCK)/pre_eco/summary.txt
+	$(call stuck_netlist,$(STUCK)/final,$(FINAL_NETLIST),final netlist)
+	$(call stuck_netlist,$(STUCK)/gates_scan_mode,$(GATES_SCAN_MODE_NETLIST),gates on scan_mode)
+	grep -q '^stuck_enables: final netlist: [0-9]* faults on [0-9]* register gates, [1-9][0-9]* detected' \
+	    $(STUCK)/final/summary.txt
+	grep -q '^stuck_enables: gates on scan_mode: [1-9][0-9]* faults on [0-9]* register gates, 0 detected' \
+	    $(STUCK)/gates_scan_mode/summary.txt
 	@echo "stuck-enables: the example fault must be detected also in a run that does not stop at its difference"
-	folder=$(STUCK)/eco; pulse=$(STUCK_EXAMPLE_PULSE); name=example; \
+	folder=$(STUCK)/final; pulse=$(STUCK_EXAMPLE_PULSE); name=example; \
 	$(call capture_run,$(STUCK),+phase=capture '+stuck_gate=$(STUCK_EXAMPLE)' +stuck_value=$(STUCK_EXAMPLE_VALUE)); \
 	python3 flow/capture_compare.py --show 3 $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/free_$$pulse.txt \
 	    $$folder/$$name.txt > $$folder/example.log; \
 	test $$? -eq 1 || exit 1
-	grep '^capture_compare: FAIL' $(STUCK)/eco/example.log
+	grep '^capture_compare: FAIL' $(STUCK)/final/example.log
 	@echo "stuck-enables: a gate name that matches no instance must fail its run"
-	folder=$(STUCK)/eco; pulse=clk; name=unmatched; \
+	folder=$(STUCK)/final; pulse=clk; name=unmatched; \
 	! timeout $(CAPTURE_SECONDS) $$folder/obj/capture $(CAPTURE_START) +patterns=$(STUCK)/$$pulse.txt +pulse=$$pulse \
 	    +phase=capture +stuck_gate=no_such_gate +stuck_value=0 +unload=$$folder/$$name.txt > $$folder/$$name.log 2>&1
-	grep -q '^.*capture: 0 clock gates match +stuck_gate=no_such_gate' $(STUCK)/eco/unmatched.log
+	grep -q '^.*capture: 0 clock gates match +stuck_gate=no_such_gate' $(STUCK)/final/unmatched.log
 
 # One fault of the list in STUCK_FOLDER/faults.txt, run and compared with the fault-free unloads. The
 # faulty unloads are removed once compared.
