@@ -1,4 +1,4 @@
-set clk_period 1000
+set clk_period 909
 source [file join [file dirname [info script]] kmc_engine_clocks.sdc]
 
 # MODE

@@ -40,7 +40,7 @@ set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0 [get_ports tdo]
 # delay on its own clock to be a timed input at all; the bound below replaces that check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 10000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
@@ -48,7 +48,7 @@ set_false_path -hold -from [get_ports trst_n]
 # TEST CLOCK CROSSINGS
 # Requests and snapshots between tck and clk are four-phase handshakes with held data behind two-flop
 # synchronizers. One core period bounds the wires, and hold across the asynchronous boundary is meaningless.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -14,14 +14,27 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # GOALS
-# Release 1.1 recovers power: the workload's power at most 10% below release 1.0's 40.1 mW.
+# Release 1.3 is the 1.1 GHz speed grade. The specification's limits stay at 1.0 GHz, and the clock of
+# the constraints and of design.json is the shorter one.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+# Release 1.1's 36 pJ a cycle at 1.1 GHz.
 [[goal]]
 figure = "power_mw"
-max = 36.0
+max = 39.6
 
 # SCAN
+# The gates' test enable is scan_en alone, so only scan_en is held and the equivalence checks compare
+# with scan_mode free.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "from release 1.2 the clock gates' test enable is scan_en alone, so scan_mode has no load; the port stays so that the pins equal release 1.2's, and the constraints set it by case analysis"
