@@ -57,6 +57,11 @@ export RAIL_STRAP_SPACING = 0.67
 export RAIL_STRAP_PITCH = 1.62
 export RAIL_STRAP_OFFSET = 1.215
 export RAIL_STRAP_OFFSET_SECOND = 0.675
+# Over the cells M8 also fills the two rail gaps in six that the core grid leaves empty, stopping this
+# far (um) from every memory, whose stacks it would block. Every rail stack has a second one this far
+# (um) to its east under the same M9 strap.
+export CELL_STRAP_MEMORY_MARGIN = 0.3
+export RAIL_STACK_OFFSET = 0.45
 export MEMORY_VIA_ROWS = 2
 export MEMORY_VIA_COLUMNS = 4
 
