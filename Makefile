@@ -19,8 +19,8 @@ else
 RTL_FILES := rtl/kmc_pkg.sv $(filter-out rtl/kmc_pkg.sv,$(wildcard rtl/*.sv))
 endif
 MODES = func shift capture bist
-FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl pins_release_1.2.txt)
+PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl pins_release_1.2.txt parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl timing_classes.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl global_route.tcl clock_report.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl detail_route.tcl)
@@ -137,7 +137,7 @@ RELEASE_1_2 = build/release_1.2
 RELEASE_1_2_DEF = $(RELEASE_1_2)/source/build/kmc_engine_eco/final.def
 RELEASE_1_2_SUM = signoff/release_1.2.sha256
 
-.PHONY: release-1.2 release-1.2-check
+.PHONY: release-1.2 release-1.2-check pin-list
 release-1.2: $(RELEASE_1_2_DEF)
 
 $(RELEASE_1_2_DEF):
@@ -148,6 +148,10 @@ $(RELEASE_1_2_DEF):
 	    FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
 	    make --no-print-directory capture-eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
 	test -s $@
+
+# The signal pins of release 1.2, which the floorplan places as listed (PIN_PLACES).
+pin-list: $(RELEASE_1_2_DEF) flow/pin_list.py
+	python3 flow/pin_list.py $(RELEASE_1_2_DEF) $(PIN_PLACES) --source "release 1.2's routed DEF (commit 4c5693e, make release-1.2)"
 
 release-1.2-check: $(RELEASE_1_2_DEF)
 	sha256sum --check --strict $(RELEASE_1_2_SUM)

@@ -33,8 +33,8 @@ export CHANNEL_DENSITY = 0.6
 export WEST_MIN = 20
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# Signal pins as release 1.2 placed them (generated from its routed DEF by make pin-list).
+export PIN_PLACES = flow/pins_release_1.2.txt
 
 # POWER GRID
 # M9 pairs of VSS and VDD, whose pitch and offset the floorplan moves to suit the channels. The floorplan
