@@ -443,7 +443,9 @@ which runs all twelve.
        ``ring_clk`` as well as ``clk`` and checks every register against
        its data input and gate enables. No SDF or two-pulse simulation runs.
      - ``make equivalence-eco``, sign-off equiv and rtl of the ECO,
-       ``make capture-check``
+       ``make capture-check``; from release 1.3 ``make equivalence-final``
+       on the routed netlist, whose failing case is a copy with every gate's
+       test enable on ``scan_mode``
      - Closed for the logic (run 024). Capture timing rests on the
        sign-off's static timing alone.
 
@@ -499,3 +501,7 @@ own checks passed in run 024 (both configurations SIGNOFF PASS, bench 17 of
 ECO with ``scan_mode`` free, the capture and stuck-enable checks, the
 four-state reset check of the routed netlist, the scan shift and ``make
 ir-check-peak``).
+
+Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
+closed by repair alone (run 025), so it had no review of its own. The rows
+above keep their tests, which run on the release's layout in run 026.

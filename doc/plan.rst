@@ -236,7 +236,8 @@ power report of run 012. Its review is in the review table, rows M1 onwards.
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` runs the engine at 1.0 GHz, ``ring_clk`` the ring node at 100 MHz,
+``clk`` runs the engine at 1.1 GHz (909 ps) from release 1.3, and ran it at
+1.0 GHz up to release 1.2. ``ring_clk`` runs the ring node at 100 MHz,
 and ``tck`` the test access port at 50 MHz. The three are asynchronous in
 all modes but scan shift, where the tester runs ``clk`` and ``ring_clk``
 in phase at 100 MHz.
@@ -503,15 +504,22 @@ to M7 stay free for signals apart from the via stacks.
   its halos and picks the pitch (9.6 to 10.56 um) that leaves the widest
   west band. The grid then lays two pairs of 1.4 um straps, 1.0 um apart, in
   each of those pitches, so the pairs repeat every 4.8 um over cells and
-  memories alike (run 014).
+  memories alike (run 014). From release 1.3 the pairs start as far west as
+  they fit, which adds a pair along the west edge (run 025).
 * M8 runs horizontally in 0.14 um straps, each midway between two rails, so
   that every rail keeps its own stack to each M9 strap of its net (run 009).
   Two VDD and two VSS straps lie in every six rail gaps (1.62 um), because
   the west and south bands, far from the bumps at the worst alignments, draw
   their current sideways through M8 (run 014). The memories' stacks that an
-  M8 strap of the other net covers are left out.
+  M8 strap of the other net covers are left out. From release 1.3 the two
+  gaps left empty are filled too wherever no memory lies under them, 0.3 um
+  clear of every memory, so that the cells have three straps of each net in
+  every six gaps (run 025).
 * Each rail has a one-cut stack to every M9 strap of its net that it
-  crosses, so a row meets a stack of each net every 4.8 um. The memories'
+  crosses, so a row meets a stack of each net every 4.8 um. From release
+  1.3 every such stack has a second one 0.45 um to its east under the same
+  strap, wherever the rail reaches that far, which halves the resistance from
+  the rail to M9 (run 025). The memories'
   M4 supply pins have stacks with arrays of cuts to the M9 straps over them,
   at a cut pitch of 0.114 um, which the V6 spacing rule needs.
 
@@ -639,6 +647,41 @@ register gate's enable stuck at 0 and at 1 is injected and counted as
 found or not by the same patterns, and the scan shift, the bench at gate
 level, the self-test and the four-state reset check run on it.
 
+Speed grade (release 1.3)
+-------------------------
+
+Release 1.3 runs ``clk`` at 909 ps (1.1 GHz) at the same slow corner, with
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty, and replaces release
+1.2 where it stands: the ports, the pins' shapes and places, their order and
+the outline are release 1.2's (``flow/pins_release_1.2.txt``, checked by
+``signoff/kmc_engine_dropin.toml``). The specification's limits stay at
+1.0 GHz, and the configuration of the release adds its own goals: the
+period at most 0.909 ns and the workload power at most 39.6 mW (36 pJ a
+cycle).
+
+Every target that counts cycles keeps its count, since the RTL is the same
+apart from the capture change: a hit lands at edge 10 of the allowed 12, a
+walk climbs a level every two cycles, a read takes 43 cycles on the workload,
+and the self-test takes 2,561 cycles. In time these become shorter by the
+ratio of the periods. The ports keep their absolute delays outside, so the
+inside budgets shrink by 91 ps (see Budgets). The crossing bounds between
+``clk``, ``ring_clk`` and ``tck`` and the reset bound are one core period,
+909 ps. The scan ports outside shift get half a core period, 454 ps.
+
+The placed timing at 909 ps failed on two classes after the tree (run 025):
+a count bank's coalescing compare into the hit queues' and the crossbar's
+credits, and ``res_ready`` into the result queue's gate enable. Repair
+closed both with sizes and thresholds, at an SLVT share of 14.9%, so no
+stage was added and the data path table above holds as it is.
+
+The drop at 1.25 times the peak rises with the clock, because the cells'
+and the memories' dynamic power follow it. We take the cells over the peak
+window at 909 ps, scale the walkers' cells to both walkers busy in every
+cycle, and the memories to 1.1 times their specified power. The grid keeps
+its pitch and the bumps their 50 um array, and gets M8 in every rail gap
+over the cells, a second stack on every rail stack and an M9 pair along the
+west edge (see Power grid and run 025).
+
 Size
 ----
 
@@ -737,7 +780,7 @@ Count read-modify-write (estimate)
        - 130
      * - setup at the write register
        - 30
-     * - total, against 1,000 - 30 = 970
+     * - total, against 909 - 30 = 879
        - 520
 
   The write register then reaches the write port with its clock to
@@ -751,7 +794,7 @@ Ancestor loop (estimate)
   the 50 ps of early clock, come to about 260 ps. In the second, the output
   register (60 ps), the entry select (70 ps), the walk and self-test address
   multiplexers (60 ps), 40 ps of wire, the memory's setup (50 ps) and the
-  early clock (50 ps) come to about 330 ps. Both fit in 970 ps only while
+  early clock (50 ps) come to about 330 ps. Both fit in 879 ps only while
   each walker stands at its parent copy's pin edge.
 
 Ports
@@ -769,10 +812,13 @@ Ports
        - inside (one cycle less outside and 30 ps)
      * - ``rd_*``, both directions
        - 400 ps
-       - 570 ps
+       - 479 ps (570 ps at 1.0 GHz)
      * - ``res_*``, both directions
        - 450 ps
-       - 520 ps
+       - 429 ps (520 ps at 1.0 GHz)
+     * - scan, outside shift
+       - 454 ps (half the core period)
+       - 425 ps
      * - ring, both directions
        - 4 ns
        - 5.97 ns
@@ -885,3 +931,7 @@ Release 1.2 leaves ``rtl/`` as release 1.1 froze it. Its one change, the
 clock gates' test enable on ``scan_en`` alone (review row G1), is the patch
 ``eco/capture_test_enable.patch``, which make applies to a copy for the
 synthesis and equivalence checks of the metal-only ECO.
+
+Release 1.3 folds that change into ``rtl/kmc_engine.sv`` and carries no
+patch, because the speed grade is built from RTL. It is the only change to
+the RTL since release 1.1.

@@ -6,7 +6,81 @@ placed sixteen times. Release 1.1 replaces release 1.0 and keeps its ports,
 modes, pin edges and function. Its outline is smaller, so the chip
 floorplan takes the new abstract. Release 1.2 is a metal-only change of
 release 1.1 with the same cells, places, pins and outline, and changes
-scan capture alone.
+scan capture alone. Release 1.3 is a faster grade of release 1.2 with the
+same pins and outline.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.1 GHz speed grade: ``clk`` at 909 ps in func, capture
+and bist, at the same slow corner, and a drop-in replacement for release
+1.2. It is built from RTL, with release 1.2's capture change folded into
+``rtl/kmc_engine.sv``, and its layout is run 026's, from a clean checkout
+of commit 9b39f46. The ports, the pins' layers, shapes and places, their
+order and the outline are release 1.2's (``flow/pins_release_1.2.txt``).
+Inside the outline the cells, the clock tree and the grid changed: M8 in
+every rail gap over the cells, a second stack on every rail stack and an M9
+pair along the west edge (run 025).
+
+Figures
+~~~~~~~
+
+From run 026: setup +44.9 ps at SS and hold +13.1 ps at FF in every mode;
+38.89 mW of workload power at 909 ps (goal 39.6 mW), 22.52 mW of it in the
+memories; 43,820 placed cells; a drop of 2.51% in the sign-off and at most
+2.65% at 1.25 times the peak load at 909 ps over every bump alignment;
+capture equal to operation in all 7,462 registers, and 659 of 704 stuck
+enables found. Cycle counts are those of release 1.2.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock is 909 ps. The read and result ports keep 400 ps and 450 ps
+  outside, which leaves 479 ps and 429 ps inside.
+* Pins, order and outline are release 1.2's, so the accelerator's floorplan
+  of sixteen engines does not change. The timing models, SPEF, netlist and
+  GDS are new.
+* Scan patterns must be generated from release 1.3's netlist.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on the clean checkout ended SIGNOFF
+FAIL with 27 checks passed and one failed: sdc, on the scan ports outside
+shift, whose budget in ``signoff/kmc_engine_setup.toml`` was still half of
+1.0 ns. Every own check passed, among them ``make dropin`` (frozen, 4 of 4)
+and ``make release-1.2-check``. Commit 4eb8827 sets that budget to 454 ps;
+the layout does not read the file. ``signoff run signoff/kmc_engine.toml
+--release`` was started on the same build with that file and had not ended
+when this release note was written, so its verdict is not recorded here and
+release 1.3 is not shown signed off.
+
+Rebuilding this and earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from a checkout of its commit, with ``build/`` linked
+to a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - commands
+   * - 1.3
+     - 4eb8827 or later on ``main``
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check``
+   * - 1.2
+     - 4c5693e
+     - ``make capture-eco THREADS=8`` (``make release-1.2`` on ``main`` does
+       this in ``build/release_1.2``)
+   * - 1.1
+     - e35def4
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+   * - 1.0
+     - 6e1bd3b
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 
 Release 1.2
 -----------
