@@ -203,7 +203,7 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
 # Each corner's timing model and parasitics come from a session with that corner alone, and each
 # mode's constraints from a session of their own. The timing models are written from copies of the
 # constraints without set_driving_cell, whose driver would otherwise be counted into every arc.
-# VIEWS_BUILD names the layout whose views are written, release 1.1's by default.
+# VIEWS_BUILD names the layout whose views are written, the final one by default.
 VIEW_CORNERS = slow fast
 VIEWS_BUILD ?= $(BUILD)
 views: $(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/final.def
@@ -301,6 +301,21 @@ ir-check-peak: $(BUILD)/final.def $(BUILD)/final.gds bench-monitor
 	$(MAKE) --no-print-directory ir-check IR_DIR=$(BUILD)/ir_peak IR_POWER=$(PEAK_POWER)/power/instances.tsv \
 	    IR_MEMORY_MW="$$memory_mw" IR_CELL_SCALE="$(foreach pattern,$(WALKER_CELLS),$(pattern) $$walker_scale)"
 
+# For the integration notes only: the same peak load with the memories at their Liberty power over the
+# peak window, about three times the specified figures. The specification's limit takes the specified
+# figures, so a drop over 3% here is expected and is no failure, but every case must be analysed.
+.PHONY: ir-peak-liberty
+ir-peak-liberty: $(BUILD)/final.def bench-monitor
+	test -s $(PEAK_POWER)/power/instances.tsv
+	share=$$(sed -n 's/^FIGURE peak_walk_share \([0-9]*\)$$/\1/p' $(BENCH_MONITOR)/workload.log); \
+	test -n "$$share" && test "$$share" -gt 0 || { echo "ir-peak-liberty: no walk share in the workload log"; exit 1; }; \
+	walker_scale=$$(python3 -c "print(round(100.0 / $$share, 4))"); \
+	$(MAKE) --no-print-directory ir-check IR_DIR=$(BUILD)/ir_peak_liberty IR_POWER=$(PEAK_POWER)/power/instances.tsv \
+	    IR_MEMORY_MW="fakeram_256x128 table fakeregfile_64x64 table" \
+	    IR_CELL_SCALE="$(foreach pattern,$(WALKER_CELLS),$(pattern) $$walker_scale)" || true
+	test $$(grep -c -E ' (pass|FAIL)$$' $(BUILD)/ir_peak_liberty/ir_drop.rpt) -eq $$(( $(words $(IR_ALIGNMENTS)) * $(words $(IR_NETS)) ))
+	grep '^limit ' $(BUILD)/ir_peak_liberty/ir_drop.rpt
+
 # CHECKS
 # The check runs on the layout, which must pass, and on a copy with T0 turned the wrong way, which must fail.
 check-layout: $(BUILD)/place.odb
@@ -316,7 +331,7 @@ check-layout: $(BUILD)/place.odb
 # clock or two, a loop or a constraint that matches nothing fails the target, except behind a clock gate
 # that case analysis holds shut. A copy of the functional constraints with a false path to a pin that
 # does not exist must fail it, and so must a copy of the self-test constraints without ring_clk.
-# CHECK_DB names the database, the placed one of release 1.1 by default, and the logs go beside it.
+# CHECK_DB names the database, the placed one by default, and the logs go beside it.
 CHECK_DB ?= $(BUILD)/place.odb
 CHECK_LOGS = $(dir $(CHECK_DB))constraints
 
