@@ -9,23 +9,23 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the final layout of release 1.2, which the capture ECO
-wrote on release 1.1's routed database, and from the hand-off views written
-from it. The whole sign-off of run 024 checked it. Release 1.2 has the cells,
-places, clock tree, pins and outline of release 1.1, with one connection
-moved and two nets routed again, so its timing, power and drop equal those
-of release 1.1 (run 024), which run 024 repeated. The layout has the memory
-clock gates, the register clock gates that synthesis infers, and the grid of
-M9 pairs every 5.08 um with two M8 pairs in every six rail gaps.
+The figures come from the final layout of release 1.3 and from the hand-off
+views written from it, and the whole sign-off of run 027 checked it. Release
+1.3 runs ``clk`` at 909 ps (1.1 GHz). It is a new layout from the same RTL as
+release 1.2, in which release 1.2's capture change now stands, and it keeps
+release 1.2's ports, pins, pin order and outline, so it drops into the same
+place on the chip. Inside the outline the cells, clock tree and grid are new.
+The layout has the memory clock gates, the register clock gates that
+synthesis infers, and a grid of M9 pairs every 5.08 um with M8 straps in
+every rail gap over the cells.
 
 Views
 -----
 
-``make views VIEWS_BUILD=build/kmc_engine_eco`` writes the hand-off views of
-release 1.2 from the capture ECO's database into
-``build/kmc_engine_eco/views/``, and ``make views-check`` reads every one of them
-back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
-(run 024).
+``make views`` writes the hand-off views of the final layout into
+``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
+back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
+027.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout
      - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. It has 43,635 instances, 14 of them memories. The
+memory views of the kit. It has 43,834 instances, 14 of them memories. The
 SDC files name objects of that netlist only and source nothing.
 
 Outline and pins
@@ -72,7 +72,8 @@ The block is 225.936 x 141.210 um (31,904.4 um2) with its origin at the
 lower left corner, and the core sits 2.16 um inside the outline. Signal pins
 are 0.024 x 0.084 um shapes that touch the outline, on M4 on the west and
 east edges and on M5 on the south and north edges. Positions below are pin
-centres along the edge, taken from the final DEF of run 024.
+centres along the edge, taken from the final DEF of run 027. They equal
+release 1.2's pin for pin (``make dropin``, run 027).
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +120,13 @@ edge, so neighbouring copies chain along their north edges.
 
 The abstract covers M1 to M8 whole, because the block's signals use M1 to M7
 and its supply straps M8, so chip wiring goes around the block. On M9 it
-shows 42 VDD and 43 VSS straps, 1.4 um wide and running the core's height
-(y = 2.15 to 139.06 um). The straps stand in VDD and VSS pairs every
-5.08 um, with VSS straps centred at x = 8.424 + 5.08k um (k = 0 to 42) and
-VDD straps at x = 10.824 + 5.08k um (k = 0 to 41). The spaces between the
-straps (1.0 and 1.28 um) are covered by one M9 obstruction from x = 7.72 to
+shows 43 VDD and 44 VSS straps, 1.4 um wide and running the core's height
+(y = 2.12 to 139.09 um). The straps stand in VDD and VSS pairs every
+5.08 um, with VSS straps centred at x = 3.344 + 5.08k um (k = 0 to 43) and
+VDD straps at x = 5.744 + 5.08k um (k = 0 to 42). Release 1.3 added the pair
+along the west edge, so the straps moved from release 1.2's places and the
+chip must use the abstract of release 1.3. The spaces between the straps
+(1.0 and 1.28 um) are covered by one M9 obstruction from x = 2.64 to
 222.48 um, so nothing of the chip may be routed over the block on M9 either.
 A 16 um pad covers two or three straps of its own net and reaches three or
 four of the other, so the bump's via stack must connect only to the straps
@@ -139,7 +142,7 @@ Clocks and modes
      - period
      - relation
    * - ``clk``
-     - 1.0 ns, 10 ns in scan shift
+     - 909 ps, 10 ns in scan shift
      - asynchronous to the others in operation
    * - ``ring_clk``
      - 10 ns
@@ -151,7 +154,8 @@ Clocks and modes
 Every mode has 30 ps of setup and 8 ps of hold uncertainty, derates of 0.95
 and 1.05, and 0.90 and 1.10 on the memories, whose only view is typical.
 Clock crossings between ``clk`` and the other two clocks are handshakes
-behind two-flop synchronizers and are bounded to 1 ns without hold.
+behind two-flop synchronizers and are bounded to one core period (909 ps)
+without hold.
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +168,12 @@ behind two-flop synchronizers and are bounded to 1 ns without hold.
    * - func
      - 0
      - 0
-     - 1 ns
+     - 909 ps
      - operation, memories on their functional ports
    * - bist
      - 0
      - 0
-     - 1 ns
+     - 909 ps
      - memory self-test, memories behind the self-test
    * - shift
      - 1
@@ -179,16 +183,16 @@ behind two-flop synchronizers and are bounded to 1 ns without hold.
    * - capture
      - 1
      - 0
-     - 1 ns
+     - 909 ps
      - scan capture at core speed
 
-At the sign-off of the final layout the clock tree has 247 ps of insertion
-delay to the registers of ``clk`` at SS, 18.6 ps of skew and 34.6 ps of
-clock slew at TT. ``ring_clk`` and ``tck`` arrive at 160 ps and 109 ps at
-SS. The memories are clocked ahead of the registers on purpose, by about
-their hold time. Their clock pins, behind the memory clock gates, arrive
-47.1 to 60.7 ps before the registers' mean at SS and 29.0 to 41.0 ps before
-it at FF (the ECO stage's clock report of run 024).
+At the sign-off of the final layout (run 027) the clock tree has 228 ps of
+insertion delay to the registers of ``clk`` at SS, 14.5 ps of skew and
+31.5 ps of clock slew at TT. ``ring_clk`` and ``tck`` arrive at 185 ps and
+132 ps at SS. The memories are clocked ahead of the registers on purpose, by
+about their hold time. Their clock pins, behind the memory clock gates,
+arrive 43.6 to 53.3 ps before the registers' mean at SS and 25.7 to 35.3 ps
+before it at FF (the ECO stage's clock report of run 027).
 
 The timing models carry the insertion delay of each clock, so a chip tree
 balanced to the models meets the block's own.
@@ -234,11 +238,11 @@ to them.
      - shift
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 500 ps
+     - 454 ps
      - func, capture, bist
    * - ``rst_n``, ``ring_rst_n``
      - none
-     - 1 ns to the synchronizer, no hold or removal check
+     - 909 ps to the synchronizer, no hold or removal check
      - all
    * - ``trst_n``
      - none
@@ -250,10 +254,13 @@ two copies. The chip must time each ring hop and each TAP hop from one copy
 to the next with the copies' timing models, its own wire and the clock skew
 between the copies.
 
-The final layout meets the budgets in every mode and corner. The sign-off of
-run 024 reads a worst setup slack of 44.8 ps (func at SS) and a worst hold
-slack of 12.1 ps (FF). The tightest port is the output ``rd_ready``, with
-91.1 ps of setup slack at SS.
+The read and result ports keep the specification's absolute delays outside
+the block (400 and 450 ps), so at 909 ps they leave 479 and 429 ps inside it,
+91 ps less than at 1.0 GHz. The final layout meets the budgets in every mode
+and corner. The sign-off of run 027 reads a worst setup slack of 44.9 ps
+(func, capture and bist at SS) and a worst hold slack of 13.1 ps (FF).
+The tightest port is the input ``res_ready``, with 53.3 ps of setup slack at
+SS in func, read from the hand-off views in run 027.
 
 Resets
 ------
@@ -292,7 +299,7 @@ send the first frame so that its first word reaches each copy at the third
 should keep ``trst_n`` high for one ``tck`` cycle after an update that asks
 for a snapshot or a self-test, because the request may be dropped otherwise.
 
-The testbench of run 024 held each reset for exactly its minimum length, in
+The testbench of run 027 held each reset for exactly its minimum length, in
 traffic and in groups, with the three clocks at their real periods and
 phases drawn from each run's seed. ``ring_rst_n`` was sampled low at exactly
 four ``ring_clk`` edges.
@@ -317,7 +324,7 @@ no effect, and the host reads the reply bits when the frame returns and
 sends the command again. A fetch is never refused.
 
 A write keeps a copy busy for a short while. In the testbench's ring run of
-run 024 the host sent each frame of a table reload as soon as the last write
+run 027 the host sent each frame of a table reload as soon as the last write
 was taken, one frame every nine ring cycles. Each write was refused once and
 taken on its repeat (645 refusals for the 645 words). With three idle ring
 cycles after each write, as in the other runs, no command was refused. A
@@ -357,22 +364,21 @@ controller. ``tck``, ``tms`` and ``trst_n`` go to all copies.
 
 The scan ports of the sixteen copies are separate, 16 chains a copy.
 
-From release 1.2 every clock gate's test enable is ``scan_en`` alone. Shift
-opens every gate, and in capture each gate follows its functional enable,
-so a capture pulse is one cycle of operation at every register. Release 1.2
-is a metal-only change of release 1.1, with the same cells, places, pins and
-outline, but its capture differs, so the chip must take these steps:
+Every clock gate's test enable is ``scan_en`` alone, as in release 1.2, and
+in release 1.3 the RTL gives it so. Shift opens every gate, and in capture
+each gate follows its functional enable, so a capture pulse is one cycle of
+operation at every register. The chip must take these steps:
 
-* Generate the scan patterns again from the netlist of release 1.2. Patterns
-  of release 1.1 expect every gated register to load in capture and fail on
-  a good part of release 1.2.
+* Generate the scan patterns from the netlist and chain order file of
+  release 1.3. Its cells, chains and chain order are new, so patterns of
+  release 1.2 do not apply.
 * Launch off capture only. ``scan_en`` changes only while ``clk`` and
   ``ring_clk`` are held low, and at least 5 ns (the shift budget) ahead of
   the next rising edge, when it falls for capture and when it rises again
   for the unload, because every gate must be open again before the first
   unload edge.
-* ``scan_mode`` is read by nothing in release 1.2. The port is kept, with
-  its pin, so the chip may drive it as for release 1.1 or tie it either way.
+* ``scan_mode`` is read by nothing. The port is kept, with its pin, so the
+  chip may drive it as for release 1.1 or tie it either way.
   The block's constraints still set it by case analysis to name the test
   modes.
 * The memories are not scanned, and their clock gates follow their enables
@@ -383,9 +389,10 @@ Power
 -----
 
 The sign-off counts the power of the workload run (``+test=workload``) over
-its steady part only, from 84,580 to 88,391 ns, where reads follow each other
-at 43 cycles a read. The table loads and the drain around it are left out.
-The memories are counted at their Liberty power alone.
+its steady part only, from 84,510 to 87,979 ns, where reads follow each other
+at 43 cycles a read with ``clk`` at 909 ps. The table loads and the drain
+around it are left out. The memories are counted at their Liberty power
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -393,75 +400,78 @@ The memories are counted at their Liberty power alone.
    * - figure
      - value
      - source
-   * - workload power of one copy at TT
-     - 35.3 mW
-     - sign-off of run 024
+   * - workload power of one copy at TT, 1.1 GHz
+     - 38.9 mW
+     - sign-off of run 027
    * - of it in the fourteen memories
-     - 20.7 mW
-     - sign-off of run 024
+     - 22.5 mW
+     - sign-off of run 027
    * - of it in the standard cells
-     - 14.6 mW
+     - 16.4 mW
      - the two lines above
    * - 256 x 128 memory, Liberty, clocked every cycle
-     - 2.82 mW
-     - the kit's Liberty at 1.0 GHz
+     - 3.09 mW
+     - the kit's Liberty at 1.1 GHz
    * - 64 x 64 memory, Liberty, both ports clocked every cycle
-     - 5.51 mW
-     - the kit's Liberty at 1.0 GHz
+     - 6.05 mW
+     - the kit's Liberty at 1.1 GHz
    * - 256 x 128 memory, specified
-     - 1.5 mW
-     - specification
+     - 1.5 mW at 1.0 GHz, 1.65 mW at 1.1 GHz
+     - specification, scaled by the clock
    * - 64 x 64 memory, specified
-     - 0.6 mW
-     - specification
+     - 0.6 mW at 1.0 GHz, 0.66 mW at 1.1 GHz
+     - specification, scaled by the clock
 
 The Liberty view charges 1.345 pJ on each edge of a memory's port clock and
-128.9 uW of leakage. Each port clock now runs through a clock gate that its
+128.9 uW of leakage. Each port clock runs through a clock gate that its
 port's enable opens, so a memory draws clock power only on the cycles that
 access it, and the Liberty figures above are the most it can draw. At the
-workload's activity the fourteen memories draw 20.7 mW by the Liberty view,
-against 13.8 mW at the specified figures (6 x 1.5 + 8 x 0.6 mW). Sixteen
-copies draw 564 mW at TT on this workload. The activity comes from a
-simulation without cell delays, so glitch power is left out, and the
-memories' figures rest on their typical view alone.
+workload's activity the fourteen memories draw 22.5 mW by the Liberty view,
+against 15.2 mW at the specified figures scaled to 1.1 GHz
+(6 x 1.65 + 8 x 0.66 mW). Sixteen copies draw 622 mW at TT on this workload.
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the memories' figures rest on their typical view alone.
 
-Release 1.1 adds 348 clock gates over 6,295 register bits, which synthesis
-infers from the registers' enables, besides the memory clock gates. Their
-test enable is joined to that of the memory gates (``scan_en`` or
-``scan_mode`` in release 1.1, ``scan_en`` from release 1.2). In operation
-a register behind a closed gate takes no clock. The block's power therefore
-depends on its activity more than in release 1.0, and a workload that loads
-more registers in a cycle than this one will draw more. The gates also
-reduced the cell area, and the outline was sized again at 53% starting
-utilization, from 229.824 x 143.640 um in release 1.0 to
-225.936 x 141.210 um. The pins, the straps and the M9 obstruction moved
-with it, and the chip must use the abstract of release 1.1.
+The 348 clock gates that synthesis infers over 6,295 register bits, besides
+the memory clock gates, leave a register behind a closed gate without clock
+in operation. The block's power therefore depends on its activity, and a
+workload that loads more registers in a cycle than this one will draw more.
 
 Supply grid and IR drop
 -----------------------
 
 The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
-vertically every 5.08 um and on M8 horizontally (two pairs in every six rail
-gaps), so that the sixteen copies can sit anywhere under the 50 um bump
-array. Each bump must land on M9 straps of its own net.
+vertically every 5.08 um and on M8 horizontally, so that the sixteen copies
+can sit anywhere under the 50 um bump array. Each bump must land on M9
+straps of its own net. Over the cells M8 has a strap in every rail gap,
+alternating VDD and VSS, and every rail has two via stacks to each M9 strap
+of its net. Over the memories M8 keeps two pairs in every six rail gaps.
 
 The limit is 3% of 0.63 V (18.9 mV) per rail, counted from the M9 straps
-under the bumps to the cells, at 1.25 times the peak power of the sustained
-workload. In a hierarchy the drops of the levels add, and the engine is one
-flat level, so it takes the whole limit. The bumps, the package and any chip
-grid above the straps come on top.
+under the bumps to the cells, at 1.25 times the peak power, with the memories
+at their specified power. In a hierarchy the drops of the levels add, and
+the engine is one flat level, so it takes the whole limit. The bumps, the
+package and any chip grid above the straps come on top.
 
 We assume the bump array as the sign-off reads it: bumps at a 50 um pitch
 through (25, 25) um of the block, with a VDD bump there, 16 um pads and VDD
-and VSS in a checkerboard. That puts 6 VDD and 6 VSS bumps over the
-straps, and no point of the core lies more than 87.7 um from a VDD bump or
-76.3 um from a VSS bump. The column of bumps at x = 225 um stands east of
-the last strap and is not counted, which errs on the safe side. The sign-off
-feeds the grid at the 176 VDD and 198 VSS points where these pads cover
-straps of their own net. The worst alignment that ``make ir-check`` finds on
-the final layout has a VSS bump at (22, 2) um and only 4 bumps of each net
-over the straps, with points up to 112.5 um from the nearest bump of their
-net. The check also takes its mirror image and both with the nets swapped.
+and VSS in a checkerboard. The sign-off feeds the grid where these pads
+cover straps of their own net. The column of bumps at x = 225 um stands east
+of the last strap and is not counted, which errs on the safe side. The
+project's checks also take the worst alignment found for a copy (a VSS bump
+at (22, 2) um, with only 4 bumps of each net over the straps), its mirror
+image, and both with the nets swapped.
+
+``make ir-check`` loads the cells at 1.25 times their power in the
+sign-off's power report and the memories at 1.25 times their specified power
+at 1.0 GHz, 37.71 mW in all, 17.25 mW of it in the memories. ``make
+ir-check-peak`` takes the peak window of the workload run (from 100,400 to
+107,017 ns, four hitting probes in 89% of its cycles) from the sign-off's
+power check of that window. In that window the walkers climb in 52% of the
+cycles, so the walkers' own 1,223 cells are scaled to both walkers busy in
+every cycle (0.93 to 1.78 mW). The memories take their specified power
+scaled to 1.1 GHz. The whole load, times 1.25, is 48.17 mW, 18.97 mW of it
+in the memories.
 
 .. list-table::
    :header-rows: 1
@@ -471,41 +481,62 @@ net. The check also takes its mirror image and both with the nets swapped.
      - VSS
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
-     - 1.85% (12.9 mV)
-     - 2.07% (14.5 mV)
-     - run 024
-   * - project's check, sign-off's alignment
-     - 1.88% (11.85 mV)
-     - 1.45% (9.11 mV)
-     - run 024
-   * - project's check, worst alignment
-     - 2.19% (13.81 mV)
-     - 2.24% (14.11 mV)
-     - run 024
-   * - project's check, worst of its ten cases
-     - 2.49% (15.69 mV), mirrored
-     - 2.31% (14.54 mV), mirrored with nets swapped
-     - run 024
-   * - project's check at 1.25 times the peak window, worst of ten cases
-     - 2.80% (17.63 mV), mirrored
-     - 2.75% (17.30 mV), mirrored with nets swapped
-     - run 024, ``make ir-check-peak``
+     - 1.89% (13.2 mV)
+     - 2.51% (17.6 mV)
+     - run 027
+   * - ``make ir-check``, sign-off's alignment
+     - 1.80% (11.33 mV)
+     - 1.50% (9.45 mV)
+     - run 027
+   * - ``make ir-check``, worst of ten cases
+     - 2.13% (13.43 mV), worst alignment with nets swapped
+     - 2.07% (13.06 mV), worst alignment
+     - run 027
+   * - ``make ir-check-peak``, sign-off's alignment
+     - 2.29% (14.41 mV)
+     - 1.69% (10.67 mV)
+     - run 027
+   * - ``make ir-check-peak``, worst of ten cases
+     - 2.65% (16.70 mV), worst alignment with nets swapped
+     - 2.42% (15.23 mV), worst alignment
+     - run 027
 
-The sign-off loads the grid with the workload power above, the memories at
-their Liberty power, and reads its worst drop, on VSS, at a count memory
-(``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro``). The project's
-check (``make ir-check``) loads the cells at 1.25 times their power in the
-sign-off's power report and the memories at 1.25 times their specified
-power, 35.48 mW in all, 17.25 mW of it in the memories. All ten alignment
-and net cases are under 3%, so the block meets the limit at every alignment
-the check takes, with at least 3.2 mV to spare. Its worst points are leaf
-clock buffers in the west of the core (``clkbuf_leaf_24_clk`` at
-(57.83, 68.85) um and ``clkbuf_leaf_37_clk`` at (51.62, 14.58) um). The peak
-window of the workload run (four hitting probes in at least 89% of its
-cycles, both walkers at work) draws 59.64 mW by the sign-off's power check,
-20.08 mW of it in cells. ``make ir-check-peak`` loads 1.25 times those cells
-and the memories as above, 42.34 mW in all, and stays under 3% at every
-case, with 1.3 mV to spare at the worst.
+Every case of both checks is under 3%, so the block meets the limit at every
+alignment the checks take, with 2.2 mV to spare at the peak. The worst point
+at the peak is a cell of walker 0's table logic at the north edge
+(200.07, 137.97) um. The sign-off reads its worst drop, on VSS, at a count
+memory (``u_count_path.g_bank[0].u_bank.g_side[0].u_table.u_macro``).
+
+The specification's limit takes the memories at their specified estimates.
+Their Liberty view draws about three times as much: 43.3 mW for the fourteen
+over the peak window at 1.1 GHz, against 15.2 mW specified. As information
+for the chip's own grid, ``make ir-peak-liberty`` repeats the peak check
+with the memories at their Liberty power over that window (83.31 mW in all,
+54.12 mW of it in the memories):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make ir-peak-liberty``, information
+     - VDD
+     - VSS
+     - source
+   * - sign-off's alignment
+     - 6.09% (38.34 mV)
+     - 7.95% (50.10 mV)
+     - run 027
+   * - worst of ten cases
+     - 7.23% (45.53 mV), worst alignment with nets swapped
+     - 9.51% (59.94 mV), worst alignment
+     - run 027
+
+At that load every case is over 3%, and the worst points are count memories
+(``u_count_path.g_bank[0].u_bank.g_side[0].u_table.u_macro`` at
+(149.13, 124.94) um on VSS). With both ports clocked in every cycle such a
+memory draws 6.05 mW by its Liberty view, about nine times the specified
+0.66 mW. If the chip's memories draw what their Liberty view
+says, the block's grid does not meet 3% at the peak, and the chip should
+budget for up to 60 mV inside the block.
 
 Limits of the views
 -------------------
@@ -546,6 +577,7 @@ Not run
   no SDF simulation of shift and capture was run. Capture timing rests on
   the sign-off's static timing.
 
-The whole sign-off of release 1.2 in run 024 passed all 29 checks that apply
-to the block (SIGNOFF PASS), the frozen check among them. The mutant count
-stands at 26 of 30 mutants caught.
+The whole sign-off of release 1.3 in run 027 passed all 28 checks that apply
+to the block (SIGNOFF PASS), and the release run on the same build passed
+all 29 bars. The drop-in check against release 1.2 passed on its own
+configuration. The mutant count stands at 26 of 30 mutants caught.

@@ -503,9 +503,10 @@ to M7 stay free for signals apart from the via stacks.
   floorplan widens each channel until a pair of 1.6 um straps fits between
   its halos and picks the pitch (9.6 to 10.56 um) that leaves the widest
   west band. The grid then lays two pairs of 1.4 um straps, 1.0 um apart, in
-  each of those pitches, so the pairs repeat every 4.8 um over cells and
-  memories alike (run 014). From release 1.3 the pairs start as far west as
-  they fit, which adds a pair along the west edge (run 025).
+  each of those pitches, so the pairs repeat every 4.8 to 5.28 um over cells
+  and memories alike (run 014), every 5.08 um in the final layout. From
+  release 1.3 the pairs start as far west as they fit, which adds a pair
+  along the west edge (run 025).
 * M8 runs horizontally in 0.14 um straps, each midway between two rails, so
   that every rail keeps its own stack to each M9 strap of its net (run 009).
   Two VDD and two VSS straps lie in every six rail gaps (1.62 um), because
@@ -516,7 +517,7 @@ to M7 stay free for signals apart from the via stacks.
   clear of every memory, so that the cells have three straps of each net in
   every six gaps (run 025).
 * Each rail has a one-cut stack to every M9 strap of its net that it
-  crosses, so a row meets a stack of each net every 4.8 um. From release
+  crosses, so a row meets a stack of each net every 5.08 um. From release
   1.3 every such stack has a second one 0.45 um to its east under the same
   strap, wherever the rail reaches that far, which halves the resistance from
   the rail to M9 (run 025). The memories'

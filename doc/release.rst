@@ -15,17 +15,18 @@ Release 1.3
 Release 1.3 is the 1.1 GHz speed grade: ``clk`` at 909 ps in func, capture
 and bist, at the same slow corner, and a drop-in replacement for release
 1.2. It is built from RTL, with release 1.2's capture change folded into
-``rtl/kmc_engine.sv``, and its layout is run 026's, from a clean checkout
-of commit 9b39f46. The ports, the pins' layers, shapes and places, their
-order and the outline are release 1.2's (``flow/pins_release_1.2.txt``).
-Inside the outline the cells, the clock tree and the grid changed: M8 in
-every rail gap over the cells, a second stack on every rail stack and an M9
-pair along the west edge (run 025).
+``rtl/kmc_engine.sv``. The release commit is 899b497 (tag ``v1.3``), and its
+layout is that of runs 026 and 027 (the same routed DEF). The ports, the
+pins' layers, shapes and places, their order and the outline are release
+1.2's (``flow/pins_release_1.2.txt``). Inside the outline the cells, the
+clock tree and the grid changed: M8 in every rail gap over the cells, a
+second stack on every rail stack and an M9 pair along the west edge
+(run 025).
 
 Figures
 ~~~~~~~
 
-From run 026: setup +44.9 ps at SS and hold +13.1 ps at FF in every mode;
+From run 027: setup +44.9 ps at SS and hold +13.1 ps at FF in every mode;
 38.89 mW of workload power at 909 ps (goal 39.6 mW), 22.52 mW of it in the
 memories; 43,820 placed cells; a drop of 2.51% in the sign-off and at most
 2.65% at 1.25 times the peak load at 909 ps over every bump alignment;
@@ -38,22 +39,42 @@ Changes for chip integration
 * The clock is 909 ps. The read and result ports keep 400 ps and 450 ps
   outside, which leaves 479 ps and 429 ps inside.
 * Pins, order and outline are release 1.2's, so the accelerator's floorplan
-  of sixteen engines does not change. The timing models, SPEF, netlist and
-  GDS are new.
-* Scan patterns must be generated from release 1.3's netlist.
+  of sixteen engines does not change. The M9 straps moved with the new
+  west pair, so the abstract is new, as are the timing models, SPEF,
+  netlist, chain order and GDS.
+* Scan patterns must be generated from release 1.3's netlist and chain
+  order.
 
 Verdict
 ~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` on the clean checkout ended SIGNOFF
-FAIL with 27 checks passed and one failed: sdc, on the scan ports outside
-shift, whose budget in ``signoff/kmc_engine_setup.toml`` was still half of
-1.0 ns. Every own check passed, among them ``make dropin`` (frozen, 4 of 4)
-and ``make release-1.2-check``. Commit 4eb8827 sets that budget to 454 ps;
-the layout does not read the file. ``signoff run signoff/kmc_engine.toml
---release`` was started on the same build with that file and had not ended
-when this release note was written, so its verdict is not recorded here and
-release 1.3 is not shown signed off.
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+899b497 (run 027) ended SIGNOFF PASS with 28 checks passed, and every own
+check passed, among them ``make ir-check-peak`` (2.65% at the worst),
+``make dropin`` (frozen, 4 of 4) and ``make release-1.2-check``. ``make
+views views-check`` passed on the same build.
+
+``signoff run signoff/kmc_engine.toml --release --out build/signoff-release``
+ran on the same build, in the clean checkout of 899b497, with the figures
+that run 027 had just recorded, and ended as follows:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 757 s
+   PASS  sdc          40 of 40 items passed, 1455 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every release bar passed, so release 1.3 is signed off. The commits after
+899b497 change documents, run records and the run table, and add ``make
+ir-peak-liberty``, which the sign-off does not run, so release 1.3 rebuilds
+from the release commit as below. The routed DEF's sum was the same before
+and after the release run.
+
+Run 026, from 9b39f46, had ended SIGNOFF FAIL on the sdc check alone, since
+its configuration still asked half of 1.0 ns of the scan ports outside
+shift. Commit 4eb8827 set that budget to 454 ps without touching the layout.
 
 Rebuilding this and earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,7 +89,7 @@ to a scratch folder:
      - commit
      - commands
    * - 1.3
-     - 4eb8827 or later on ``main``
+     - 899b497 (``v1.3``)
      - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
        views-check``
    * - 1.2

@@ -5,7 +5,7 @@ Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
 kmc_engine interface, sections Test access port, Scan and Resets. The figures
 below come from the RTL, from that specification and from the final layout,
-which the whole sign-off of run 024 checked and from which the hand-off views
+which the whole sign-off of run 027 checked and from which the hand-off views
 were written.
 
 Test access port
@@ -130,7 +130,8 @@ read over the TAP:
 
 #. Bring the copy out of reset: ``rst_n`` high and the count-table clear
    finished (64 ``clk`` cycles after the reset ends).
-#. Run ``clk`` at 1.0 GHz and ``tck`` at 50 MHz. ``ring_clk`` is not needed
+#. Run ``clk`` at 1.1 GHz (1.0 GHz for releases 1.0 to 1.2) and ``tck`` at
+   50 MHz. ``ring_clk`` is not needed
    while no ring command is open. Hold ``res_ready`` high, or the engine
    waits until every result has left. End any read on the port with its
    ``rd_last`` beat, and leave the run bit set until that beat is taken,
@@ -146,13 +147,14 @@ read over the TAP:
    cycles. The test has ended when bit 0 is set and bit 1 is clear.
 
 The bench measures 2,561 core cycles from the first operation to the last
-compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 024),
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 027),
 against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
 after the last compare. From the update this comes to under 2,600 core
 cycles, or 2.6 us at 1.0 GHz, which is 130 ``tck`` cycles at 50 MHz. With the
-cycle that leaves Update-IR we wait 131. At a slower ``tck`` the count scales
+cycle that leaves Update-IR we wait 131, which also covers the 2.4 us at
+1.1 GHz. At a slower ``tck`` the count scales
 with the frequency (27 cycles at 10 MHz).
 
 A start while a test is pending or running is ignored. While the test is
@@ -219,7 +221,7 @@ are covered by the self-test alone. All scan ports stand on the south edge.
    * - operation
      - 0
      - 0
-     - ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+     - ``clk`` 1.1 GHz, ``ring_clk`` 100 MHz
    * - shift
      - 1
      - 1
@@ -227,34 +229,32 @@ are covered by the self-test alone. All scan ports stand on the south edge.
    * - capture
      - 1
      - 0
-     - one pulse of ``clk`` (timed at 1.0 GHz) or of ``ring_clk``
+     - one pulse of ``clk`` (timed at 1.1 GHz) or of ``ring_clk``
        (timed at 100 MHz)
 
 ``scan_mode`` names the test phases for the constraints and is read by no
-cell from release 1.2, so the tester may drive it as in the table or tie it.
+cell, so the tester may drive it as in the table or tie it.
 
-From release 1.2 the test enable of every clock gate is ``scan_en`` alone.
+The test enable of every clock gate is ``scan_en`` alone.
 Shift opens all 374 gates: the 26 of the RTL (memory ports, walkers,
 self-test sequencer, probe window writes) and the 348 that synthesis infers
 from register enables. In capture each gate follows its functional enable,
 so a capture pulse loads the registers as one cycle of operation does, and a
 pattern can observe a stuck gate enable and the logic that feeds it. In
 release 1.1 the test enable was ``scan_en`` or ``scan_mode``, which held
-every gate open in capture too, so those faults could not be observed. The
-metal ECO of release 1.2 moved the input of the ``scan_mode`` input buffer
-(``input3918``) onto the ``scan_en`` tree, so the OR cell of the two now
-sees ``scan_en`` on both inputs and ``scan_mode`` drives no cell. Fault
+every gate open in capture too, so those faults could not be observed. Release
+1.2 changed this by a metal ECO, and from release 1.3 the RTL gives every
+gate ``scan_en`` alone, so no OR cell stands before the test enables. Fault
 coverage is counted with the gates following their enables. The memory
 gates follow theirs as well, so a capture pulse can write a memory. They
 could have been left open, but a macro's own enables carry the same signal
-as its gate's enable, so the memories act the same either way, and following
-keeps the change to one connection. The 22
+as its gate's enable, so the memories act the same either way. The 22
 memory gates clock only the macros, which are not scanned, so a stuck enable
 of one of them is not observed by scan: stuck at 0 its memory fails the
 self-test, and stuck at 1 it only draws the memory's idle clock power.
-Patterns made for release 1.1 expect every gated register to load in capture
-and fail on release 1.2, so patterns must be generated from the netlist of
-release 1.2.
+Patterns must be generated from the netlist and chain order of the release
+that is taped out. Those made for release 1.1 expect every gated register to
+load in capture, and release 1.3 has new cells and chains.
 
 A pattern launches off capture. Shift and capture must follow these rules:
 
@@ -282,39 +282,40 @@ phase. It adds no shift cycle. Every scan flop passes its inverted output
 (QN) to the next scan input, so a bit comes out of ``scan_out[k]`` inverted
 when the chain has an odd length.
 
-In capture the constraints time ``clk`` at 1.0 GHz and ``ring_clk`` at
+In capture the constraints time ``clk`` at 1.1 GHz (909 ps) and ``ring_clk`` at
 100 MHz, each within its own domain. Paths between the two domains are timed
 only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 024, final layout)
+.. list-table:: Chains (run 027, final layout)
    :header-rows: 1
 
    * - chains
      - scan flops each
      - lockup latches
-   * - 0, 8, 14
+   * - 0, 14
      - 466
      - none
    * - 13, 15
      - 467
      - none
-   * - 1, 3, 4, 6, 9, 11, 12
+   * - 1, 3, 4, 6, 8, 9, 11, 12
      - 466
      - one
    * - 2, 5, 7, 10
      - 467
      - one
 
-The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 11 lockup
+The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 12 lockup
 latches. One load takes 467 shift cycles, 4.67 us at 100 MHz.
 
 Chain order file
 ~~~~~~~~~~~~~~~~
 
 ``make views`` writes ``kmc_engine_scan_chains.txt`` among the hand-off
-views. It traces each chain in the final database, written by the ECO stage,
+views. It traces each chain in the final database, written by the ECO stage
+on the routed database,
 through the buffers and inverter pairs that repair put on it, and gives one
 block a chain:
 
@@ -339,7 +340,7 @@ netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
 
-On the final layout (run 024) the file lists the same cells in the same
+On the final layout (run 027) the file lists the same cells in the same
 order as the stitch of the placed design, and ``make views-check`` found
 every cell it names in the hand-off netlist with that cell. The scan shift
 simulation of the final netlist passed with that order. No pattern was
@@ -364,8 +365,10 @@ value elsewhere.
 
 - ``make capture-check`` loads 16 patterns for each clock, once with
   ``scan_mode`` 1 (capture) and once with ``scan_mode`` 0 (operation), and
-  compares the unloads register by register. The ECO's netlist must agree in
-  every register, and the netlist before the ECO must show the mismatch.
+  compares the unloads register by register. The routed netlist must agree
+  in every register. A copy of it whose gates take their test enable from
+  ``scan_mode``, as release 1.1's did (written by
+  ``flow/gate_test_enable.py``), must show the mismatch.
 - ``make stuck-enables`` holds the ENA pin of each of the 352 register gates
   at 0 and then at 1, and runs 64 patterns of the gate's own clock in capture.
   A fault is detected when an unload differs from the fault-free run. The 22
@@ -377,11 +380,12 @@ value elsewhere.
   (``checks/stuck/*/stuck_enables.csv`` in the build folder) gives each
   fault's first differing load, or the reason it was missed, taken from the
   fault-free run. The check fails if any fault disagrees with that
-  prediction, if a fault is detected before the ECO, if a fault-free run
-  differs from a second one, if the example fault (``u_ring_node`` gate 1
-  held at 1) is missed, or if a gate name matches no instance.
+  prediction, if a fault is detected on the copy whose gates follow
+  ``scan_mode``, if a fault-free run differs from a second one, if the
+  example fault (``u_ring_node`` gate 1 held at 1) is missed, or if a gate
+  name matches no instance.
 
-Both take the netlists by variable:
+Both take the netlist by variable:
 
 .. list-table::
    :header-rows: 1
@@ -389,15 +393,13 @@ Both take the netlists by variable:
    * - variable
      - default
      - use
-   * - ``ECO_NETLIST``
-     - ``build/kmc_engine_eco/final.v``
-     - routed netlist of release 1.2, which must pass
-   * - ``PRE_ECO_NETLIST``
+   * - ``FINAL_NETLIST``
      - ``$(BUILD)/final.v``
-     - routed netlist of release 1.1, which must fail
+     - routed netlist, which must pass. The copy whose gates follow
+       ``scan_mode`` is made from it and must fail
    * - ``CAPTURE_CHAINS``
      - ``$(BUILD)/scan_chains.txt``
-     - chain order of both, which the ECO did not change
+     - chain order of both
    * - ``CAPTURE_LOADS``, ``STUCK_LOADS``
      - 16, 64
      - patterns for each clock
@@ -409,59 +411,56 @@ Both take the netlists by variable:
      - 8
      - build threads and runs side by side
 
-The figures below were taken on the routed netlists of the ECO and of
-release 1.1, which differ in that one connection alone, in runs 023 and 024
-alike. Every run agreed with
-its own trace, and a second start state (``CAPTURE_SEED=2``) gave the same
-verdicts. With 8 runs side by side on a shared machine, ``make
-capture-check`` took under half a minute and ``make stuck-enables`` about
-seven minutes.
+The figures below were taken on the routed netlist of release 1.3 and its
+copy in runs 026 and 027 alike. Every run agreed with its own trace. With 8
+runs side by side on a shared machine, ``make capture-check`` took under a
+minute and ``make stuck-enables`` about seven minutes.
 
 .. list-table:: Capture against operation, 16 patterns for each clock
    :header-rows: 1
 
    * - pulse
-     - ECO
-     - before the ECO
+     - routed netlist
+     - gates following ``scan_mode``
    * - ``clk``
      - all 7,462 registers agree
-     - 29,766 bits of 5,756 registers differ, in all 16 loads
+     - 29,169 bits of 5,808 registers differ, in all 16 loads
    * - ``ring_clk``
      - all 7,462 registers agree
-     - 1,512 bits of 198 registers differ, in all 16 loads
+     - 1,535 bits of 198 registers differ, in all 16 loads
 
 .. list-table:: Stuck gate enables, 64 patterns for each clock
    :header-rows: 1
 
    * - faults
-     - ECO
-     - before the ECO
+     - routed netlist
+     - gates following ``scan_mode``
    * - on 345 ``clk`` gates
-     - 690, 642 detected
+     - 690, 650 detected
      - 690, none detected
    * - on 7 ``ring_clk`` gates
      - 14, 9 detected
      - 14, none detected
    * - missed, ENA at the stuck value in every capture
-     - 49 (44 held at 0, 5 held at 1)
+     - 40 (35 held at 0, 5 held at 1)
      -
    * - missed, ENA off the stuck value but no register behind the gate
        would change
-     - 4
+     - 5
      -
    * - missed, SE 1 in every capture
      -
      - 704
 
-On the ECO 614 faults are detected within the first 16 patterns and 639
-within 32, so we run 64. The enables that stay at 0 belong to 30 gates of
-the count banks, 8 of the result queue (``u_result``), one of the walk
-control and five of the ring node, which random loads do not reach. The
+On the routed netlist 605 faults are detected within the first 16 patterns
+and 633 within 32, so we run 64. The enables that stay at 0 belong to 21
+gates of the count banks, 8 of the result queue (``u_result``), one of the
+walk control and five of the ring node, which random loads do not reach. The
 enables that stay at 1 are those of the hit queues of lanes 0, 1, 3 and 4
-and of one self-test gate. Gates 9 and 10 of each walker (the ``sum``
-registers) change their enable in 43 to 48 captures, but in every capture
-with the enable low the data inputs already equal the registers' values, so
-the data logic appears to hold them by itself. These faults are left to the
-functional test. A trial that ran every fault with the patterns of both
-clocks detected none with the other clock's patterns, so each fault runs
-with its own clock's alone.
+and of one self-test gate. Four walker gates (the ``sum`` registers) and one
+count bank gate change their enable in 1 to 51 captures, but in every
+capture with the enable low the data inputs already equal the registers'
+values, so the data logic appears to hold them by itself. These faults are
+left to the functional test. A trial that ran every fault with the patterns
+of both clocks detected none with the other clock's patterns, so each fault
+runs with its own clock's alone.

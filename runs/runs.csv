@@ -32,3 +32,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024-whole-sign-off,capture eco,44.8,0.0,12.1,0,0,16740
 025-speed-grade,eco,32.4,0.0,13.4,3,0,not read
 026-whole-sign-off,eco,44.9,0.0,13.1,3,0,16742
+027-release-1.3-sign-off,eco,44.9,0.0,13.1,2,0,16742
