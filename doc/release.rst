@@ -15,7 +15,7 @@ Release 1.3
 Release 1.3 is the 1.1 GHz speed grade: ``clk`` at 909 ps in func, capture
 and bist, at the same slow corner, and a drop-in replacement for release
 1.2. It is built from RTL, with release 1.2's capture change folded into
-``rtl/kmc_engine.sv``. The release commit is 899b497 (tag ``v1.3``), and its
+``rtl/kmc_engine.sv``. The release commit is 899b497, and its
 layout is that of runs 026 and 027 (the same routed DEF). The ports, the
 pins' layers, shapes and places, their order and the outline are release
 1.2's (``flow/pins_release_1.2.txt``). Inside the outline the cells, the
@@ -89,7 +89,7 @@ to a scratch folder:
      - commit
      - commands
    * - 1.3
-     - 899b497 (``v1.3``)
+     - 899b497
      - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
        views-check``
    * - 1.2
@@ -240,9 +240,8 @@ ended as follows:
    SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every release bar passed, and the figures of ``runs/signoff.csv`` matched
-the layout (record, 20 of 20). Release 1.1 is the commit tagged ``v1.1``
-(e35def4), whose changes after 7f426ef are documents only, and it rebuilds
-from a checkout of it. Its layout also rebuilds from every later commit,
+the layout (record, 20 of 20). Release 1.1 is commit e35def4, whose changes
+after 7f426ef are documents only, and it rebuilds from a checkout of it. Its layout also rebuilds from every later commit,
 whose frozen RTL, constraints and flow give the same routed DEF, as
 ``make release-check`` compares (run 023).
 
