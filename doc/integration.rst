@@ -444,8 +444,9 @@ The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
 vertically every 5.08 um and on M8 horizontally, so that the sixteen copies
 can sit anywhere under the 50 um bump array. Each bump must land on M9
 straps of its own net. Over the cells M8 has a strap in every rail gap,
-alternating VDD and VSS, and every rail has two via stacks to each M9 strap
-of its net. Over the memories M8 keeps two pairs in every six rail gaps.
+three VDD and three VSS in every six gaps, and each rail has two via stacks to each M9 strap
+of its net wherever the rail reaches past the second one. Over the memories
+M8 keeps two pairs in every six rail gaps.
 
 The limit is 3% of 0.63 V (18.9 mV) per rail, counted from the M9 straps
 under the bumps to the cells, at 1.25 times the peak power, with the memories
