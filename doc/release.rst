@@ -72,6 +72,12 @@ ir-peak-liberty``, which the sign-off does not run, so release 1.3 rebuilds
 from the release commit as below. The routed DEF's sum was the same before
 and after the release run.
 
+Release 1.3 holds the bench fixed, so mutants that survive it stay
+until the bench can change. We listed them afterwards in ``signoff/pending``
+under a key of the project's own (``mutant_survivors``). The release run was
+repeated on the same build from a checkout of 01e02b8 with that row, and
+ended SIGNOFF PASS with the same 29 checks, the record among them.
+
 Run 026, from 9b39f46, had ended SIGNOFF FAIL on the sdc check alone, since
 its configuration still asked half of 1.0 ns of the scan ports outside
 shift. Commit 4eb8827 set that budget to 454 ps without touching the layout.

@@ -160,6 +160,18 @@ that run 027 had just recorded, and ended as follows:
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The mutant check passes, with the same survivors as since run 022. The
+bench is locked for this release, so we listed them in ``signoff/pending``
+under the key ``mutant_survivors`` with their reasons, and repeated the
+release run on this build from a checkout of 01e02b8 with that row. It ended
+as the first:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1106 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 CI and incidents
 ----------------
 
