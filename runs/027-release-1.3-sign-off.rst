@@ -177,7 +177,9 @@ CI and incidents
 
 CI (``.ci/run`` with an empty HOME, in a clean checkout of eafa9b7, which
 adds only ``make ir-peak-liberty`` to 899b497) ended 9 passed, 0 failed in
-506 s, run beside this run's own checks.
+506 s, run beside this run's own checks. On 9fc41a4, which adds the
+documents and the ``signoff/pending`` row, it ended 9 passed, 0 failed in
+489 s.
 
 While the release run was reading this build, a command given with the
 build folder as an absolute path saw the stage inputs differ and started
