@@ -435,6 +435,74 @@ A start while a test is pending or running is ignored.
      - core cycles of the last test, from its first operation to its last
        compare, saturating
 
+Clock gating
+------------
+
+Every memory port and a few register groups take their clock through a
+clock gate, so that an idle port or unit draws no clock power. What follows
+holds in operation, with ``scan_en`` low, and is seen at the memory pins and
+at the gates' outputs. In shift ``scan_en`` opens every gate.
+
+Each memory port's clock pulses in a core cycle exactly when that port makes
+an access in the cycle, and the port's enable pin is high exactly in the
+cycles in which its clock pulses. Between accesses the clock stays low. The
+address and data pins of an idle port may change freely.
+
+.. list-table:: Memory port clocks
+   :header-rows: 1
+
+   * - memories
+     - clock pin
+     - enable pin
+     - accesses
+   * - table banks 0 to 3 (``fakeram_256x128``)
+     - ``clk``
+     - ``ce_in``
+     - a probe's bucket read, a table write from the ring, a self-test
+       operation
+   * - parent table copies 0 and 1 (``fakeram_256x128``)
+     - ``clk``
+     - ``ce_in``
+     - a walk step's read, a parent table write from the ring (both copies
+       in one cycle), a self-test operation
+   * - count banks, read port (``fakeregfile_64x64``)
+     - ``rclk``
+     - ``ren_in``
+     - a hit update's read, a walk's count read, a self-test read
+   * - count banks, write port (``fakeregfile_64x64``)
+     - ``wclk``
+     - ``wen_in``
+     - a hit update's write, a word of a whole-table clear (after ``rst_n`` or an overflowed read), a candidate
+       byte cleared after a walk, a self-test write
+
+The engine also gates the clocks of the self-test sequencer, of each walker
+and of the table write data register. Their clocks may run only in these
+cycles:
+
+.. list-table:: Unit clocks
+   :header-rows: 1
+
+   * - unit
+     - clock may run
+   * - self-test sequencer
+     - while the core reset is applied, from a self-test request reaching
+       the core until the test's result is in MBIST_STATUS, and in no other
+       cycle
+   * - walker 0 and walker 1
+     - while the core reset is applied, while a read is in the engine (taken
+       and its result not yet taken on the result port), and while a parent
+       table write from the ring is being carried out
+   * - table write data
+     - while a table write from the ring is being carried out
+
+So an engine that holds no read, carries out no ring write and runs no
+self-test stops every one of these clocks and every memory clock. The
+clocks stop within 100 core cycles of the last of these events, which
+covers the count-table clear after ``rst_n`` and the drain of the self-test.
+The registers behind the gates that synthesis infers load as their enables
+say, and those gates are covered by the capture tests (doc/test.rst), not by
+this rule.
+
 Scan (south)
 ------------
 
