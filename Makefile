@@ -28,10 +28,12 @@ ECO_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_set
 SDC_FILES = $(wildcard constraints/*.sdc)
 
 # Each stage keeps a list of the sums of its inputs and settings, and the list is rewritten only when it
-# changes, so a stage runs again only when the content of something it reads has changed.
+# changes, so a stage runs again only when the content of something it reads has changed. The list holds
+# the sums alone, in the order of the inputs, because the file names carry the build folder's spelling
+# (relative or absolute), which must not restart a stage.
 define inputs
 @mkdir -p $(BUILD)
-@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
+@{ sha256sum $(1) | cut -d ' ' -f 1 && printf '%s\n' $(2); } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -161,6 +163,37 @@ release-1.2-check: $(RELEASE_1_2_DEF)
 	! sha256sum --check --strict --status $(RELEASE_1_2)/final_changed.sha256
 	rm -f $(RELEASE_1_2)/final_changed.def
 
+# RELEASE 1.3
+# This release keeps release 1.3's layout, so its routed DEF is built again from release 1.3's commit in
+# a folder of its own, as for release 1.2, and must have the sum of run 027's DEF. The build folder's
+# DEF must have the same sum (release-1.3-check). A copy with one line changed must fail the comparison.
+RELEASE_1_3_COMMIT = 899b497ce953f1c5dd3561f3587ed7180d392752
+RELEASE_1_3 = build/release_1.3
+RELEASE_1_3_DEF = $(RELEASE_1_3)/source/build/kmc_engine/final.def
+RELEASE_1_3_SUM = signoff/release_1.3.sha256
+
+.PHONY: release-1.3 release-1.3-check
+release-1.3: $(RELEASE_1_3_DEF)
+
+$(RELEASE_1_3_DEF):
+	rm -rf $(RELEASE_1_3)
+	mkdir -p $(RELEASE_1_3)/source
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3)/source
+	cd $(RELEASE_1_3)/source && env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TMPDIR=/tmp \
+	    FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	    make --no-print-directory eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
+	test -s $@
+
+release-1.3-check: $(RELEASE_1_3_DEF) $(BUILD)/final.def
+	sha256sum --check --strict $(RELEASE_1_3_SUM)
+	sed 's|$(RELEASE_1_3_DEF)|$(BUILD)/final.def|' $(RELEASE_1_3_SUM) > $(RELEASE_1_3)/final_build.sha256
+	sha256sum --check --strict $(RELEASE_1_3)/final_build.sha256
+	sed '0,/^DESIGN /s//DESIGN changed_/' $(RELEASE_1_3_DEF) > $(RELEASE_1_3)/final_changed.def
+	! cmp -s $(RELEASE_1_3_DEF) $(RELEASE_1_3)/final_changed.def
+	sed 's|$(RELEASE_1_3_DEF)|$(RELEASE_1_3)/final_changed.def|' $(RELEASE_1_3_SUM) > $(RELEASE_1_3)/final_changed.sha256
+	! sha256sum --check --strict --status $(RELEASE_1_3)/final_changed.sha256
+	rm -f $(RELEASE_1_3)/final_changed.def
+
 # GDS AND PICTURE
 # The routed DEF is merged with the kit's cell layouts. The memories have no layout of their own and
 # stay abstract in the GDS.
@@ -263,7 +296,7 @@ views-check:
 # as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
-    ir-check-peak release-1.2-check dropin
+    ir-check-peak release-1.2-check release-1.3-check dropin
 
 .PHONY: check-constraints-final ir-check-peak dropin
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
