@@ -196,19 +196,48 @@ capture-check: $(CELL_MODELS) $(FINAL_NETLIST) $(GATES_SCAN_MODE_NETLIST)
 # gates follow scan_mode no fault may be detected. Each report must agree with what the fault-free trace
 # predicts for every fault, a fault-free run must agree with itself, the example fault must be detected
 # and a gate name that matches no instance must fail its run.
+# The random loads are followed by directed ones, made with Z3 from the routed netlist and the kit's
+# Liberty functions for the faults that the random loads miss. The faults that no load can reach are
+# listed in final/unreachable.txt with their reason. Every directed fault must be detected and no fault
+# of that list, and the report of the copy whose gates follow scan_mode must fail that comparison.
 STUCK_LOADS ?= 64
 STUCK_EXAMPLE ?= u_ring_node.clockgate$$_1
 STUCK_EXAMPLE_VALUE ?= 1
 STUCK_EXAMPLE_PULSE ?= ring_clk
 STUCK = $(CHECKS)/stuck
 FAULT_CELL_MODELS = $(CHECKS)/cells_fault/cells.f
+STUCK_LIBERTY = $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+    $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 $(FAULT_CELL_MODELS): tools/cell_models.sh
 	tools/cell_models.sh $(CHECKS)/cells_fault ICG
 
-# The fault-free runs, the fault list and every faulty run of one netlist. Arguments: folder, netlist, label.
-define stuck_netlist
+# A netlist stripped, probed and compiled with the faulty gate models, and its fault list. Arguments:
+# folder, netlist.
+define stuck_build
 	$(call capture_build,$(1),$(2),$(FAULT_CELL_MODELS),+define+KMC_STUCK_FAULTS tb/kmc_icg_fault.sv)
+	python3 flow/stuck_enables.py faults $(1)/gates.txt $(1)/faults.txt
+endef
+
+# The random loads traced on a built netlist, and the directed loads appended for the faults that they
+# miss. Arguments: folder.
+define stuck_directed
+	folder=$(1); \
+	for pulse in clk ring_clk; do \
+	    name=random_$$pulse; \
+	    $(call capture_run,$(STUCK)/random,+phase=capture +trace); \
+	    python3 flow/capture_compare.py $$folder/gates.txt $(STUCK)/random/$$pulse.txt $$folder/$$name.txt || exit 1; \
+	done
+	python3 flow/capture_directed.py loads $(1)/final.v $(1)/gates.txt $(1)/faults.txt \
+	    --liberty $(STUCK_LIBERTY) --bench tb/kmc_capture_tb.sv --seed $(CAPTURE_SEED) \
+	    --clk-patterns $(STUCK)/random/clk.txt --ring-patterns $(STUCK)/random/ring_clk.txt \
+	    --clk-free $(1)/random_clk.txt --ring-free $(1)/random_ring_clk.txt \
+	    --clk-output $(STUCK)/clk.txt --ring-output $(STUCK)/ring_clk.txt \
+	    --table $(1)/directed.csv --unreachable $(1)/unreachable.txt
+endef
+
+# The fault-free runs and every faulty run of one built netlist. Arguments: folder, label.
+define stuck_netlist
 	folder=$(1); \
 	for pulse in clk ring_clk; do \
 	    name=free_$$pulse; \
@@ -219,10 +248,9 @@ define stuck_netlist
 	    python3 flow/capture_compare.py $$folder/gates.txt $(STUCK)/$$pulse.txt $$folder/free_$$pulse.txt \
 	        $$folder/$$name.txt || exit 1; \
 	done
-	python3 flow/stuck_enables.py faults $(1)/gates.txt $(1)/faults.txt
 	mkdir -p $(1)/runs
 	$(MAKE) --no-print-directory -j $(CAPTURE_JOBS) stuck-runs STUCK_FOLDER=$(1)
-	python3 flow/stuck_enables.py report $(1)/gates.txt $(1)/faults.txt $(1)/runs --label "$(3)" \
+	python3 flow/stuck_enables.py report $(1)/gates.txt $(1)/faults.txt $(1)/runs --label "$(2)" \
 	    --clk-patterns $(STUCK)/clk.txt --ring-patterns $(STUCK)/ring_clk.txt \
 	    --clk-free $(1)/free_clk.txt --ring-free $(1)/free_ring_clk.txt \
 	    --table $(1)/stuck_enables.csv --summary $(1)/summary.txt
@@ -230,14 +258,22 @@ endef
 
 stuck-enables: $(FAULT_CELL_MODELS) $(FINAL_NETLIST) $(GATES_SCAN_MODE_NETLIST)
 	rm -rf $(STUCK)
-	mkdir -p $(STUCK)
-	$(call capture_patterns,$(STUCK),$(STUCK_LOADS))
-	$(call stuck_netlist,$(STUCK)/final,$(FINAL_NETLIST),final netlist)
-	$(call stuck_netlist,$(STUCK)/gates_scan_mode,$(GATES_SCAN_MODE_NETLIST),gates on scan_mode)
+	mkdir -p $(STUCK)/random
+	$(call capture_patterns,$(STUCK)/random,$(STUCK_LOADS))
+	$(call stuck_build,$(STUCK)/final,$(FINAL_NETLIST))
+	$(call stuck_directed,$(STUCK)/final)
+	$(call stuck_netlist,$(STUCK)/final,final netlist)
+	$(call stuck_build,$(STUCK)/gates_scan_mode,$(GATES_SCAN_MODE_NETLIST))
+	$(call stuck_netlist,$(STUCK)/gates_scan_mode,gates on scan_mode)
 	grep -q '^stuck_enables: final netlist: [0-9]* faults on [0-9]* register gates, [1-9][0-9]* detected' \
 	    $(STUCK)/final/summary.txt
 	grep -q '^stuck_enables: gates on scan_mode: [1-9][0-9]* faults on [0-9]* register gates, 0 detected' \
 	    $(STUCK)/gates_scan_mode/summary.txt
+	python3 flow/capture_directed.py check $(STUCK)/final/directed.csv $(STUCK)/final/stuck_enables.csv
+	@echo "stuck-enables: the directed faults must be missed on the copy whose gates follow scan_mode"
+	! python3 flow/capture_directed.py check $(STUCK)/final/directed.csv $(STUCK)/gates_scan_mode/stuck_enables.csv \
+	    > $(STUCK)/gates_scan_mode/directed.log 2>&1
+	grep -q '^capture_directed: ERROR fault .*: aimed at load [0-9]*, detected no' $(STUCK)/gates_scan_mode/directed.log
 	@echo "stuck-enables: the example fault must be detected also in a run that does not stop at its difference"
 	folder=$(STUCK)/final; pulse=$(STUCK_EXAMPLE_PULSE); name=example; \
 	$(call capture_run,$(STUCK),+phase=capture '+stuck_gate=$(STUCK_EXAMPLE)' +stuck_value=$(STUCK_EXAMPLE_VALUE)); \
@@ -250,6 +286,19 @@ stuck-enables: $(FAULT_CELL_MODELS) $(FINAL_NETLIST) $(GATES_SCAN_MODE_NETLIST)
 	! timeout $(CAPTURE_SECONDS) $$folder/obj/capture $(CAPTURE_START) +patterns=$(STUCK)/$$pulse.txt +pulse=$$pulse \
 	    +phase=capture +stuck_gate=no_such_gate +stuck_value=0 +unload=$$folder/$$name.txt > $$folder/$$name.log 2>&1
 	grep -q '^.*capture: 0 clock gates match +stuck_gate=no_such_gate' $(STUCK)/final/unmatched.log
+
+# A quick trial of the directed loads: the routed netlist's faults that the random loads miss, alone.
+.PHONY: stuck-directed
+stuck-directed: $(FAULT_CELL_MODELS) $(FINAL_NETLIST)
+	rm -rf $(STUCK)
+	mkdir -p $(STUCK)/random
+	$(call capture_patterns,$(STUCK)/random,$(STUCK_LOADS))
+	$(call stuck_build,$(STUCK)/final,$(FINAL_NETLIST))
+	$(call stuck_directed,$(STUCK)/final)
+	python3 flow/stuck_enables.py faults --only $(STUCK)/final/directed.csv $(STUCK)/final/gates.txt \
+	    $(STUCK)/final/faults.txt
+	$(call stuck_netlist,$(STUCK)/final,directed trial)
+	python3 flow/capture_directed.py check $(STUCK)/final/directed.csv $(STUCK)/final/stuck_enables.csv
 
 # One fault of the list in STUCK_FOLDER/faults.txt, run and compared with the fault-free unloads. The
 # faulty unloads are removed once compared.
