@@ -370,9 +370,12 @@ value elsewhere.
   ``scan_mode``, as release 1.1's did (written by
   ``flow/gate_test_enable.py``), must show the mismatch.
 - ``make stuck-enables`` holds the ENA pin of each of the 352 register gates
-  at 0 and then at 1, and runs 64 patterns of the gate's own clock in capture.
-  A fault is detected when an unload differs from the fault-free run. The 22
-  gates that clock only memory macros are left out. The faults are put in by
+  at 0 and then at 1, and runs the patterns of the gate's own clock in
+  capture: 64 random loads of each clock, followed by directed loads for the
+  faults that the random ones miss. A fault is detected when an unload
+  differs from the fault-free run. The 22
+  gates that clock only memory macros are left out (see Coverage of gates
+  and registers). The faults are put in by
   ``tb/kmc_icg_fault.sv``, a model of the kit's gate cells that replaces the
   kit's in these runs only. It is kept in ``tb/`` rather than ``sim/``,
   because every simulation reads all of ``sim/`` as macro models and would
@@ -382,8 +385,24 @@ value elsewhere.
   fault-free run. The check fails if any fault disagrees with that
   prediction, if a fault is detected on the copy whose gates follow
   ``scan_mode``, if a fault-free run differs from a second one, if the
-  example fault (``u_ring_node`` gate 1 held at 1) is missed, or if a gate
-  name matches no instance.
+  example fault (``u_ring_node`` gate 1 held at 1) is missed, if a gate
+  name matches no instance, if a directed fault is not found by its load or
+  an unreachable one is found.
+
+The directed loads are written by ``flow/capture_directed.py`` from the
+routed netlist. For each fault that the random loads miss, it builds the
+enable's logic and the data inputs of the registers behind the gate back to
+the scan flops, with the cell functions of the kit's Liberty, and asks Z3
+for scan bits that set the enable to the value that the fault inverts, open
+every gate above it and give at least one register behind it a data input
+that differs from its loaded value. The answer must hold for every value of
+the memory outputs, the unscanned registers and ``scan_in``. The primary
+inputs keep the values that the capture bench holds (``scan_en`` 0, the TAP
+in reset). Answers that do not conflict share a load, and the free bits are
+filled at random. Before solving, the script checks its model of the netlist
+against the trace of the random loads, every enable and data input that it
+can evaluate. A fault for which no load exists is listed, with its reason,
+in ``checks/stuck/final/unreachable.txt``.
 
 Both take the netlist by variable:
 
@@ -411,10 +430,12 @@ Both take the netlist by variable:
      - 8
      - build threads and runs side by side
 
-The figures below were taken on the routed netlist of release 1.3 and its
-copy in runs 026 and 027 alike. Every run agreed with its own trace. With 8
+The capture figures below were taken on the routed netlist of release 1.3
+and its copy in runs 026 and 027 alike, and the stuck-enable figures with
+the directed loads in run 028. Every run agreed with its own trace. With 8
 runs side by side on a shared machine, ``make capture-check`` took under a
-minute and ``make stuck-enables`` about seven minutes.
+minute. ``make stuck-enables`` took about seven minutes with the random
+loads alone, and 17 minutes with the directed loads and 4 runs side by side.
 
 .. list-table:: Capture against operation, 16 patterns for each clock
    :header-rows: 1
@@ -429,38 +450,118 @@ minute and ``make stuck-enables`` about seven minutes.
      - all 7,462 registers agree
      - 1,535 bits of 198 registers differ, in all 16 loads
 
-.. list-table:: Stuck gate enables, 64 patterns for each clock
+.. list-table:: Stuck gate enables, 64 random loads of each clock and 7 directed ``clk`` loads (run 028)
    :header-rows: 1
 
    * - faults
      - routed netlist
      - gates following ``scan_mode``
    * - on 345 ``clk`` gates
-     - 690, 650 detected
+     - 690, 686 detected (650 by the random loads)
      - 690, none detected
    * - on 7 ``ring_clk`` gates
      - 14, 9 detected
      - 14, none detected
-   * - missed, ENA at the stuck value in every capture
-     - 40 (35 held at 0, 5 held at 1)
-     -
-   * - missed, ENA off the stuck value but no register behind the gate
-       would change
-     - 5
+   * - missed, no scan load reaches them
+     - 9
      -
    * - missed, SE 1 in every capture
      -
      - 704
 
-On the routed netlist 605 faults are detected within the first 16 patterns
-and 633 within 32, so we run 64. The enables that stay at 0 belong to 21
-gates of the count banks, 8 of the result queue (``u_result``), one of the
-walk control and five of the ring node, which random loads do not reach. The
-enables that stay at 1 are those of the hit queues of lanes 0, 1, 3 and 4
-and of one self-test gate. Four walker gates (the ``sum`` registers) and one
-count bank gate change their enable in 1 to 51 captures, but in every
-capture with the enable low the data inputs already equal the registers'
-values, so the data logic appears to hold them by itself. These faults are
-left to the functional test. A trial that ran every fault with the patterns
+Random loads found 605 faults within the first 16 loads, 633 within 32 and
+659 within 64. Of the 45 that they missed, the directed loads find 36: the
+35 enables that stayed at 0 outside the ring node (21 gates of the count
+banks, 8 of the result queue, one of the walk control), the 5 that stayed at
+1 (the hit queues of lanes 0, 1, 3 and 4 and one self-test gate) and count
+bank 2's gate 9 held at 0. Nine stay missed, and no scan load can find them:
+
+.. list-table:: Stuck enables that no scan load reaches
+   :header-rows: 1
+
+   * - gates
+     - stuck at
+     - reason
+   * - walker 0 and walker 1, gates 9 and 10 (the ``sum`` registers)
+     - 1
+     - whenever the enable is low, every register behind the gate already
+       has its data input equal to its value, because the data logic holds
+       it too, for any value of every source
+   * - ring node, gates 1 to 5
+     - 0
+     - the enable depends on ``ring_in_valid``, a primary input that the
+       capture bench holds at 0. A tester that drives it high in capture
+       would reach them, which we have not simulated
+
+These faults are left to the functional test. A trial that ran every fault with the patterns
 of both clocks detected none with the other clock's patterns, so each fault
 runs with its own clock's alone.
+
+Coverage of gates and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate and register of the engine is covered by one production
+test, and the memory gates are the only ones that scan does not observe.
+A memory gate stuck at 0 stops every access of its port, so the memory
+behind it fails the self-test and reads with its own pass bit low in
+MBIST_STATUS. A memory gate stuck at 1 changes no logic value, because the
+macro's own enable pins carry the gate's enable. No logic test observes it,
+and it only draws the port's idle clock power, about 2.7 mW a port (kmc_engine
+design review, row C5).
+
+.. list-table:: Production tests by kind of gate and register
+   :header-rows: 1
+
+   * - gates or registers
+     - count
+     - fault
+     - test
+     - observed at
+   * - memory gates (one a table bank and parent table copy, a read and a
+       write gate a count memory)
+     - 22
+     - enable stuck at 0
+     - memory self-test
+     - the memory's pass bit in MBIST_STATUS
+   * - memory gates
+     - 22
+     - enable stuck at 1
+     - none
+     - idle clock power only
+   * - register gates (348 inferred, the walkers', the self-test
+       sequencer's and the probe window writes')
+     - 352
+     - enable stuck at 0 or 1
+     - scan capture, each gate following its enable
+     - the unload
+   * - scan flops on ``clk`` and ``ring_clk``, lockup latches
+     - 7,462 and 12
+     - chain order, shift
+     - scan shift
+     - ``scan_out``
+   * - TAP registers on ``tck`` (not scanned)
+     - 181
+     - function
+     - TAP tests: instruction capture, IDCODE, BYPASS, STATUS, MBIST_START
+       and MBIST_STATUS
+     - ``tdo``
+   * - memories
+     - 14
+     - cell and decoder faults
+     - memory self-test (March C-)
+     - the memory's pass bit in MBIST_STATUS
+
+We check the self-test against the memory gates with ``make memory-gates``
+(``tools/memory_gates.mk``). It reads the 22 gates and the memory that each
+clocks from the instance names of the routed netlist, and runs the testbench
+``kmc_test_port_tb`` once without a fault and once with each gate's enable
+held at 0 by ``tb/kmc_icg_fault.sv``. The testbench drives only the ports:
+the TAP at 20 ns, ``clk`` at 909 ps and ``ring_clk`` at 10 ns. The faulty
+runs go in two states from a random start, because in four states a memory
+that is never clocked reads unknown and its pass bit comes out unknown rather
+than low. The fault-free run goes in both. On the routed netlist of release
+1.3 every one of the 22 runs read only its own memory as failed, the
+fault-free runs read 0x0A01FFFD (2,561 cycles), and the check took about a
+minute with four runs side by side. The table of runs is
+``checks/memory_gates/summary.txt`` in the build folder. The 22 gates held
+at 1 were not simulated, since no test can see them.
