@@ -296,7 +296,7 @@ views-check:
 # as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
-    ir-check-peak release-1.2-check release-1.3-check dropin memory-gates
+    ir-check-peak release-1.2-check release-1.3-check dropin memory-gates timed-sim
 
 .PHONY: check-constraints-final ir-check-peak dropin
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
@@ -415,6 +415,7 @@ FORCE:
 # EQUIVALENCE AND SIMULATION CHECKS
 include tools/checks.mk
 include tools/memory_gates.mk
+include tools/timed.mk
 
 $(BUILD)/place.v: $(BUILD)/place.odb flow/write_netlist.tcl
 	rm -f $@
