@@ -896,9 +896,50 @@ is random bases with no hit.
     return case
 
 
+def case_malformed_wide():
+    case = case_malformed()
+    case.name = "malformed_wide"
+    case.summary = """
+Malformed walks on every walk slot, on the tables of case malformed with the
+entries of its own reads added. Each read counts four to eight malformed
+taxa, so that its walks fill all four slots of the two walkers at once.
+Reads 0 to 3 count only malformed taxa (unclassified with the malformed
+flag). Reads 4 to 7 add one well-formed taxon counted once, which wins
+although every malformed path would sum higher. Tags count up from
+0x0200.
+"""
+    case.reads = []
+    case.rng = random.Random(4404)
+    case.fill_rng = random.Random(5404)
+    rng = case.rng
+    parents = case.taxonomy.words()
+
+    taxa = sorted(t for t in case.taxonomy.length if t)
+    malformed = [t for t in taxa if km.walk(parents, t) is None]
+    formed = [t for t in taxa if km.walk(parents, t) is not None]
+    if len(malformed) < 8:
+        raise RuntimeError("case malformed has fewer than eight malformed taxa")
+
+    def add(counts):
+        bases = counted_read(case, counts, misses=rng.randrange(0, 12))
+        result = km.classify(bases, 0, case.tables.words(), parents)
+        if set(result["counts"]) != {t for t, _ in counts}:
+            raise RuntimeError("a read of case malformed_wide counts other taxa than planned")
+        case.add(bases, tag=0x0200 + len(case.reads))
+
+    for width in (4, 5, 6, 8):
+        add([(t, rng.randrange(1, 4)) for t in rng.sample(malformed, width)])
+    for width in (4, 5, 6, 7):
+        counts = [(t, rng.randrange(2, 4)) for t in rng.sample(malformed, width)]
+        counts.insert(rng.randrange(len(counts) + 1), (rng.choice(formed), 1))
+        add(counts)
+    return case
+
+
+
 BUILDERS = [case_workload, case_conflicts, case_walks, case_malformed, case_short,
             case_overflow, case_saturate, case_walkbank, case_misses, case_random,
-            case_walkbank_long, case_peak, case_overflow_clear]
+            case_walkbank_long, case_peak, case_overflow_clear, case_malformed_wide]
 
 
 def readme(rows):
@@ -926,7 +967,8 @@ def readme(rows):
         "",
         "Cases peak and overflow_clear keep the tables of workload and overflow and",
         "add the entries of their own reads, so a run moves on to them by writing",
-        "only the bucket words that differ.",
+        "only the bucket words that differ. Case malformed_wide keeps the tables of",
+        "malformed in the same way.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

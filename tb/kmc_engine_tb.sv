@@ -34,8 +34,10 @@ module kmc_engine_tb;
     /* verilator lint_off ZERODLY */
     forever begin
       clk = 1;
+      core_clock = 1;
       #(period / 2.0);
       clk = 0;
+      core_clock = 0;
       #(period / 2.0);
     end
     /* verilator lint_on ZERODLY */
@@ -383,8 +385,47 @@ module kmc_engine_tb;
       since_release = 0;
     else if (since_release < SYNC_EDGES + CLEAR_CYCLES)
       since_release++;
+    track_activity();
     cycle++;
   end
+
+  // ENGINE ACTIVITY
+  // The clock gating monitors hold the unit clocks still once the engine has been idle for
+  // IDLE_STOP_CYCLES. A self-test may wait for the reads in the engine and then runs for up to
+  // MBIST_MAX_CYCLES, which the bench cannot see, so a request holds the engine busy that long
+  // once the reads have left.
+  localparam int SELFTEST_HOLD = MBIST_MAX_CYCLES + 500;
+
+  bit read_open = 0;          // beats of a read taken, its last one not yet
+  int selftest_requests_seen = 0;
+  int selftest_left = 0;
+  int idle_checked = 0;       // cycles in which the idle rule applied
+
+  function automatic void track_activity();
+    bit reads_in, reset_on;
+    if (low_samples == SYNC_EDGES + 4)
+      gate_checks = 1;
+    if (rst_n === 1'b1 && low_samples == 0 && rd_valid === 1'b1 && rd_ready === 1'b1)
+      read_open = rd_last !== 1'b1;
+    if (low_samples == SYNC_EDGES)
+      read_open = 0;
+    reset_on = rst_n !== 1'b1 || since_release < SYNC_EDGES;
+    reads_in = read_open || reads_since_reset != results_since_reset;
+    if (tap.selftest_requests != selftest_requests_seen) begin
+      selftest_requests_seen = tap.selftest_requests;
+      selftest_left = SELFTEST_HOLD;
+    end else if (reset_on && selftest_left > 0) begin
+      selftest_left = SELFTEST_HOLD;
+    end else if (!reads_in && ring_in_valid !== 1'b1 && selftest_left > 0) begin
+      selftest_left--;
+    end
+    if (reset_on || reads_in || ring_in_valid !== 1'b0 || selftest_left > 0)
+      idle_cycles = 0;
+    else if (idle_cycles < 1000000)
+      idle_cycles++;
+    if (gate_checks && idle_cycles >= IDLE_STOP_CYCLES)
+      idle_checked++;
+  endfunction
 
   // PROTOCOL ASSERTIONS
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
@@ -859,6 +900,7 @@ module kmc_engine_tb;
     clear_of_clk();
     rst_n = 1;
     checks_armed = 1;
+    gate_census();
     core_up = 1;
   end
 
@@ -925,6 +967,7 @@ module kmc_engine_tb;
     expect_state(-1, 1, "at the end");
     $display("end: %0d reads sent, %0d results since rst_n, %0d ring refusals, %0d ring words checked",
              reads_sent, results_since_reset, ring.refusals, ring.words_checked);
+    $display("end: clock gates held to the idle rule in %0d cycles", idle_checked);
   endtask
 
   function automatic int limit(input int wanted);
@@ -1080,9 +1123,18 @@ module kmc_engine_tb;
     expect_state(1, 1, "just after an overflowed result");
   endtask
 
+  // Case malformed_wide adds its entries to the tables of malformed, and its reads count
+  // enough malformed taxa to fill every walk slot.
   task automatic test_walks(input string second_case);
     int figure;
     run_cases(second_case);
+    if (second_case == "malformed") begin
+      load_case("malformed_wide");
+      update_tables();
+      align();
+      stream(0, read_count);
+      drain(200000);
+    end
     switch_case("walkbank_long");
     stream_measured("walkbank_cycles_per_read", figure);
   endtask

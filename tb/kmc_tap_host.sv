@@ -28,6 +28,8 @@ module kmc_tap_host (
   realtime trst_time = -1.0;
   int updates = 0;
   int updates_at_capture = 0;
+  logic [3:0] instruction_shift = 0;
+  int selftest_requests = 0;  // Update-IR with MBIST_START shifted in
 
   assign window_open = updates != updates_at_capture;
 
@@ -80,6 +82,10 @@ module kmc_tap_host (
         fail($sformatf("tap: tdo is %b in %s, outside the Shift states", tdo, state.name()));
       if (state == CAPTURE_DR)
         updates_at_capture <= updates;
+      if (state == CAPTURE_IR)
+        instruction_shift <= IR_CAPTURE;
+      else if (state == SHIFT_IR)
+        instruction_shift <= {tdi, instruction_shift[3:1]};
       state <= next_state(state, tms);
     end
   end
@@ -88,6 +94,8 @@ module kmc_tap_host (
     trst_since_fall <= 0;
     if (trst_n && (state == UPDATE_DR || state == UPDATE_IR))
       updates <= updates + 1;
+    if (trst_n && state == UPDATE_IR && instruction_shift == IR_MBIST_START)
+      selftest_requests <= selftest_requests + 1;
   end
 
   // tdo may change only at a falling edge of tck, or when trst_n is asserted.

@@ -135,6 +135,51 @@ package kmc_tb_pkg;
     $display("note at %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // CLOCK GATING
+  // The monitors bound into the memory models and gate cells see the core clock here, because
+  // it is not a pin of the memories.
+  localparam int IDLE_STOP_CYCLES = 100;
+  localparam int MEMORY_PORTS = 6 + 2 * 8;   // one port on each 256x128, two on each 64x64
+  localparam int UNITS = 4;
+  localparam string UNIT_NAMES [UNITS] = '{"self-test sequencer", "walker 0", "walker 1", "table write data"};
+  localparam string UNIT_PATHS [UNITS] = '{"u_mbist.u_clock_gate", "g_walker[0].u_walker.u_gate",
+                                           "g_walker[1].u_walker.u_gate", "u_probe_xbar.u_write_gate"};
+
+  bit core_clock = 0;
+  bit gate_checks = 0;     // rst_n has acted since power-on
+  int idle_cycles = 0;     // core cycles since the engine last held a read, a ring word or a self-test
+  int memory_ports = 0;
+  int gate_cells = 0;
+  int unit_gates [UNITS] = '{default: 0};
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int gate_unit(input string path);
+    for (int u = 0; u < UNITS; u++)
+      if (contains(path, UNIT_PATHS[u]))
+        return u;
+    return -1;
+  endfunction
+
+  // A netlist keeps the memories as models but has no gate cell left to bind to.
+  function automatic void gate_census();
+    if (memory_ports != MEMORY_PORTS)
+      fail($sformatf("clock gating: %0d memory ports monitored, expected %0d", memory_ports, MEMORY_PORTS));
+    if (gate_cells == 0) begin
+      $display("clock gating: no clock gate cell in this build, so the unit clock rules are not checked");
+      return;
+    end
+    for (int u = 0; u < UNITS; u++)
+      if (unit_gates[u] != 1)
+        fail($sformatf("clock gating: %0d clock gates found for the %s, expected one", unit_gates[u], UNIT_NAMES[u]));
+    $display("clock gating: %0d memory ports and %0d clock gate cells monitored", memory_ports, gate_cells);
+  endfunction
+
   // Result word of a read that met no valid slot, from its length in bases.
   function automatic logic [63:0] miss_result(input logic [15:0] tag, input int bases);
     int kmers;
