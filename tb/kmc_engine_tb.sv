@@ -419,6 +419,7 @@ module kmc_engine_tb;
     end else if (!reads_in && ring_in_valid !== 1'b1 && selftest_left > 0) begin
       selftest_left--;
     end
+    sequencer_window = reset_on || since_release < SYNC_EDGES + 4 || selftest_left > 0;
     if (reset_on || reads_in || ring_in_valid !== 1'b0 || selftest_left > 0)
       idle_cycles = 0;
     else if (idle_cycles < 1000000)
@@ -900,7 +901,9 @@ module kmc_engine_tb;
     clear_of_clk();
     rst_n = 1;
     checks_armed = 1;
+`ifdef KMC_GATE_MONITOR
     gate_census();
+`endif
     core_up = 1;
   end
 

@@ -63,7 +63,11 @@ module kmc_gate_cell_monitor (
       unit_gates[unit]++;
   end
 
+  // The sequencer's clock is held to its own window as well: reset, and a self-test from its request
+  // until its result, which the bench bounds by the longest test once the reads have left.
   always @(posedge GCLK) begin
+    if (gate_checks && unit == 0 && !sequencer_window)
+      fail($sformatf("clock gating: the self-test sequencer clock runs outside reset and a self-test (%s)", name));
     if (gate_checks && unit >= 0 && idle_cycles >= IDLE_STOP_CYCLES)
       fail($sformatf("clock gating: the %s clock runs %0d cycles after the engine went idle (%s)", UNIT_NAMES[unit],
                      idle_cycles, name));

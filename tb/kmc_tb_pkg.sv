@@ -148,6 +148,7 @@ package kmc_tb_pkg;
   bit core_clock = 0;
   bit gate_checks = 0;     // rst_n has acted since power-on
   int idle_cycles = 0;     // core cycles since the engine last held a read, a ring word or a self-test
+  bit sequencer_window = 0;  // reset or a self-test request not yet drained
   int memory_ports = 0;
   int gate_cells = 0;
   int unit_gates [UNITS] = '{default: 0};
