@@ -78,37 +78,40 @@ bench-monitor: bench-list
 # CLOCK GATING
 # Every entry again with tb/kmc_gate_monitor.sv bound into the memory models and the gate cell,
 # which checks the clock gating of kmc_engine interface, section Clock gating. The sign-off's bench may not
-# reach inside the design, so this build is not part of it. Three copies of the RTL must each fail: a
-# count memory's read enable held high at its pin, the self-test sequencer's gate enable held high, and
-# a count memory's write gate held open by its test enable.
+# reach inside the design, so this build is not part of it. Four copies of the RTL must each fail: a
+# count memory's read enable held high at its pin, the self-test sequencer's gate enable held high or
+# opened while reads are in the engine, and a count memory's write gate held open by its test enable.
 BENCH_GATES = $(BENCH_DIR)/gates
-BENCH_GATES_FAULTS = read_enable sequencer_gate write_gate_test
+BENCH_GATES_FAULTS = read_enable sequencer_gate sequencer_reads write_gate_test
 
 bench-gates: bench-list
 	rm -rf $(BENCH_GATES)
 	mkdir -p $(BENCH_GATES)/runs $(BENCH_GATES)/rtl
 	poppy verilate --binary --timing $(BENCH_OPTIONS) -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
-	    --Mdir $(BENCH_GATES)/obj -o bench $(BENCH_SOURCES) tb/kmc_gate_monitor.sv $(BENCH_MODELS) \
+	    --Mdir $(BENCH_GATES)/obj -o bench +define+KMC_GATE_MONITOR $(BENCH_SOURCES) tb/kmc_gate_monitor.sv $(BENCH_MODELS) \
 	    > $(BENCH_GATES)/build.log 2>&1 || { tail -n 20 $(BENCH_GATES)/build.log; exit 1; }
 	$(MAKE) --no-print-directory -f tools/bench.mk -j $(BENCH_THREADS) bench-gates-runs
 	@failed=$$(grep -L '^verdict: pass' $(BENCH_GATES)/runs/*.verdict | wc -l); \
 	    echo "bench-gates: $$(( $(BENCH_COUNT) - failed )) passed, $$failed failed"; test $$failed -eq 0
-	grep -h -m 1 '^clock gating: ' $(BENCH_GATES)/runs/1.log
+	grep -h -m 1 '^clock gating: 22 memory ports and 26 clock gate cells monitored$$' $(BENCH_GATES)/runs/1.log
 	sed "s/\.ren_in    (macro_ren)/.ren_in    (1'b1)/" rtl/kmc_sram_64x64.sv \
 	    > $(BENCH_GATES)/rtl/read_enable.sv
 	sed "s/\.enable      (rst || pending || bist_select_reg)/.enable      (rst || 1'b1 || bist_select_reg)/" \
 	    rtl/kmc_mbist.sv > $(BENCH_GATES)/rtl/sequencer_gate.sv
+	sed "s/\.enable      (rst || pending || bist_select_reg)/.enable      (rst || pending || bist_select_reg || !read_idle)/" \
+	    rtl/kmc_mbist.sv > $(BENCH_GATES)/rtl/sequencer_reads.sv
 	sed "/u_write_gate/,/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b1)/" rtl/kmc_sram_64x64.sv \
 	    > $(BENCH_GATES)/rtl/write_gate_test.sv
 	! cmp -s rtl/kmc_sram_64x64.sv $(BENCH_GATES)/rtl/read_enable.sv
 	! cmp -s rtl/kmc_mbist.sv $(BENCH_GATES)/rtl/sequencer_gate.sv
+	! cmp -s rtl/kmc_mbist.sv $(BENCH_GATES)/rtl/sequencer_reads.sv
 	! cmp -s rtl/kmc_sram_64x64.sv $(BENCH_GATES)/rtl/write_gate_test.sv
 	@echo "bench-gates: each changed copy of the RTL must fail"
 	for fault in $(BENCH_GATES_FAULTS); do \
-	    original=$$( [ $$fault = sequencer_gate ] && echo rtl/kmc_mbist.sv || echo rtl/kmc_sram_64x64.sv ); \
+	    original=$$(case $$fault in sequencer_*) echo rtl/kmc_mbist.sv;; *) echo rtl/kmc_sram_64x64.sv;; esac); \
 	    sources="$$(echo $(BENCH_SOURCES) | sed "s|$$original|$(BENCH_GATES)/rtl/$$fault.sv|")"; \
 	    poppy verilate --binary --timing $(BENCH_OPTIONS) -j $(BENCH_THREADS) --top-module $(BENCH_TOP) \
-	        --Mdir $(BENCH_GATES)/obj_$$fault -o bench $$sources tb/kmc_gate_monitor.sv $(BENCH_MODELS) \
+	        --Mdir $(BENCH_GATES)/obj_$$fault -o bench +define+KMC_GATE_MONITOR $$sources tb/kmc_gate_monitor.sv $(BENCH_MODELS) \
 	        > $(BENCH_GATES)/build_$$fault.log 2>&1 || { tail -n 20 $(BENCH_GATES)/build_$$fault.log; exit 1; }; \
 	    timeout $(BENCH_RUN_SECONDS) $(BENCH_GATES)/obj_$$fault/bench +test=short +case=short +seed=5 \
 	        +period_ns=$(BENCH_PERIOD) > $(BENCH_GATES)/$$fault.log 2>&1; \
