@@ -296,7 +296,7 @@ views-check:
 # as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
-    ir-check-peak release-1.2-check release-1.3-check dropin memory-gates timed-sim bench-gates mbist-proofs
+    ir-check-peak release-1.2-check release-1.3-check dropin memory-gates timed-sim bench-gates mbist-proofs mutant-proofs
 
 .PHONY: check-constraints-final ir-check-peak dropin
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
@@ -389,7 +389,7 @@ check-constraints: $(CHECK_DB)
 
 # CONTINUOUS INTEGRATION
 # tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only.
-CI_TARGETS = model-test function bench-gates mbist-proofs place check-constraints check-layout early equivalence xcheck scan-shift
+CI_TARGETS = model-test function bench-gates mbist-proofs mutant-proofs place check-constraints check-layout early equivalence xcheck scan-shift
 
 .PHONY: ci ci-list model-test function
 ci:
@@ -417,6 +417,7 @@ include tools/checks.mk
 include tools/memory_gates.mk
 include tools/timed.mk
 include formal/mbist.mk
+include formal/formal.mk
 
 $(BUILD)/place.v: $(BUILD)/place.odb flow/write_netlist.tcl
 	rm -f $@
