@@ -16,14 +16,16 @@ $(CELL_MODELS): tools/cell_models.sh
 	tools/cell_models.sh $(CHECKS)/cells
 
 # EQUIVALENCE
-# The broken copy has one inverter of the ring node turned into a buffer.
+# The broken copy has one inverter of the ring node turned into a buffer. It is compared from reset,
+# because from a free start the search found no trace within its budget and gave no answer.
 equivalence: $(BUILD)/place.v
 	tools/eqcheck.sh $(BUILD)/place.v $(CHECKS)/eqcheck_place 0
 	sed -E '0,/^ INVx1_ASAP7_75t_(L|R|SL) (\\u_ring_node\.)/s// BUFx2_ASAP7_75t_\1 \2/' \
 	    $(BUILD)/place.v > $(CHECKS)/place_changed.v
 	! cmp -s $(BUILD)/place.v $(CHECKS)/place_changed.v
 	@echo "equivalence: the changed netlist must fail"
-	tools/eqcheck.sh $(CHECKS)/place_changed.v $(CHECKS)/eqcheck_place_changed 1
+	EQCHECK_RESET='{rst_n: 0, ring_rst_n: 0, trst_n: 0}' \
+	    tools/eqcheck.sh $(CHECKS)/place_changed.v $(CHECKS)/eqcheck_place_changed 1
 
 # FOUR-STATE RESET CHECK
 # The broken copy of the RTL lets the result queue's fill count come out of reset unknown.

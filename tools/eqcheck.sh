@@ -68,6 +68,12 @@ report_json: out/report.json
 log_file: out/eqcheck.log
 EOF
 
+# A changed netlist may be compared from reset (EQCHECK_RESET, the reset map). A difference found
+# after the reset is also one from a free start, which can take the same inputs.
+if [ -n "${EQCHECK_RESET:-}" ]; then
+    printf 'reset: %s\nreset_cycles: 8\n' "$EQCHECK_RESET" >> "$work/job.yaml"
+fi
+
 # RUN
 # Exit 0 is a proof. A real difference can also end as 2 (no answer), so only 1 counts as the
 # expected failure of a changed netlist.
