@@ -37,7 +37,7 @@ define inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global-route route eco gds picture views signoff check-layout check-constraints early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco gds picture mutant-table views signoff check-layout check-constraints early clean FORCE
 all: place check-layout gds picture
 
 # SYNTHESIS
@@ -231,6 +231,17 @@ endef
 
 $(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
 	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout)
+
+# MUTANT TABLE
+# doc/mutants.rst from the sign-off's mutant list, with the test or proof that answers each survivor.
+# MUTANTS_RUN names the run whose list it is.
+MUTANTS_CSV ?= build/signoff/$(DESIGN_NAME)/mutants/mutants.csv
+MUTANTS_RUN ?= run 028
+mutant-table:
+	python3 doc/mutant_table.py $(MUTANTS_CSV) doc/mutants.rst --run "$(MUTANTS_RUN)" \
+	    --answer "8=make mutant-proofs" --answer "96=make mutant-proofs" --answer "91=make mbist-proofs" \
+	    --answer "13=make bench-gates, make mbist-proofs" --answer "11=make bench-gates" \
+	    --answer "23=make bench-gates" --answer "94=none, within the specification"
 
 # HAND-OFF VIEWS
 # Each corner's timing model and parasitics come from a session with that corner alone, and each

@@ -418,6 +418,17 @@ case with one expected result changed fails on that result.
 commands are in ``tools/bench.mk``. Logs and verdicts go to
 ``build/kmc_engine/bench/``.
 
+``make bench-gates`` builds the bench again with ``tb/kmc_gate_monitor.sv``
+bound into the memory models and the clock gate cell, and runs every entry.
+The checkers hold each memory port and unit clock to kmc_engine interface,
+section Clock gating, and the first run must print their census (22 memory
+ports and 26 clock gate cells). Four changed copies of the RTL must then
+fail on a checker: a count memory's read enable tied high at its pin, the
+self-test sequencer's gate enable tied high, the same enable also open
+while reads are in the engine, and a count memory's write gate test enable
+tied high. The sign-off's bench may not reach inside the design, so this
+build is no part of it.
+
 ``make bench-monitor`` builds the bench with ``tests/kmc_peak_monitor.sv``
 bound into the RTL and runs the workload entry and the overflow entry. The
 monitor is no part of the sign-off's bench. It reports the probes and walk
@@ -458,13 +469,109 @@ copy, which must fail with the fault that was put in.
      - random bits shifted through all sixteen chains of the placed netlist
        come out in order
      - the last two flops of chain 0 swapped in the chain file
+   * - ``make bench-gates``
+     - every bench entry with the clock-gating checkers
+     - four changed RTL copies (see Running)
+   * - ``make mbist-proofs``
+     - k-induction proofs that mutants 13 and 91 of the self-test sequencer
+       equal the original at its ports
+     - a planted fault in each copy, and the proof of mutant 13 without
+       each of its two assumptions
+   * - ``make mutant-proofs``
+     - k-induction proofs that mutant 8 equals the read tracker and mutant
+       96 the probe front at their ports
+     - the tracker without the credit bound, and the probe front with the
+       valid bit of lane 4 inverted
 
 ``make ci`` runs these with the model's tests, the flow through placement,
-the early sign-off and the sign-off's lock, design, bench and mutants
-checks, and prints the pass and fail counts.
+the early sign-off and the sign-off's lock, design, bench, coverage and
+mutants checks, and prints the pass and fail counts.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more
+in control logic, and counts one as caught when a run of the bench fails or
+hangs. Its bench sees only the ports. In run 028 it caught 26 of 30 and 17
+of 20 (its bars are 26 and 14). Control mutant 109 is caught since case
+malformed_wide was added to the walks run. The seven that survive in its
+count are answered outside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run of the bench fails
+     - answer
+   * - 8
+     - bit 7 of a read's outstanding count held at 0
+     - the credits of the probe path keep at most 65 k-mers of one read in
+       flight on a side, so the count never reaches 128
+     - ``make mutant-proofs``: equal at the read tracker's ports while at
+       most 65 k-mers a side are in flight. Without the bound the proof
+       fails at step 3
+   * - 11
+     - a count memory's read enable held high at its pin
+     - the read clock pulses only with an access, so the memory does
+       nothing more
+     - ``make bench-gates``: the enable must be high exactly when the clock
+       pulses
+   * - 13
+     - the self-test sequencer's gate enable held high
+     - the sequencer's state and outputs do not change while it idles
+     - ``make bench-gates``: the sequencer's clock runs outside its window.
+       ``make mbist-proofs``: equal at the sequencer's ports under a reset
+       of two cycles or more, with an operation's fields compared only
+       when it is valid
+   * - 23
+     - a count memory's write gate test enable held high
+     - the write clock runs in idle cycles with the enable low
+     - ``make bench-gates``: the write clock must pulse only with an access
+   * - 91
+     - ``!issuing`` held at 1 in the sequencer's end of a run
+     - the end of a run is reached only with ``issuing`` low
+     - ``make mbist-proofs``: equal at the sequencer's ports from any
+       common start
+   * - 94
+     - the count bank's bypass blocked when the update two stages ahead has
+       the same taxon
+     - the hit lands one cycle later (edge 11 of the 12 allowed) and some
+       results leave in other cycles, all within the specification
+     - none: no test written from the specification can catch it, and it
+       stays in ``signoff/pending``
+   * - 96
+     - the k-mer register of extractor lane 4 loaded at every step
+     - the matcher reads lane 4's entry only where it is valid
+     - ``make mutant-proofs``: the probe front (extractor, hashes and
+       crossbar) equals the original at its ports from any common state.
+       A planted fault, the valid bit of lane 4 inverted, fails at step 1
+       on an invariant of the proof
+
+The changed copies of ``make bench-gates`` change the module, so every
+instance of it, while mutants 11 and 23 change one instance each. The
+checkers watch every port, but no run has been shown to access the one
+count bank of each mutant. Mutant 96's planted fault is refuted on an
+invariant that links the two copies, not on a port. Mutant 13's proof
+assumes a reset of at least two cycles, because a one-cycle reset that
+meets a finished drain leaves ``issuing`` set behind the closed gate. The
+specified reset of 40 ns is over 40 cycles, so this is not reachable.
+
+The sign-off's count stays 26 of 30 and 17 of 20, because the checkers that
+catch 11, 13 and 23 may not be in its bench. The table below is generated
+from the mutant list of run 028 (``make mutant-table``).
+
+.. include:: mutants.rst
 
 Status
 ------
+
+In run 028, on release 1.3's layout, the sign-off's bench check passed 17
+of 17 items, coverage 99.2% of lines and 98.2% of branches, the mutant
+check 26 of 30 and 17 of 20, and gate-level simulation 24 of 24. ``make
+bench-gates``, ``make mbist-proofs`` and ``make mutant-proofs`` passed with
+their failing cases. The notes below are older and are kept for their
+causes.
 
 All twelve runs pass in the sign-off's bench check on the current RTL, which
 includes the two-edge reset synchronizers and the ``trst_n`` window of
