@@ -400,7 +400,9 @@ which runs all twelve.
        at least 5 ns ahead of the next rising edge, in both directions.
        Shift times ``scan_en`` to all 374 test enables at 10 ns.
      - Sign-off slack in shift mode on the ECO
-     - Closed (run 024). No SDF simulation of the sequence was run.
+     - Closed (run 024). Run 028 simulated shift and a launch and capture
+       with SDF (row T7), with ``scan_en`` changed 20 ns from the pulses and
+       not at the rule's 5 ns.
    * - C3
      - Capture leaves the BIST select free, so it newly times the paths from
        the select register through the self-test multiplexers to the memory
@@ -429,9 +431,13 @@ which runs all twelve.
      - minor
      - None in the design. The plan and kmc_engine test say so, and the
        stuck-enable check leaves the 22 memory gates out.
-     - The self-test run of the bench (stuck at 0), none for stuck at 1
-     - Open for the memory gates. No self-test run with a memory gate
-       forced shut was simulated.
+     - ``make memory-gates``: the self-test on the routed netlist 22 times,
+       each with one memory gate's enable held at 0 (stuck at 0); none for
+       stuck at 1, which only idle clock power shows
+     - Closed for stuck at 0 (run 028: every run reports exactly the
+       memory behind its gate as failed). Stuck at 1 stays unobserved by
+       any logic test, as kmc_engine test descriptions, section Coverage
+       of gates and registers, says.
    * - C6
      - A one-pulse simulation without delays only shows that ``scan_mode``
        is disconnected, and an equivalence proof with ``scan_mode`` held at
@@ -448,6 +454,136 @@ which runs all twelve.
        test enable on ``scan_mode``
      - Closed for the logic (run 024). Capture timing rests on the
        sign-off's static timing alone.
+   * - T1
+     - The cycles in which a memory's clock and enable and a unit's clock
+       may be active were not specified, so a gate held open (mutants 11,
+       13 and 23: a count memory's read enable high at its pin, the
+       sequencer's gate enable high, a count memory's write gate test
+       enable high) passed every test.
+     - minor
+     - kmc_engine interface, section Clock gating. Checkers written from it
+       are bound into the memory models and the gate cell. The sign-off's
+       bench may not reach inside the design, so they run in a build of
+       their own.
+     - ``make bench-gates`` (every bench entry, and four changed RTL copies
+       that must fail), in CI
+     - Closed for the RTL (run 028). The sign-off's mutant check still
+       counts 11, 13 and 23 as survivors, since its bench cannot see them.
+   * - T2
+     - Mutant 109 (walker 1's second walk slot never flags a malformed
+       walk) passed, because no read put a malformed walk in that slot.
+     - minor
+     - Case malformed_wide, whose reads fill all four walk slots with
+       malformed walks, in the walks run.
+     - Bench ``test=walks``, sign-off mutants
+     - Closed (run 028).
+   * - T3
+     - Mutants 8 (top bit of a read's outstanding count) and 96 (an
+       extractor lane's k-mer register loaded when the lane is idle) cannot
+       change a port, so no test can catch them.
+     - minor
+     - Proofs that each mutated unit equals the original at its ports under
+       a stated assumption, with failing cases.
+     - ``make mutant-proofs`` (the tracker without the bound and the probe
+       front with a planted fault must fail), in CI
+     - Closed (run 028). The planted fault of the probe front fails on an
+       invariant of the proof, not at a port.
+   * - T4
+     - Mutants 13 and 91 of the self-test sequencer change no port of the
+       engine. Proving 13 showed that a reset of exactly one cycle, meeting
+       a finished drain, leaves ``issuing`` set behind the closed gate, and
+       the next start then broadcasts one operation with the select low.
+     - minor
+     - None in the design: the reset synchronizer gives a reset of at least
+       the specified 40 ns, over 40 cycles, and the memory wrappers take an
+       operation only with the select high. Proofs with those assumptions.
+     - ``make mbist-proofs`` (91 equal, 13 equal under a reset of two cycles
+       or more; planted faults and both refutations must fail), in CI
+     - Closed (run 028).
+   * - T5
+     - Mutant 94 (the count bank bypass blocked when the update two stages
+       ahead has the same taxon) only delays a hit by one cycle, to edge
+       11, and moves some result cycles, all within the specification.
+     - minor
+     - None. No test written from the specification can catch it.
+     - None
+     - Open, listed in ``signoff/pending``.
+   * - T6
+     - 40 register gate enables were constant in every random capture, so
+       a stuck fault on them was never found.
+     - minor
+     - Directed scan loads solved from the routed netlist's enable cones.
+       Nine faults that no load reaches are listed with their reasons.
+     - ``make stuck-enables``
+     - Closed (run 028: 695 of 704 found).
+   * - T7
+     - Every netlist simulation ran without delays, so capture at 909 ps
+       rested on static timing alone.
+     - minor
+     - SDF at SS and FF from the sign-off's extracted parasitics, and timed
+       runs of shift, launch and capture, the TAP and the self-test, with
+       shorter clocks that must fail.
+     - ``make timed-sim``
+     - Closed (run 028). The pass holds for the clocks' fixed phases (tools
+       README, section Timed simulation).
+   * - T8
+     - A stage's inputs were listed with their file names, so a build
+       folder spelled as an absolute path restarted placement (run 027).
+     - minor
+     - The list holds the sums alone.
+     - Run 028, both spellings
+     - Closed (run 028).
+   * - V1
+     - The bench's census of clock-gating checkers failed every run of the
+       sign-off's own bench, which does not contain the checkers ("0 memory
+       ports monitored, expected 22"), so every mutant would have counted as
+       caught for that reason alone.
+     - serious
+     - The census runs only in the build with the checkers (a define that
+       ``make bench-gates`` gives), and that target matches the census line
+       exactly.
+     - ``make bench`` (12 of 12), sign-off bench and mutants, ``make
+       bench-gates``
+     - Closed (run 028).
+   * - V2
+     - Mutants 91 and 94 still pass every bench entry.
+     - serious
+     - 91 is proved equal (row T4). 94 stays a survivor (row T5).
+     - ``make mbist-proofs``
+     - Closed for 91. 94 open, listed.
+   * - V3
+     - The sequencer's clock was held only to the idle rule, so a gate
+       enable that also opens while reads are in the engine passed.
+     - minor
+     - The sequencer's clock is held to its own window of reset and
+       self-test. A fourth changed RTL copy, with that enable, must fail.
+     - ``make bench-gates``
+     - Closed (run 028).
+   * - V4
+     - The proofs of mutants 8 and 96 were not run by any target, and their
+       mutated copies were made by sed with no check that the sed changed
+       the intended line, so a stale sed would prove the original equal to
+       itself.
+     - minor
+     - ``make mutant-proofs`` runs both, checks that each sed changes
+       exactly its two lines and requires both failing cases to fail.
+     - ``make mutant-proofs``, in CI
+     - Closed (run 028).
+
+Rows T1 to T8 record the gaps of release 1.3's test collateral that
+release 1.4 closes, and row C5 was closed with them. Rows V1 to V4 come from
+an eighth review, given the requirements, the plan, the test descriptions
+and the new tests before the runs of release 1.4, with one question: can a
+test pass while the fault it claims to cover is present? Its reviewer also
+found these sound: the memory gate runs (the gate list read from the
+netlist with its counts checked, each run held to its own memory's pass bit,
+every failing case failing for the reason claimed), the checkers' catch of
+mutants 11, 13 and 23, case malformed_wide's catch of mutant 109 at bench
+seeds 1 to 8, the timed capture at 700 ps failing on unload differences and
+not only on timing checks, the content-only stage inputs (a missing input
+still stops the stage) and the release 1.3 sum check with its changed copy.
+The directed capture loads and the extractor proof's wiring were not
+reviewed in depth.
 
 Rows C1 to C6 come from a seventh review, of the capture change of
 release 1.2, given the requirements and the plan with the change, before the
@@ -492,16 +628,18 @@ anything further in it is not recorded.
 Status
 ------
 
-Of the thirty-six rows, C4 and C5 stay open and stand as weaknesses (the
+Of the forty-eight rows, three stay open and stand as weaknesses: C4 (the
 pattern generator's view of memory outputs at gate enables, which no run
-compares, and the memory gates' enables, which scan does not observe). The
-other rows are closed: G1 and G7 by release 1.2, whose whole sign-off and
-own checks passed in run 024 (both configurations SIGNOFF PASS, bench 17 of
-17, gate-level simulation, timing in every mode, frozen, equivalence of the
-ECO with ``scan_mode`` free, the capture and stuck-enable checks, the
-four-state reset check of the routed netlist, the scan shift and ``make
-ir-check-peak``).
+compares, although the directed capture loads of row T6 hold for every value
+of the memory outputs), T5 (mutant 94, within the specification) and the
+stuck-at-1 half of C5 (a memory gate held open, which only idle clock power
+shows). The other rows are closed. Rows up to G7 were closed by release 1.2,
+whose whole sign-off and own checks passed in run 024, and rows T1 to T8 and
+V1 to V4 by the tests of release 1.4, which passed in run 028 on release
+1.3's layout.
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
-closed by repair alone (run 025), so it had no review of its own. The rows
-above keep their tests, which run on the release's layout in run 026.
+closed by repair alone (run 025), so it had no review of its own. Release
+1.4 changes no RTL, constraint or flow script of the layout, and its new
+tests had the eighth review. The rows above keep their tests, which run on
+release 1.3's layout in runs 027 and 028.

@@ -471,7 +471,7 @@ loads alone, and 17 minutes with the directed loads and 4 runs side by side.
 
 Random loads found 605 faults within the first 16 loads, 633 within 32 and
 659 within 64. Of the 45 that they missed, the directed loads find 36: the
-35 enables that stayed at 0 outside the ring node (21 gates of the count
+30 of the 35 enables that stayed at 0, those outside the ring node (21 gates of the count
 banks, 8 of the result queue, one of the walk control), the 5 that stayed at
 1 (the hit queues of lanes 0, 1, 3 and 4 and one self-test gate) and count
 bank 2's gate 9 held at 0. Nine stay missed, and no scan load can find them:
@@ -500,8 +500,8 @@ runs with its own clock's alone.
 Coverage of gates and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate and register of the engine is covered by one production
-test, and the memory gates are the only ones that scan does not observe.
+Every kind of clock gate and register of the engine has a production test,
+and the memory gates are the only gates that scan does not observe.
 A memory gate stuck at 0 stops every access of its port, so the memory
 behind it fails the self-test and reads with its own pass bit low in
 MBIST_STATUS. A memory gate stuck at 1 changes no logic value, because the
@@ -532,7 +532,8 @@ design review, row C5).
        sequencer's and the probe window writes')
      - 352
      - enable stuck at 0 or 1
-     - scan capture, each gate following its enable
+     - scan capture, each gate following its enable. Nine faults on seven
+       gates are reached by no scan load (table above)
      - the unload
    * - scan flops on ``clk`` and ``ring_clk``, lockup latches
      - 7,462 and 12
