@@ -7,7 +7,102 @@ modes, pin edges and function. Its outline is smaller, so the chip
 floorplan takes the new abstract. Release 1.2 is a metal-only change of
 release 1.1 with the same cells, places, pins and outline, and changes
 scan capture alone. Release 1.3 is a faster grade of release 1.2 with the
-same pins and outline.
+same pins and outline. Release 1.4 is release 1.3's layout with new
+production-test collateral.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no mask. The RTL, constraints and flow scripts of the
+layout are release 1.3's, and the routed DEF built from release 1.4 has
+release 1.3's sum (d0af46de..., ``signoff/release_1.3.sha256``). What is
+new is for the chip test team and for verification:
+
+* Clock gating is specified (kmc_engine interface, section Clock gating),
+  and the bench with the checkers written from it (``make bench-gates``)
+  catches mutants 11, 13 and 23. Mutants 8, 13, 91 and 96 are proved equal
+  at their units' ports (``make mutant-proofs``, ``make mbist-proofs``),
+  case malformed_wide catches mutant 109, and control mutant 94 survives
+  within the specification (kmc_engine verification, section Mutants).
+* The self-test was simulated on the routed netlist with each of the 22
+  memory clock gates stuck at 0, and in every run exactly the memory behind
+  the gate failed (``make memory-gates``, review row C5).
+* Directed capture loads raise the stuck enables found from 659 to 695 of
+  704. The nine left are listed with their reasons (kmc_engine test
+  descriptions, section Capture checks).
+* Shift, launch and capture, the TAP and the self-test were simulated with
+  SDF at SS and FF from the sign-off's parasitics (``make timed-sim``,
+  tools README, section Timed simulation).
+* Stage inputs are compared by content, so the build folder's spelling no
+  longer restarts a stage.
+
+No test found a fault in the design, so nothing was changed in the RTL and
+the layout was not built again for a fix. The views are written from
+release 1.3's layout, and ``make views views-check`` passed on run 028's
+build. The scan patterns, chain order and netlist that the test team holds
+for release 1.3 stay valid. The layout figures are release 1.3's, and run
+028 measured the same: setup +44.9 ps and hold +13.1 ps, 38.89 mW at
+909 ps, 43,820 placed cells.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+fbb22c6 (run 028) ended SIGNOFF PASS with 28 checks passed, and every own
+check passed, the new ones with their failing cases among them, as did
+``make dropin`` (frozen, 4 of 4 against release 1.2) and ``make
+release-1.3-check``. The routed DEF has release 1.3's sum.
+
+``signoff run signoff/kmc_engine.toml --release --out build/signoff-release``
+ran on the same build from a clean checkout of dcb9084, with the figures
+that run 028 had just recorded, and ended as follows:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 841 s
+   PASS  mutants      2 of 2 items passed, 1691 s
+   PASS  sdc          40 of 40 items passed, 2126 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every release bar passed, so release 1.4 is signed off. Its release commit
+is fbb22c6, whose clean checkout ran the whole sign-off. The commits after
+it change no design file. They compare the equivalence check's changed copy
+from reset (5afd5da), let CI stop when a tool is missing (de7e76f), and add
+documents, the mutant table and the final ``signoff/pending``. CI passed on
+bc0cdb0 with all of them (12 passed, 0 failed).
+
+Rebuilding this and earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from a checkout of its commit, with ``build/`` linked
+to a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - commands
+   * - 1.4
+     - fbb22c6
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check``
+   * - 1.3
+     - 899b497
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check``
+   * - 1.2
+     - 4c5693e
+     - ``make capture-eco THREADS=8`` (``make release-1.2`` on ``main`` does
+       this in ``build/release_1.2``)
+   * - 1.1
+     - e35def4
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+   * - 1.0
+     - 6e1bd3b
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 
 Release 1.3
 -----------
@@ -81,33 +176,6 @@ ended SIGNOFF PASS with the same 29 checks, the record among them.
 Run 026, from 9b39f46, had ended SIGNOFF FAIL on the sdc check alone, since
 its configuration still asked half of 1.0 ns of the scan ports outside
 shift. Commit 4eb8827 set that budget to 454 ps without touching the layout.
-
-Rebuilding this and earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each release rebuilds from a checkout of its commit, with ``build/`` linked
-to a scratch folder:
-
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - commit
-     - commands
-   * - 1.3
-     - 899b497
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
-       views-check``
-   * - 1.2
-     - 4c5693e
-     - ``make capture-eco THREADS=8`` (``make release-1.2`` on ``main`` does
-       this in ``build/release_1.2``)
-   * - 1.1
-     - e35def4
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
-   * - 1.0
-     - 6e1bd3b
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 
 Release 1.2
 -----------

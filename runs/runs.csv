@@ -33,3 +33,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025-speed-grade,eco,32.4,0.0,13.4,3,0,not read
 026-whole-sign-off,eco,44.9,0.0,13.1,3,0,16742
 027-release-1.3-sign-off,eco,44.9,0.0,13.1,2,0,16742
+028-release-1.4-test-collateral,eco,44.9,0.0,13.1,2,0,16742
