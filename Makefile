@@ -19,7 +19,7 @@ else
 RTL_FILES := rtl/kmc_pkg.sv $(filter-out rtl/kmc_pkg.sv,$(wildcard rtl/*.sv))
 endif
 MODES = func shift capture bist
-FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl pins_release_1.2.txt)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl pins.txt)
 PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl pins_release_1.2.txt parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl timing_classes.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl global_route.tcl clock_report.tcl)
@@ -139,7 +139,7 @@ RELEASE_1_2 = build/release_1.2
 RELEASE_1_2_DEF = $(RELEASE_1_2)/source/build/kmc_engine_eco/final.def
 RELEASE_1_2_SUM = signoff/release_1.2.sha256
 
-.PHONY: release-1.2 release-1.2-check pin-list
+.PHONY: release-1.2 release-1.2-check pin-list pin-places
 release-1.2: $(RELEASE_1_2_DEF)
 
 $(RELEASE_1_2_DEF):
@@ -154,6 +154,15 @@ $(RELEASE_1_2_DEF):
 # The signal pins of release 1.2, which the floorplan places as listed (PIN_PLACES).
 pin-list: $(RELEASE_1_2_DEF) flow/pin_list.py
 	python3 flow/pin_list.py $(RELEASE_1_2_DEF) $(PIN_PLACES) --source "release 1.2's routed DEF (commit 4c5693e, make release-1.2)"
+
+# The signal pins of release 1.4, which are those of release 1.2, on the outline of release 1.5. Each edge
+# keeps its pins in their order. The read and result pins keep their spacing around the scaled centre
+# of their edge, the ring pins stand over the west band, and the south pins are scaled with the edge.
+PIN_CENTRES = west=54.216 east=36.576 north=9.81
+pin-places: flow/pin_places.py flow/pins_release_1.2.txt
+	python3 flow/pin_places.py flow/pins_release_1.2.txt $(PIN_PLACES) --old-die 225.936 141.210 \
+	    --die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) $(addprefix --centre ,$(PIN_CENTRES)) \
+	    --source "the pin list of release 1.2 and 1.4 (flow/pins_release_1.2.txt), make pin-places"
 
 release-1.2-check: $(RELEASE_1_2_DEF)
 	sha256sum --check --strict $(RELEASE_1_2_SUM)

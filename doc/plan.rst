@@ -683,6 +683,218 @@ its pitch and the bumps their 50 um array, and gets M8 in every rail gap
 over the cells, a second stack on every rail stack and an M9 pair along the
 west edge (see Power grid and run 025).
 
+Area derivative (release 1.5)
+-----------------------------
+
+Release 1.5 closes the same netlist at 909 ps in a die of at most
+26,000 um2, so that sixteen engines take about 94,000 um2 less. The RTL,
+the constraints and every target of release 1.4 stay. Only the outline, the
+pin places and what follows from them change, so release 1.5 is not a
+drop-in for release 1.4.
+
+Why release 1.4 left space empty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 the cells took 5,802 um2 of a core of 30,337 um2, and the
+macros 10,300 um2, so 29% of the free area held cells. Three things drew
+the cells into one clump south of the macro row:
+
+* The global placer was given a target density of 0.62. It packs cells up
+  to that density wherever wire length pulls them and has no force that
+  spreads them further, so about half of the free area could stay empty.
+* Every memory's pins lie on one edge, and the wide buses sit at the south
+  end of it: a table memory's read word on the lowest 37 um of its 84 um
+  edge, and a count memory's read data on its lowest 6 um. The bank output
+  registers, the return crossbar, the compare units and the count logic
+  follow those pins, so the channels stayed empty above them.
+* The timing-driven pass pulls the read port, the extractor and the lanes
+  towards the read pins (44 to 76 um up the west edge) and the result queue
+  towards the result pins (27 to 54 um up the east edge), both at or below
+  the bottom of the macro row (55 um).
+
+The new floorplan keeps the same density and topology, and takes the empty
+space out instead: the core is 14 um lower, so the band under the macro
+row shrinks from 53 to 39 um, the channels are as wide as their logic and
+a strap pair need, and the west band shrinks from 37 to 15 um.
+
+Outline
+~~~~~~~
+
+The die is 3,776 sites by 472 rows, 203.904 x 127.44 um (25,985.5 um2,
+1.6000:1), and the core keeps the eight-row margin on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - size
+   * - die
+     - (0, 0)
+     - (203.904, 127.440)
+     - 25,985.5 um2
+   * - core
+     - (2.160, 2.160)
+     - (201.744, 125.280)
+     - 199.584 x 123.120 um, 24,572.8 um2
+
+The floorplan reports 5,813.0 um2 of cells after the scan swap and
+10,299.5 um2 of macros, 65.6% of the core. This departs from the
+specification's starting utilization of 53%, which release 1.4 keeps
+(53.1%). A 53% start with this netlist needs the 30,337 um2 core of
+release 1.4.
+
+Macro field
+~~~~~~~~~~~
+
+The macros stay in one row along the north edge of the core, in release
+1.4's order and orientations. The table and parent memories (84 um) leave a
+band of 39.0 um under them, and the count columns (four 28 um memories and
+three 0.27 um gaps, 112.8 um) leave 10.3 um. The count columns still fit,
+with 38 rows under them for the buses to the walkers and the result queue.
+
+The macros take 6 x 16.72 + 2 x 8.36 = 117.0 um of the 199.6 um core
+width, which leaves 82.5 um for the west band and seven channels. Each
+channel with logic needs its logic's area at a density of 0.6 over the
+taller column beside it, and at least 8.5 um, which holds one pair of
+1.6 um M9 straps clear of the halos. The floorplan script then aligns the
+channels to the M9 pitch (10.16 um) and gives the rest to the west band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - logic
+     - area (um2)
+     - needs (um)
+     - width (um)
+   * - west band
+     - ring node, read port, extractor
+     - about 640
+     - 8.7 and a strap pair
+     - 15.30
+   * - T0 to T1
+     - T0 interface
+     - 73
+     - 8.53
+     - 13.30
+   * - T1 to T2
+     - T1 and T2 interfaces, return crossbar, compare
+     - 715
+     - 14.20
+     - 14.22
+   * - T2 to T3
+     - T3 interface
+     - 73
+     - 8.53
+     - 8.82
+   * - T3 to CA
+     - none (halos)
+     -
+     - 2.16
+     - 2.17
+   * - CA to CB
+     - count banks, read-modify-write, candidates
+     - 1,202
+     - 17.93
+     - 17.94
+   * - CB to P0
+     - none (halos)
+     -
+     - 2.16
+     - 2.18
+   * - P0 to P1
+     - walkers
+     - 246
+     - 8.53
+     - 8.61
+
+Areas are those of the synthesized netlist before the scan swap. The band
+under the table memories (39 x 100 um) takes the probe crossbar and the lane
+windows (900 um2), the hit queues (295 um2), the hashes and the test logic.
+The band under the count columns and the parent memories takes the result
+queue (295 um2) beside the result pins.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+The signal layers give 62.3 horizontal tracks per um of height (M2 25.9,
+M4 20.8, M6 15.6) and 64.2 vertical tracks per um of width (M3 27.8, M5
+20.8, M7 15.6).
+
+* T0's and T3's 128-bit bucket words cross T1 and T2 on M6, the one
+  horizontal signal layer free over a memory: 84 um of M6 holds 1,312
+  tracks, so the two words and T0's write word take under a fifth.
+* The return crossbar takes 4 x 128 bits in and gives 5 x 128 bits to the
+  compare registers. The words leave T1's and T2's pins on M4 along the
+  lowest 37 um of the channel, where 2,300 horizontal tracks cross it.
+  Vertically the channel's 12.1 um between halos hold 776 tracks, less a
+  strap pair's stacks, so the compare units must stand in the channel
+  beside the pins and not in the band below, where at most 640 bits would
+  have to turn down.
+* The probe crossbar sends each bank only its request (8 address bits,
+  enables and lane), about 12 wires a bank, up the channels to the address
+  pins at the north end of each pin edge.
+* Under the count columns the 10.3 um band holds 640 horizontal tracks for
+  the walkers' count reads and the 64-bit result word.
+
+Pins
+~~~~
+
+Each edge keeps release 1.4's pins in their order, on the same layers and
+with the same shapes (``make pin-places``, ``flow/pin_places.py``):
+
+* The 154 read pins keep their spacing (0.096 um, two M4 tracks, at least
+  14.8 um of edge) around the scaled centre of the west edge, 40.2 to
+  68.3 um, beside the read port at the foot of the west band.
+* The 66 result pins keep their spacing around the scaled centre of the
+  east edge, 33.2 to 40.0 um, in the band under P1.
+* The 70 ring pins stand over the west band (5.6 to 14.0 um), as in
+  release 1.4 over the ring node.
+* The 41 test, scan, clock and reset pins are scaled with the south edge,
+  with ``clk`` 0.4 um from its centre.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+We counted the bumps of the 50 um checkerboard that land on the M9 straps
+at every alignment, in 1 um steps and with both polarities
+(``flow/bumps.py --census`` on the floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD and VSS bumps
+     - release 1.4
+     - release 1.5
+   * - 3 and 3
+     - none
+     - 7.6%
+   * - 4 and 4
+     - 16.6%
+     - 46.4%
+   * - 4 and 5, 5 and 4
+     - none
+     - 6.4%
+   * - 5 and 5
+     - 9.4%
+     -
+   * - 6 and 6
+     - 47.4%
+     - 39.6%
+   * - 7 and 8, 8 and 7
+     - 26.6%
+     -
+
+So the worst alignment has three bumps a rail against four, and each bump
+feeds a third more current over a smaller area. The drop check takes the
+alignment with the fewest VDD bumps and the farthest point from them, its
+mirror and both with the nets swapped, so the grid is judged at three bumps
+a rail. The grid keeps release 1.4's design, whose worst case at four bumps
+was 2.65% at 1.25 times the peak (run 028). The first routed layout is
+judged at the worst alignment before the grid is changed.
+
 Size
 ----
 

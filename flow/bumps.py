@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--pads", metavar="DIR", help="write the pad strips of the worst alignments to DIR")
+    parser.add_argument("--census", action="store_true", help="count the bumps of each net at every alignment")
     args = parser.parse_args()
 
     by_net, width, span = straps(args.def_path, args.layer)
@@ -128,6 +129,24 @@ def main():
         if not by_net.get(name):
             raise SystemExit(f"bumps: no {args.layer} strap of {name} in {args.def_path}")
     x_span = (min(min(xs) for xs in by_net.values()), max(max(xs) for xs in by_net.values()))
+
+    # CENSUS
+    # Alignments in 1 um steps of the array over the block, with both polarities of the checkerboard.
+    if args.census:
+        counts = {}
+        for step_x in range(int(args.pitch)):
+            for step_y in range(int(args.pitch)):
+                for polarity in (0, 1):
+                    bumps = sites((step_x, step_y), args.pitch, polarity, x_span, span)
+                    key = (len(bumps[0]), len(bumps[1]))
+                    counts[key] = counts.get(key, 0) + 1
+        total = sum(counts.values())
+        print(f"# bumps over the {args.layer} straps from x {x_span[0]:.3f} to {x_span[1]:.3f} um and y {span[0]:.3f} "
+              f"to {span[1]:.3f} um, {total} alignments")
+        print(f"{args.power} {args.ground} alignments share")
+        for (power, ground), number in sorted(counts.items()):
+            print(f"{power} {ground} {number} {100.0 * number / total:.1f}%")
+        return
 
     # SIGN-OFF TABLE
     if not args.pads:
