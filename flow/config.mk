@@ -57,6 +57,9 @@ export STRAP_OFFSET = 1.0
 export GRID_STRAP_WIDTH = 1.4
 export GRID_STRAP_SPACING = 1.0
 export GRID_STRAP_PAIRS = 2
+# Centre of the first M9 strap at most this far (um) inside the core's west edge. At 4.5 um the cells
+# along the west edge had the worst drop at three bumps a rail.
+export GRID_WEST_MAX = 1.5
 export RAIL_STRAP_WIDTH = 0.14
 export RAIL_STRAP_SPACING = 0.67
 export RAIL_STRAP_PITCH = 1.62

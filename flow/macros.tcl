@@ -82,10 +82,12 @@ proc lay_row {pitch offset} {
         set neighbour [lindex $slots [expr {$index - 1}]]
         set channel_west [expr {$x - [dict get $channel_width $neighbour]}]
         if {[dict get $channels $neighbour] ne "none"} {
-            # The offset names the centre of the first strap.
+            # The offset names the centre of the first strap. The grid lays GRID_STRAP_PAIRS pairs in
+            # each pitch, so any of them may be the channel's pair.
+            set step [expr {$pitch / $::env(GRID_STRAP_PAIRS)}]
             set start [expr {$core_lx + $offset - $::env(STRAP_WIDTH) / 2.0}]
-            set pair [expr {floor(($x - 2 * $halo - $pair_width - $start) / $pitch)}]
-            set channel_west [expr {min($channel_west, $start + $pair * $pitch - 2 * $halo)}]
+            set pair [expr {floor(($x - 2 * $halo - $pair_width - $start) / $step)}]
+            set channel_west [expr {min($channel_west, $start + $pair * $step - 2 * $halo)}]
         }
         set east [expr {floor($channel_west / $site) * $site}]
     }
@@ -94,10 +96,13 @@ proc lay_row {pitch offset} {
 
 set strap_pitch $::env(STRAP_PITCH)
 set strap_offset $::env(STRAP_OFFSET)
+# The grid's first M9 strap must stand within GRID_WEST_MAX of the core's west edge, so that the rows
+# along it reach a strap of each net within a few microns.
 set best -1
 for {set step -6} {$step <= 6} {incr step} {
     set pitch [expr {$::env(STRAP_PITCH) + $step * 0.08}]
     for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $site}]} {
+        if {fmod($offset, $pitch / $::env(GRID_STRAP_PAIRS)) > $::env(GRID_WEST_MAX)} continue
         set west [dict get [lay_row $pitch $offset] T0]
         if {$west > $best + 1e-6} {
             set best $west
