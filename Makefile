@@ -20,7 +20,7 @@ RTL_FILES := rtl/kmc_pkg.sv $(filter-out rtl/kmc_pkg.sv,$(wildcard rtl/*.sv))
 endif
 MODES = func shift capture bist
 FLOORPLAN_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl pins.tcl pins.txt)
-PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl pins_release_1.2.txt parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,libraries.tcl lookup.tcl scan.tcl place.tcl scan_stitch.tcl pins.tcl pins.txt parasitics.tcl report.tcl picture.tcl timing_classes.tcl)
 CTS_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl cts.tcl clock_report.tcl timing_classes.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl global_route.tcl clock_report.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/,corners.tcl lookup.tcl parasitics.tcl timing_setup.tcl detail_route.tcl)
@@ -151,14 +151,15 @@ $(RELEASE_1_2_DEF):
 	    make --no-print-directory capture-eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
 	test -s $@
 
-# The signal pins of release 1.2, which the floorplan places as listed (PIN_PLACES).
+# The signal pins of release 1.2, which releases 1.3 and 1.4 keep and release 1.5 places anew (pin-places).
 pin-list: $(RELEASE_1_2_DEF) flow/pin_list.py
-	python3 flow/pin_list.py $(RELEASE_1_2_DEF) $(PIN_PLACES) --source "release 1.2's routed DEF (commit 4c5693e, make release-1.2)"
+	python3 flow/pin_list.py $(RELEASE_1_2_DEF) flow/pins_release_1.2.txt --source "release 1.2's routed DEF (commit 4c5693e, make release-1.2)"
 
 # The signal pins of release 1.4, which are those of release 1.2, on the outline of release 1.5. Each edge
-# keeps its pins in their order. The read and result pins keep their spacing around the scaled centre
-# of their edge, the ring pins stand over the west band, and the south pins are scaled with the edge.
-PIN_CENTRES = west=54.216 east=36.576 north=9.81
+# keeps its pins in their order and spacing. The read pins stand around the scaled centre of the west
+# edge, the result pins in the band under P1 (below the rows' ends at 40.15 um), and the ring pins over
+# the west band. The south pins are scaled with the edge.
+PIN_CENTRES = west=54.216 east=26.4 north=9.81
 pin-places: flow/pin_places.py flow/pins_release_1.2.txt
 	python3 flow/pin_places.py flow/pins_release_1.2.txt $(PIN_PLACES) --old-die 225.936 141.210 \
 	    --die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) $(addprefix --centre ,$(PIN_CENTRES)) \
@@ -173,9 +174,8 @@ release-1.2-check: $(RELEASE_1_2_DEF)
 	rm -f $(RELEASE_1_2)/final_changed.def
 
 # RELEASE 1.3
-# This release keeps release 1.3's layout, so its routed DEF is built again from release 1.3's commit in
-# a folder of its own, as for release 1.2, and must have the sum of run 027's DEF. The build folder's
-# DEF must have the same sum (release-1.3-check). A copy with one line changed must fail the comparison.
+# Release 1.3's routed DEF is built again from its commit in a folder of its own, as for release 1.2, and
+# must have the sum of run 027's DEF. A copy with one line changed must fail the comparison.
 RELEASE_1_3_COMMIT = 899b497ce953f1c5dd3561f3587ed7180d392752
 RELEASE_1_3 = build/release_1.3
 RELEASE_1_3_DEF = $(RELEASE_1_3)/source/build/kmc_engine/final.def
@@ -193,15 +193,47 @@ $(RELEASE_1_3_DEF):
 	    make --no-print-directory eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
 	test -s $@
 
-release-1.3-check: $(RELEASE_1_3_DEF) $(BUILD)/final.def
+release-1.3-check: $(RELEASE_1_3_DEF)
 	sha256sum --check --strict $(RELEASE_1_3_SUM)
-	sed 's|$(RELEASE_1_3_DEF)|$(BUILD)/final.def|' $(RELEASE_1_3_SUM) > $(RELEASE_1_3)/final_build.sha256
-	sha256sum --check --strict $(RELEASE_1_3)/final_build.sha256
 	sed '0,/^DESIGN /s//DESIGN changed_/' $(RELEASE_1_3_DEF) > $(RELEASE_1_3)/final_changed.def
 	! cmp -s $(RELEASE_1_3_DEF) $(RELEASE_1_3)/final_changed.def
 	sed 's|$(RELEASE_1_3_DEF)|$(RELEASE_1_3)/final_changed.def|' $(RELEASE_1_3_SUM) > $(RELEASE_1_3)/final_changed.sha256
 	! sha256sum --check --strict --status $(RELEASE_1_3)/final_changed.sha256
 	rm -f $(RELEASE_1_3)/final_changed.def
+
+# RELEASE 1.4
+# Release 1.4 stays buildable beside the area derivative: its routed DEF is built again from its commit in
+# a folder of its own, with none of this build's settings and at the thread count of its run, and must
+# have the sum of run 028's DEF (which is release 1.3's). A copy with one line changed must fail the
+# comparison. The pin order of this release is judged against that DEF (pin-order).
+RELEASE_1_4_COMMIT = fbb22c66fdc2875e8c3e1e246f844e196c628651
+RELEASE_1_4 = build/release_1.4
+RELEASE_1_4_DEF = $(RELEASE_1_4)/source/build/kmc_engine/final.def
+RELEASE_1_4_SUM = signoff/release_1.4.sha256
+
+.PHONY: release-1.4 release-1.4-check pin-order
+release-1.4: $(RELEASE_1_4_DEF)
+
+$(RELEASE_1_4_DEF):
+	rm -rf $(RELEASE_1_4)
+	mkdir -p $(RELEASE_1_4)/source
+	git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4)/source
+	cd $(RELEASE_1_4)/source && env -i PATH="$$PATH" HOME="$$HOME" LANG="$${LANG:-C.UTF-8}" TMPDIR=/tmp \
+	    FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	    make --no-print-directory eco THREADS=8 > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
+	test -s $@
+
+release-1.4-check: $(RELEASE_1_4_DEF)
+	sha256sum --check --strict $(RELEASE_1_4_SUM)
+	sed '0,/^DESIGN /s//DESIGN changed_/' $(RELEASE_1_4_DEF) > $(RELEASE_1_4)/final_changed.def
+	! cmp -s $(RELEASE_1_4_DEF) $(RELEASE_1_4)/final_changed.def
+	sed 's|$(RELEASE_1_4_DEF)|$(RELEASE_1_4)/final_changed.def|' $(RELEASE_1_4_SUM) > $(RELEASE_1_4)/final_changed.sha256
+	! sha256sum --check --strict --status $(RELEASE_1_4)/final_changed.sha256
+	rm -f $(RELEASE_1_4)/final_changed.def
+
+# The ports and the order of the pins on each edge equal release 1.4's (signoff/kmc_engine_pins.toml).
+pin-order: $(BUILD)/final.def $(RELEASE_1_4_DEF)
+	signoff run signoff/kmc_engine_pins.toml --only frozen --out $(BUILD)/signoff-pins
 
 # GDS AND PICTURE
 # The routed DEF is merged with the kit's cell layouts. The memories have no layout of their own and
@@ -311,12 +343,14 @@ views-check:
 
 # SIGN-OFF
 # The whole sign-off of the routed layout (signoff/kmc_engine.toml), followed by the project's own
-# scripts, the drop at 1.25 times the peak load and the drop-in check against release 1.2. Every step
+# scripts, among them the drop at 1.25 times the peak load, the rebuild of release 1.4 and the pin order
+# against it. The drop-in check and the rebuilds of releases 1.2 and 1.3 belong to release 1.4's
+# outline and are left out. Every step
 # runs whatever the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options such
 # as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
-    ir-check-peak release-1.2-check release-1.3-check dropin memory-gates timed-sim bench-gates mbist-proofs mutant-proofs
+    ir-check-peak release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs mutant-proofs
 
 .PHONY: check-constraints-final ir-check-peak dropin
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
@@ -330,7 +364,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 check-constraints-final: $(BUILD)/final.def
 	$(MAKE) --no-print-directory check-constraints CHECK_DB=$(BUILD)/eco.odb
 
-# The drop-in check: ports, pins, their order and the outline equal release 1.2's.
+# The drop-in check of releases 1.3 and 1.4: ports, pins, their order and the outline equal release 1.2's.
+# Release 1.5 has another outline and fails it.
 dropin: $(BUILD)/final.def $(RELEASE_1_2_DEF)
 	signoff run signoff/kmc_engine_dropin.toml --only frozen --out $(BUILD)/signoff-dropin
 
@@ -370,7 +405,8 @@ ir-peak-liberty: $(BUILD)/final.def bench-monitor
 	grep '^limit ' $(BUILD)/ir_peak_liberty/ir_drop.rpt
 
 # CHECKS
-# The check runs on the layout, which must pass, and on a copy with T0 turned the wrong way, which must fail.
+# The check runs on the layout, which must pass, on a copy with T0 turned the wrong way and on a copy in
+# release 1.4's outline, which must both fail.
 check-layout: $(BUILD)/place.odb
 	python3 flow/check_layout.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place.def \
 	    --chains $(BUILD)/scan_chains.txt --config flow/config.mk
@@ -379,6 +415,11 @@ check-layout: $(BUILD)/place.odb
 	! python3 flow/check_layout.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place_turned.def \
 	    --chains $(BUILD)/scan_chains.txt --config flow/config.mk > $(BUILD)/check_turned.log
 	grep '^FAIL  column T0 orientation' $(BUILD)/check_turned.log
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 225936 141210 ) ;/' $(BUILD)/place.def > $(BUILD)/place_wide.def
+	! cmp -s $(BUILD)/place.def $(BUILD)/place_wide.def
+	! python3 flow/check_layout.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/place_wide.def \
+	    --chains $(BUILD)/scan_chains.txt --config flow/config.mk > $(BUILD)/check_wide.log
+	grep '^FAIL  die area at placement' $(BUILD)/check_wide.log
 
 # Each mode's constraints are read on the placed design. An unconstrained endpoint, a register with no
 # clock or two, a loop or a constraint that matches nothing fails the target, except behind a clock gate

@@ -132,10 +132,38 @@ def check_floorplan(checks, floorplan, sizes, config):
     target = float(config["CORE_UTILIZATION"])
     utilization = 100 * used / core_area
     checks.expect(abs(utilization - target) <= 1.0, "utilization",
-                  "%.1f%% of the core for cells and memories at the floorplan, target %.0f%%" % (utilization, target))
+                  "%.1f%% of the core for cells and memories at the floorplan, target %.1f%%" % (utilization, target))
     aspect = (floorplan.die[2] - floorplan.die[0]) / (floorplan.die[3] - floorplan.die[1])
     goal = float(config["DIE_ASPECT"])
     checks.expect(abs(aspect / goal - 1) <= 0.005, "aspect ratio", "die %.3f:1 west to east, target %.2f:1" % (aspect, goal))
+
+
+# Site width and row height (um) of the kit's rows, which the outline must follow.
+SITE = (0.054, 0.27)
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def check_outline(checks, layout, config, stage):
+    # OUTLINE
+    # The die is the outline of the settings, within their area limit and on the site and row grid, and
+    # the rows fill the core of the settings.
+    die = layout.die
+    wanted = [float(value) for value in config["DIE_AREA"].split()]
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    checks.expect(max(abs(a - b) for a, b in zip(die, wanted)) < 1e-3, "outline at %s" % stage,
+                  "die (%.3f %.3f) (%.3f %.3f) um, settings (%.3f %.3f) (%.3f %.3f) um" % tuple(die + wanted))
+    limit = float(config["DIE_AREA_MAX"])
+    checks.expect(area <= limit, "die area at %s" % stage, "%.1f um2, at most %.0f um2" % (area, limit))
+    core = layout.core()
+    core_wanted = [float(value) for value in config["CORE_AREA"].split()]
+    checks.expect(max(abs(a - b) for a, b in zip(core, core_wanted)) < 1e-3, "core at %s" % stage,
+                  "rows span (%.3f %.3f) (%.3f %.3f) um, settings (%.3f %.3f) (%.3f %.3f) um" % tuple(list(core) + core_wanted))
+    grid = all(on_grid(die[i + 2] - die[i], SITE[i]) and on_grid(core[i] - die[i], SITE[i]) for i in (0, 1))
+    checks.expect(grid, "site grid at %s" % stage, "die %.0f sites by %.0f rows, core %.0f sites and %.0f rows in" % (
+        (die[2] - die[0]) / SITE[0], (die[3] - die[1]) / SITE[1], (core[0] - die[0]) / SITE[0], (core[1] - die[1]) / SITE[1]))
 
 
 SLVT_LIMIT_PCT = 32
@@ -374,8 +402,11 @@ def main():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     sizes = cell_sizes(platform)
     checks = Checks()
-    check_floorplan(checks, Layout(arguments.floorplan), sizes, config)
+    floorplan = Layout(arguments.floorplan)
+    check_floorplan(checks, floorplan, sizes, config)
+    check_outline(checks, floorplan, config, "the floorplan")
     placed = Layout(arguments.placed)
+    check_outline(checks, placed, config, "placement")
     check_placed(checks, placed, sizes, config)
     check_scan(checks, placed, arguments.chains, config)
     print("layout checks: %d met, %d missed" % (checks.passed, checks.failed))
