@@ -25,6 +25,12 @@ max = 0.909
 figure = "power_mw"
 max = 39.6
 
+# Release 1.5 is the area derivative: the same engine in a die of at most 26,000 um2, so that sixteen
+# engines take about 94,000 um2 less than release 1.4's.
+[[goal]]
+figure = "die_area_um2"
+max = 26000
+
 # SCAN
 # The gates' test enable is scan_en alone, so only scan_en is held and the equivalence checks compare
 # with scan_mode free.
