@@ -751,15 +751,18 @@ Macro field
 The macros stay in one row along the north edge of the core, in release
 1.4's order and orientations. The table and parent memories (84 um) leave a
 band of 39.0 um under them, and the count columns (four 28 um memories and
-three 0.27 um gaps, 112.8 um) leave 10.3 um. The count columns still fit,
-with 38 rows under them for the buses to the walkers and the result queue.
+three 0.27 um gaps, 112.8 um) leave 10.3 um, of which 34 rows lie clear of
+the halo.
 
 The macros take 6 x 16.72 + 2 x 8.36 = 117.0 um of the 199.6 um core
 width, which leaves 82.5 um for the west band and seven channels. Each
 channel with logic needs its logic's area at a density of 0.6 over the
 taller column beside it, and at least 8.5 um, which holds one pair of
-1.6 um M9 straps clear of the halos. The floorplan script then aligns the
-channels to the M9 pitch (10.16 um) and gives the rest to the west band:
+1.6 um M9 straps clear of the halos. The floorplan script aligns each
+channel to a pair of the grid, which lays two pairs in each M9 pitch, and
+gives the rest to the west band. It also keeps the grid's first strap
+within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
+10.32 um from 1.458 um:
 
 .. list-table::
    :header-rows: 1
@@ -773,12 +776,12 @@ channels to the M9 pitch (10.16 um) and gives the rest to the west band:
      - ring node, read port, extractor
      - about 640
      - 8.7 and a strap pair
-     - 15.30
+     - 17.89
    * - T0 to T1
      - T0 interface
      - 73
      - 8.53
-     - 13.30
+     - 9.09
    * - T1 to T2
      - T1 and T2 interfaces, return crossbar, compare
      - 715
@@ -788,7 +791,7 @@ channels to the M9 pitch (10.16 um) and gives the rest to the west band:
      - T3 interface
      - 73
      - 8.53
-     - 8.82
+     - 10.12
    * - T3 to CA
      - none (halos)
      -
@@ -808,13 +811,61 @@ channels to the M9 pitch (10.16 um) and gives the rest to the west band:
      - walkers
      - 246
      - 8.53
-     - 8.61
+     - 8.93
 
-Areas are those of the synthesized netlist before the scan swap. The band
-under the table memories (39 x 100 um) takes the probe crossbar and the lane
-windows (900 um2), the hit queues (295 um2), the hashes and the test logic.
-The band under the count columns and the parent memories takes the result
-queue (295 um2) beside the result pins.
+Areas are those of the synthesized netlist before the scan swap, which
+adds about 10%, and the widths count both halos. So a channel holds its
+own logic at about 0.6 only when all of it sits there, and the centre
+channel would be 81% full. It never is, because the placer spreads the
+units over the channel and the band below. On the placed layout of release
+1.5 no region is fuller than 56% (cell area over row area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um2)
+     - cells (um2)
+     - share
+   * - west band
+     - 2,070
+     - 822
+     - 39.7%
+   * - band under the macro row
+     - 6,944
+     - 3,211
+     - 46.2%
+   * - T0 to T1
+     - 590
+     - 304
+     - 51.5%
+   * - T1 to T2
+     - 1,027
+     - 471
+     - 45.9%
+   * - T2 to T3
+     - 677
+     - 354
+     - 52.3%
+   * - CA to CB
+     - 1,343
+     - 755
+     - 56.2%
+   * - P0 to P1
+     - 576
+     - 143
+     - 24.9%
+
+The band under the table memories (39 x 100 um) takes the probe crossbar
+and the lane windows (900 um2), the hit queues (295 um2), the hashes and the
+test logic. The band under the count columns and the parent memories takes
+the result queue (295 um2) beside the result pins.
+
+We also placed and routed a second floorplan, with T0 turned to face the
+west band, back to back with T1, and the channels sized with the scan
+swap's growth and both halos (run 029). It met timing with more margin but
+took 10% more wire and 300 more hold buffers than release 1.4, against the
+power goal's 1.8% of headroom, so the row keeps release 1.4's orientations.
 
 Channel tracks
 ~~~~~~~~~~~~~~
@@ -824,36 +875,48 @@ M4 20.8, M6 15.6) and 64.2 vertical tracks per um of width (M3 27.8, M5
 20.8, M7 15.6).
 
 * T0's and T3's 128-bit bucket words cross T1 and T2 on M6, the one
-  horizontal signal layer free over a memory: 84 um of M6 holds 1,312
-  tracks, so the two words and T0's write word take under a fifth.
+  horizontal signal layer free over a memory (the memories block M1 to M4
+  only): 84 um of M6 holds 1,312 tracks, and release 1.4 used 360 over T1
+  and 315 over T2.
 * The return crossbar takes 4 x 128 bits in and gives 5 x 128 bits to the
   compare registers. The words leave T1's and T2's pins on M4 along the
-  lowest 37 um of the channel, where 2,300 horizontal tracks cross it.
-  Vertically the channel's 12.1 um between halos hold 776 tracks, less a
-  strap pair's stacks, so the compare units must stand in the channel
-  beside the pins and not in the band below, where at most 640 bits would
-  have to turn down.
+  lowest 37 um of the centre channel, where 2,300 horizontal tracks cross
+  it. The channel's 12.1 um between halos hold 776 vertical tracks, less a
+  strap pair's stacks, and release 1.4 used 464 of them at the height of
+  the read pins. Most of the compare logic sits in the band below, as it
+  did in release 1.4, so the words turn down into the band within the
+  channel.
 * The probe crossbar sends each bank only its request (8 address bits,
   enables and lane), about 12 wires a bank, up the channels to the address
   pins at the north end of each pin edge.
-* Under the count columns the 10.3 um band holds 640 horizontal tracks for
-  the walkers' count reads and the 64-bit result word.
+* Under the count columns, 10.3 um of M4 and M6 give 374 horizontal tracks
+  (M2 adds more between the cell pins) for the walkers' count reads and the
+  64-bit result word, and release 1.4 used 148 of them under CA. M6 over
+  the count memories is free as well.
 
 Pins
 ~~~~
 
 Each edge keeps release 1.4's pins in their order, on the same layers and
-with the same shapes (``make pin-places``, ``flow/pin_places.py``):
+with the same shapes and spacing (``make pin-places``,
+``flow/pin_places.py``):
 
-* The 154 read pins keep their spacing (0.096 um, two M4 tracks, at least
-  14.8 um of edge) around the scaled centre of the west edge, 40.2 to
-  68.3 um, beside the read port at the foot of the west band.
-* The 66 result pins keep their spacing around the scaled centre of the
-  east edge, 33.2 to 40.0 um, in the band under P1.
+* The 154 read pins (at least 0.096 um apart, two M4 tracks) stand around
+  the scaled centre of the west edge, from 38.7 to 69.7 um, beside the read
+  port in the west band.
+* The 66 result pins stand from 12.9 to 39.9 um up the east edge, below the
+  ends of the rows beside P1 (40.15 um). P1 is flush with the core's east
+  edge, so a pin beside it would need about 10 um of M5 in the margin.
 * The 70 ring pins stand over the west band (5.6 to 14.0 um), as in
   release 1.4 over the ring node.
 * The 41 test, scan, clock and reset pins are scaled with the south edge,
-  with ``clk`` 0.4 um from its centre.
+  from 6.4 to 193.0 um, with ``clk`` 0.4 um from its centre.
+
+Two port paths are not registered beside their pins. ``rd_ready`` comes
+from the count banks' clear state through logic, and ``res_ready`` drives
+the result queue's clock gate enable. Both are about 200 um long in either
+release. They are timed as the classes "port rd_ready" and "input port to
+gate enable" at placement and on both sides of the repair after the tree.
 
 Bumps and grid
 ~~~~~~~~~~~~~~
@@ -870,30 +933,38 @@ at every alignment, in 1 um steps and with both polarities
      - release 1.5
    * - 3 and 3
      - none
-     - 7.6%
+     - 4.3%
    * - 4 and 4
      - 16.6%
-     - 46.4%
+     - 49.7%
    * - 4 and 5, 5 and 4
      - none
-     - 6.4%
+     - 3.6%
    * - 5 and 5
      - 9.4%
      -
    * - 6 and 6
      - 47.4%
-     - 39.6%
+     - 42.3%
    * - 7 and 8, 8 and 7
      - 26.6%
      -
 
 So the worst alignment has three bumps a rail against four, and each bump
-feeds a third more current over a smaller area. The drop check takes the
-alignment with the fewest VDD bumps and the farthest point from them, its
-mirror and both with the nets swapped, so the grid is judged at three bumps
-a rail. The grid keeps release 1.4's design, whose worst case at four bumps
-was 2.65% at 1.25 times the peak (run 028). The first routed layout is
-judged at the worst alignment before the grid is changed.
+feeds a third more current over a slightly larger area. A sheet model of
+both outlines put the worst drop 1.26 to 1.29 times release 1.4's, 3.3 to
+3.4%. The drop check takes the alignment with the fewest VDD bumps and the
+farthest point from them, its mirror, and both with the nets swapped, so it
+judges the grid at three bumps a rail.
+
+We solved the drop on the first placement of the new outline with release
+1.4's cell powers over the peak window (run 029): 2.85% at worst, at the
+cells west of the first M9 strap, which stood 4.5 um inside the core. The
+floorplan now keeps that strap within 1.5 um of the edge, as release 1.3's
+grid does, which also leaves three bumps a rail at fewer alignments (4.3%
+against 7.6%). M9 already carries two 1.4 um straps every 5.16 um, M8
+fills every rail gap over the cells and every rail stack is doubled, so no
+layer has metal to add, and the grid keeps release 1.4's design otherwise.
 
 Size
 ----
