@@ -569,6 +569,68 @@ which runs all twelve.
        exactly its two lines and requires both failing cases to fail.
      - ``make mutant-proofs``, in CI
      - Closed (run 028).
+   * - D1
+     - The specification asks for a starting utilization of 53%. The cells
+       after the scan swap (5,813.0 um2) and the macros (10,299.5 um2) fill
+       65.6% of the 24,572.8 um2 core, and a 53% start needs a core of
+       30,401 um2, release 1.4's outline.
+     - serious
+     - None in the design: the area derivative asks for the smaller
+       outline, and no cell can be cut. The layout check holds the outline's
+       own 65.5%, release 1.4 keeps 53.1%, and signoff/pending lists the
+       departure with its figure.
+     - ``make check-layout`` (utilization, outline, die area)
+     - Open, listed in signoff/pending.
+   * - D2
+     - At the worst alignment three bumps feed each rail, against four in
+       release 1.4, and a sheet model put the drop at 1.25 times the peak at
+       3.3 to 3.4%, over the 3% limit, with no metal left to add to M8 or
+       M9.
+     - serious
+     - Solved on the first placement with release 1.4's powers: 2.85% at
+       worst, at cells west of the first M9 strap. The floorplan keeps that
+       strap within 1.5 um of the core's west edge.
+     - ``make ir-check-peak`` at the worst alignments, on the routed layout
+     - STATUS_D2
+   * - D3
+     - The centre channel holds 816 um2 of logic after the scan swap in
+       12.06 um of rows between halos, 81% of its rows, and its compare
+       units alone exceed the rows beside the read pins. The plan sized it
+       before the swap and without the halos.
+     - minor
+     - The plan now counts the swap and the halos and states that the
+       placer spreads the units over the channel and the band. A second
+       floorplan with the channels sized so was placed and routed (run 029).
+     - Region densities on the placed layout (at most 56%), global route
+       overflow
+     - Closed (run 029).
+   * - D4
+     - ``rd_ready`` and ``res_ready`` are not registered beside their pins
+       (about 200 um of logic and wire), and eleven result pins stood beside
+       P1, which is flush with the east edge, about 10 um from the nearest
+       row.
+     - minor
+     - The result pins stand below 40.15 um, under the ends of the rows
+       beside P1. The plan names both port paths.
+     - Timing classes at placement and after the tree, sign-off slack
+     - STATUS_D4
+   * - D5
+     - ``make pin-list`` wrote release 1.2's pins over the pin list of the
+       new outline, and the placement stage still listed the old file among
+       its inputs.
+     - minor
+     - ``pin-list`` writes ``flow/pins_release_1.2.txt`` by name, and both
+       stages list ``flow/pins.txt``.
+     - ``make -n pin-list``; the floorplan log (331 ports placed)
+     - Closed.
+   * - D6
+     - The plan gave wrong pin spans, row counts and track counts under the
+       count columns, and the layout check printed the 65.5% target as 66%.
+     - minor
+     - Figures taken from ``flow/pins.txt`` and the floorplan DEF, and the
+       target printed to a tenth.
+     - Reading against ``flow/pins.txt``
+     - Closed.
 
 Rows T1 to T8 record the gaps of release 1.3's test collateral that
 release 1.4 closes, and row C5 was closed with them. Rows V1 to V4 come from
