@@ -8,7 +8,8 @@ import re
 
 
 def straps(def_path, layer):
-    """Centre x (um) of the upright straps of each supply net on the layer, their width and y span."""
+    """Centre x and width (um) of the upright straps and ring sides of each supply net on the layer,
+    and their y span."""
     shapes = []
     net = None
     units = 1000.0
@@ -27,24 +28,22 @@ def straps(def_path, layer):
             start = re.match(r"^\s*- (\S+)", line)
             if start:
                 net = start.group(1)
-            match = re.search(rf"\b{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            match = re.search(rf"\b{layer} (\d+) \+ SHAPE (?:STRIPE|RING) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
             if match and net:
                 size, x1, y1, x2, y2 = (int(value) / units for value in match.groups())
                 if x1 == x2:
                     shapes.append((net, x1, size, min(y1, y2), max(y1, y2)))
     if not shapes:
-        return {}, None, None
+        return {}, None
     span = (min(shape[3] for shape in shapes), max(shape[4] for shape in shapes))
 
     # A strap that stops short of the height of the core carries no pad.
     found = {}
-    width = None
     for net, x, size, low, high in shapes:
         if high - low < 0.9 * (span[1] - span[0]):
             continue
-        found.setdefault(net, set()).add(x)
-        width = size if width is None else min(width, size)
-    return {name: sorted(xs) for name, xs in found.items()}, width, span
+        found.setdefault(net, set()).add((x, size))
+    return {name: sorted(straps) for name, straps in found.items()}, span
 
 
 def die_width(def_path):
@@ -86,23 +85,24 @@ def farthest(bumps, x_span, y_span, steps=(46, 30)):
     return worst
 
 
-def pad_strips(bumps, strap_xs, width, span, pad):
-    """The part of every strap of the net that lies under each pad, as (x1, y1, x2, y2)."""
+def pad_strips(bumps, net_straps, span, pad):
+    """The part of every strap of the net that lies wholly under each pad, as (x1, y1, x2, y2)."""
     strips = []
     for bx, by in bumps:
-        under = [x for x in strap_xs if abs(x - bx) <= (pad - width) / 2]
+        under = [(x, size) for x, size in net_straps if abs(x - bx) <= (pad - size) / 2]
         if not under:
             raise SystemExit(f"bumps: no strap of its own net under the pad at ({bx:g}, {by:g})")
         low = max(span[0], by - pad / 2)
         high = min(span[1], by + pad / 2)
-        strips.extend((x - width / 2, low, x + width / 2, high) for x in under)
+        strips.extend((x - size / 2, low, x + size / 2, high) for x, size in under)
     return strips
 
 
-def feed_points(strips, width):
+def feed_points(strips):
     """Points one strap width apart along each strip, whose squares tile it."""
     points = []
     for x1, y1, x2, y2 in strips:
+        width = x2 - x1
         count = max(1, int((y2 - y1) / width))
         first = y1 + (y2 - y1 - count * width) / 2 + width / 2
         points.extend(((x1 + x2) / 2, first + step * width) for step in range(count))
@@ -123,12 +123,12 @@ def main():
     parser.add_argument("--census", action="store_true", help="count the bumps of each net at every alignment")
     args = parser.parse_args()
 
-    by_net, width, span = straps(args.def_path, args.layer)
+    by_net, span = straps(args.def_path, args.layer)
     nets = (args.power, args.ground)
     for name in nets:
         if not by_net.get(name):
             raise SystemExit(f"bumps: no {args.layer} strap of {name} in {args.def_path}")
-    x_span = (min(min(xs) for xs in by_net.values()), max(max(xs) for xs in by_net.values()))
+    x_span = (min(x for found in by_net.values() for x, _ in found), max(x for found in by_net.values() for x, _ in found))
 
     # CENSUS
     # Alignments in 1 um steps of the array over the block, with both polarities of the checkerboard.
@@ -156,7 +156,7 @@ def main():
         print(f"# {args.power} and {args.ground} in a checkerboard, fed at points one strap width apart on the "
               f"{args.layer} straps of their own net under each pad.")
         for index, net in enumerate(nets):
-            points = feed_points(pad_strips(bumps[index], by_net[net], width, span, args.pad), width)
+            points = feed_points(pad_strips(bumps[index], by_net[net], span, args.pad))
             rows = ", ".join(f'["{args.layer}", {px:.3f}, {py:.3f}]' for px, py in points)
             print(f"sources.{net} = [{rows}]")
         return
@@ -191,7 +191,7 @@ def main():
         for name, placed in alignments:
             counts = []
             for net_index, net in enumerate(nets):
-                strips = pad_strips(placed[net_index], by_net[net], width, span, args.pad)
+                strips = pad_strips(placed[net_index], by_net[net], span, args.pad)
                 with open(os.path.join(args.pads, f"{name}.{net}.pads"), "w") as pads:
                     for strip in strips:
                         pads.write(f"{args.layer} " + " ".join(f"{value:.3f}" for value in strip) + "\n")

@@ -44,8 +44,8 @@ export PIN_PLACES = flow/pins.txt
 # POWER GRID
 # M9 pairs of VSS and VDD, whose pitch and offset the floorplan moves to suit the channels. The floorplan
 # sizes the channels for pairs of STRAP_WIDTH straps. The grid lays GRID_STRAP_PAIRS pairs in each of
-# its pitches (5.08 um apart at 10.16 um in run 022), so that a rail meets a stack of its net twice as often. Straps
-# of 1.0 um and wider need 1.0 um to each other, and 1.4 um is the widest that then fills the pitch.
+# its pitches (5.16 um apart at 10.32 um in release 1.5), so that a rail meets a stack of its net twice as often.
+# Straps of 1.0 um and wider need 1.0 um to each other, so 1.54 um straps need pairs at least 5.08 um apart.
 # M8 pairs lie midway between rails, two pairs in every six rail gaps: offsets name strap centres, the
 # VSS straps sit between the fifth and sixth and between the third and fourth rails, and pitch and
 # centre spacing are whole numbers of rows. 0.14 um leaves the rails' stack pads on M8 their 40 nm
@@ -54,9 +54,14 @@ export STRAP_WIDTH = 1.6
 export STRAP_SPACING = 1.0
 export STRAP_PITCH = 10.08
 export STRAP_OFFSET = 1.0
-export GRID_STRAP_WIDTH = 1.4
+export GRID_STRAP_WIDTH = 1.54
 export GRID_STRAP_SPACING = 1.0
 export GRID_STRAP_PAIRS = 2
+# Ring of VDD and VSS in the 2.16 um die margin: 0.48 um wide (under the 0.5 um class of wide-metal
+# spacing), 0.2 um apart and 0.36 um outside the core, so at least 1.0 um from the nearest M9 strap.
+export RING_WIDTH = 0.48
+export RING_SPACING = 0.2
+export RING_OFFSET = 0.36
 # Centre of the first M9 strap at most this far (um) inside the core's west edge. At 4.5 um the cells
 # along the west edge had the worst drop at three bumps a rail.
 export GRID_WEST_MAX = 1.5

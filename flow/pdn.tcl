@@ -18,14 +18,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $::env(RAIL_STRAP_WIDTH) -spacing $::env(RAIL_STRAP_SPACING) \
-    -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET)
+    -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core -layer M8 -width $::env(RAIL_STRAP_WIDTH) -spacing $::env(RAIL_STRAP_SPACING) \
-    -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET_SECOND)
+    -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(RAIL_STRAP_OFFSET_SECOND) -extend_to_core_ring
 # The pairs start as far west as they fit, so that the cells along the west edge have a pair of their
 # own and not only the one that the floorplan's first pitch places.
 set grid_strap_pitch [expr {$strap_pitch / $::env(GRID_STRAP_PAIRS)}]
+if {$grid_strap_pitch < 2 * ($::env(GRID_STRAP_WIDTH) + $::env(GRID_STRAP_SPACING)) - 1e-6} {
+    error [format "pdn: M9 pairs %.2f um apart leave less than %.1f um between %.2f um straps" \
+        $grid_strap_pitch $::env(GRID_STRAP_SPACING) $::env(GRID_STRAP_WIDTH)]
+}
 add_pdn_stripe -grid core -layer M9 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_STRAP_SPACING) \
-    -pitch $grid_strap_pitch -offset [expr {fmod($strap_offset, $grid_strap_pitch)}]
+    -pitch $grid_strap_pitch -offset [expr {fmod($strap_offset, $grid_strap_pitch)}] -extend_to_core_ring
+
+# EDGE RING
+# The core is narrower than four bump pitches, so straps inside it alone leave alignments of the array
+# with only three bumps a rail on them. A ring of both nets in the die margin, on M8 and M9 and joined
+# to the straps of both layers, takes the grid to within a micron of the die's edges.
+add_pdn_ring -grid core -layers {M8 M9} -widths [list $::env(RING_WIDTH) $::env(RING_WIDTH)] \
+    -spacings [list $::env(RING_SPACING) $::env(RING_SPACING)] \
+    -core_offsets [list $::env(RING_OFFSET) $::env(RING_OFFSET)]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}
 # Wider arrays between the straps break the cut spacing of the top vias.
