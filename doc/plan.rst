@@ -950,8 +950,8 @@ at every alignment, in 1 um steps and with both polarities
      - 26.6%
      -
 
-So the worst alignment has three bumps a rail against four, and each bump
-feeds a third more current over a slightly larger area. A sheet model of
+So without more the worst alignment has three bumps a rail against four,
+and each bump feeds a third more current over a slightly larger area. A sheet model of
 both outlines put the worst drop 1.26 to 1.29 times release 1.4's, 3.3 to
 3.4%. The drop check takes the alignment with the fewest VDD bumps and the
 farthest point from them, its mirror, and both with the nets swapped, so it
@@ -961,10 +961,54 @@ We solved the drop on the first placement of the new outline with release
 1.4's cell powers over the peak window (run 029): 2.85% at worst, at the
 cells west of the first M9 strap, which stood 4.5 um inside the core. The
 floorplan now keeps that strap within 1.5 um of the edge, as release 1.3's
-grid does, which also leaves three bumps a rail at fewer alignments (4.3%
-against 7.6%). M9 already carries two 1.4 um straps every 5.16 um, M8
-fills every rail gap over the cells and every rail stack is doubled, so no
-layer has metal to add, and the grid keeps release 1.4's design otherwise.
+grid does. On the routed layout the check still failed at three bumps a
+rail, with 21.6 mV (3.42%) on VDD at a clock buffer in the south-west band,
+about 80 um from the nearest VDD bumps.
+
+M8 fills every rail gap over the cells and every rail stack is doubled, and
+M9 carries two straps every 5.16 um. The three-bump alignments come from
+the width: the core is
+199.6 um wide, under four bump pitches, so the first and last M9 straps
+stood 196.1 um apart and a column of bumps could fall beside them at both
+edges. A ring of VDD and VSS on M8 and M9 in the die margin (0.48 um sides,
+0.2 um apart, 0.36 um outside the core), joined to the straps of both layers,
+takes the outermost M9 to 0.88 and 203.02 um, 202.1 um apart. Every
+alignment then puts at least four bumps of each net on the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD and VSS bumps
+     - without the ring
+     - with the ring
+   * - 3 and 3
+     - 4.3%
+     - none
+   * - 4 and 4
+     - 49.7%
+     - 45.1%
+   * - 4 and 5, 5 and 4
+     - 3.6%
+     -
+   * - 5 and 5
+     -
+     - 2.9%
+   * - 6 and 6
+     - 42.3%
+     - 48.9%
+   * - 7 and 8, 8 and 7
+     -
+     - 3.1%
+
+The ring's sides carry only the current of the bumps over the margin, since
+their pads cover the core's first straps too. With the ring the worst case
+on the routed layout was 18.95 mV (3.01%), again in the south-west band,
+about 74 um from the nearest VDD bumps (run 029). The M9 straps were then
+widened from 1.4 to 1.54 um, the widest that keeps the 1.0 um spacing of
+wide metal at pairs 5.16 um apart, so each net has 30% of M9 in place of
+27%. On the routed layout with that grid and release 1.5's cell powers of
+the first routed build, the worst case at four bumps a rail was 17.34 mV
+(2.75%). The grid keeps release 1.4's design otherwise.
 
 Size
 ----
