@@ -17,7 +17,8 @@ Attempts
   channels with the scan swap's growth and both halos (not committed).
 * A2 is A1 with each channel aligned to any pair of the grid, which lays
   two pairs in each pitch, and the first strap kept within 1.5 um of the
-  core's west edge (commit 6e9ff51).
+  core's west edge (commit 6e9ff51). Its grid then got a ring in the die
+  margin and wider M9 straps (below).
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +108,48 @@ memories at 1.1 times their specified power), at 1.25 times:
 The placed DEF has no clock tree or hold buffers, so 2,187 of its cells took
 their master's mean power and the tree's power is short. The worst points
 lay west of the first M9 strap, at 4.5 um inside the core, which A2 moved to
-1.5 um. The check on the routed layout is in the whole sign-off's run.
+1.5 um.
+
+On A2's routed layout, with its own powers over the peak window (``make
+ir-check-peak``, 48.38 mW in all, 18.97 mW in the memories), the check
+failed at three bumps a rail:
+
+.. code-block:: text
+
+   worst            VDD       21.57     3.42  clkbuf_0_u_probe_path_u_probe_xbar__00051_ (29.9700, 19.1700)  FAIL
+   mirror           VDD       21.55     3.42  clkbuf_0_u_probe_path_u_probe_xbar__00051_ (29.9700, 19.1700)  FAIL
+
+The drop map showed 3 to 4 mV under the nearest VDD bump at (100, 52) and
+a steady rise over 80 um of M8 and M9 to 20 to 22 mV in the south-west
+band, so the mesh and not the rails or stacks set it. M8 already fills
+every rail gap over the cells, with 0.14 um between rails, so M8 had no room.
+The three-bump alignments arise because the M9 straps spanned 196.1 um, less
+than four bump pitches, so a column of bumps could fall outside them at both
+edges. Two changes followed, each solved again on the routed layout with
+A2's peak powers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - fewest bumps a rail
+     - worst case
+   * - A2 as routed
+     - 3
+     - 21.57 mV, 3.42% (worst, VDD)
+   * - ring of both nets on M8 and M9 in the die margin, joined to the
+       straps (M9 from 0.94 to 202.96 um)
+     - 4
+     - 18.95 mV, 3.01% (mirror_swapped, VDD)
+   * - that, with the M9 straps 1.54 um wide in place of 1.4, and the ring
+       0.36 um outside the core
+     - 4
+     - 17.34 mV, 2.75% (worst_swapped, VDD)
+
+Timing moved with the grid, since the wider straps take other via places:
+after the ECO stage setup +26.4 ps and hold +12.7 ps, against +32.8 and
++12.8 ps. Both routes were free of violations. The release is built from the
+last grid (commit aea71b8).
 
 What went unchecked
 -------------------

@@ -34,3 +34,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 026-whole-sign-off,eco,44.9,0.0,13.1,3,0,16742
 027-release-1.3-sign-off,eco,44.9,0.0,13.1,2,0,16742
 028-release-1.4-test-collateral,eco,44.9,0.0,13.1,2,0,16742
+029-area-derivative-a1,eco,31.3,0.0,12.5,4,2,not read
+029-area-derivative-b,eco,40.4,0.0,12.7,0,312,not read
+029-area-derivative-a2,eco,32.8,0.0,12.8,15,0,not read
+029-area-derivative-a2-ring-wide-straps,eco,26.4,0.0,12.7,15,0,not read
