@@ -37,4 +37,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029-area-derivative-a1,eco,31.3,0.0,12.5,4,2,not read
 029-area-derivative-b,eco,40.4,0.0,12.7,0,312,not read
 029-area-derivative-a2,eco,32.8,0.0,12.8,15,0,not read
-029-area-derivative-a2-ring-wide-straps,eco,26.4,0.0,12.7,15,0,not read
+029-area-derivative-a2-ring-wide-straps,eco,26.4,0.0,12.7,14,0,not read
