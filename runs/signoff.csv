@@ -8,19 +8,19 @@ kmc_engine,bench_peak_walk_share,52
 kmc_engine,bench_steady_from_ns,84510
 kmc_engine,bench_steady_to_ns,87979
 kmc_engine,bench_walkbank_cycles_per_read,49
-kmc_engine,cell_area_um2,6442.7
-kmc_engine,core_area_um2,30337
-kmc_engine,die_area_um2,31904.4
-kmc_engine,excepted_endpoints,3268
+kmc_engine,cell_area_um2,6415.87
+kmc_engine,core_area_um2,24572.8
+kmc_engine,die_area_um2,25985.5
+kmc_engine,excepted_endpoints,3256
 kmc_engine,exceptions,21
-kmc_engine,hold_slack_ns,0.013054
+kmc_engine,hold_slack_ns,0.012252
 kmc_engine,max_delays_ns,10.909
 kmc_engine,period_ns,0.909
-kmc_engine,power_mw,38.8935
-kmc_engine,setup_slack_ns,0.044856
+kmc_engine,power_mw,37.9863
+kmc_engine,setup_slack_ns,0.034704
 kmc_engine,synth_cells,36488
-kmc_engine,timed_endpoints,77809
-kmc_engine,wire_length_um,339450
+kmc_engine,timed_endpoints,77814
+kmc_engine,wire_length_um,353487
 kmc_engine_eco,bench_bist_cycles,2561
 kmc_engine_eco,bench_cycles_per_read,43
 kmc_engine_eco,bench_peak_from_ns,100930
