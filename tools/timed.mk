@@ -2,6 +2,9 @@
 # The routed netlist with the sign-off's extracted delays, SS with its max delays against setup and FF
 # with its min delays against hold. Each corner's SDF is scaled by the derates of the constraints, so
 # cells and wires are as slow or fast as in the sign-off's timing. Clock uncertainty has no counterpart.
+# The synchronizers' first stages (SYNC_FIRST_STAGE) lose the checks on their D input, which samples
+# another clock: on release 1.5's layout an edge of tck or ring_clk fell inside such a window and the
+# flop went unknown in the simulator, where the second stage would have given it a cycle to settle.
 # The short periods lie under the sign-off's worst SS path, and the runs there must fail.
 TIMED = $(CHECKS)/timed
 TIMED_NETLIST ?= $(BUILD)/final.v
@@ -52,7 +55,8 @@ $(TIMED)/sdf/%.sdf: $(TIMED)/final.v $(TIMED_SPEF_DIR)/%.spef flow/sdf.tcl flow/
 	    || { tail -n 5 $(TIMED)/sdf/$*.log; exit 1; }
 	if grep -n -E '^(Warning|Error)' $(TIMED)/sdf/$*.log; then exit 1; fi
 	grep -E '^(sdf:|worst slack)' $(TIMED)/sdf/$*.log
-	python3 flow/sdf_derate.py constraints/kmc_engine_clocks.sdc $(TIMED)/sdf/$*_sta.sdf $@.new
+	python3 flow/sdf_derate.py constraints/kmc_engine_clocks.sdc $(TIMED)/sdf/$*_sta.sdf $@.new \
+	    --async-data $(foreach pattern,$(SYNC_FIRST_STAGE),'$(pattern)')
 	awk '$$1 == "(INTERCONNECT" && $$3 !~ /\// {ports++} {empty += gsub(/\(\)/, "")} \
 	    END {print "ports", ports + 0; print "empty", empty + 0}' $@.new > $(TIMED)/sdf/$*.counts
 	rm $(TIMED)/sdf/$*_sta.sdf
