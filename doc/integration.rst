@@ -9,15 +9,17 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the final layout of release 1.3 and from the hand-off
-views written from it, and the whole sign-off of run 027 checked it. Release
-1.3 runs ``clk`` at 909 ps (1.1 GHz). It is a new layout from the same RTL as
-release 1.2, in which release 1.2's capture change now stands, and it keeps
-release 1.2's ports, pins, pin order and outline, so it drops into the same
-place on the chip. Inside the outline the cells, clock tree and grid are new.
-The layout has the memory clock gates, the register clock gates that
-synthesis infers, and a grid of M9 pairs every 5.08 um with M8 straps in
-every rail gap over the cells.
+The figures come from the final layout of release 1.5 and from the hand-off
+views written from it, and the whole sign-off of run 030 checked it. Release
+1.5 runs ``clk`` at 909 ps (1.1 GHz), the speed grade of a block specified
+at 1.0 GHz. It is the area derivative of release 1.4, with the same RTL,
+constraints and synthesized netlist in a die of 203.904 x 127.44 um in place
+of the 225.936 x 141.210 um of releases 1.3 and 1.4. The outline, the pin
+places and the abstract change, so release 1.5 does not drop into release
+1.4's place on the chip. The cells, clock tree and grid are new. The layout
+has the memory clock gates, the register clock gates that synthesis infers,
+and a grid of M9 pairs every 5.16 um with M8 straps in every rail gap over
+the cells, closed by a ring of VDD and VSS in the die margin.
 
 Views
 -----
@@ -25,7 +27,7 @@ Views
 ``make views`` writes the hand-off views of the final layout into
 ``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
 back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
-027.
+030.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +42,8 @@ back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
        (``fakeram_256x128``, ``fakeregfile_64x64``)
    * - LEF
      - ``kmc_engine.lef``
-     - abstract: signal pins on the edges, VDD and VSS as M9 straps,
-       obstructions
+     - abstract: signal pins on the edges, VDD and VSS as M9 straps and
+       ring sides, obstructions
    * - Liberty
      - ``kmc_engine_slow.lib``, ``kmc_engine_fast.lib``
      - timing models for SS 0.63 V 100 C and FF 0.77 V 0 C, functional
@@ -62,18 +64,27 @@ back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
      - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. It has 43,834 instances, 14 of them memories. The
-SDC files name objects of that netlist only and source nothing.
+memory views of the kit. In run 030 it has 44,099 instances, 14 of them
+memories. The SDC files name objects of that netlist only and source
+nothing.
 
 Outline and pins
 ----------------
 
-The block is 225.936 x 141.210 um (31,904.4 um2) with its origin at the
-lower left corner, and the core sits 2.16 um inside the outline. Signal pins
-are 0.024 x 0.084 um shapes that touch the outline, on M4 on the west and
-east edges and on M5 on the south and north edges. Positions below are pin
-centres along the edge, taken from the final DEF of run 027. They equal
-release 1.2's pin for pin (``make dropin``, run 027).
+Release 1.5 is not a drop-in for release 1.4. The outline, the pin places
+and the abstract all change, so the chip must place the copies and route to
+their pins again from release 1.5's views. The ports and the order of the
+pins on each edge stay those of release 1.4. ``make pin-order`` checks them
+with the sign-off's frozen check against release 1.4's routed DEF, and it
+passed in run 030 (ports and pin order, no change).
+
+The block is 203.904 x 127.44 um (25,985.5 um2, 1.6:1) with its origin at
+the lower left corner, against 225.936 x 141.210 um (31,904.4 um2) for
+releases 1.3 and 1.4. The core sits 2.16 um inside the outline, from
+(2.16, 2.16) to (201.744, 125.28) um. Signal pins are 0.024 x 0.084 um
+shapes that touch the outline, on M4 on the west and east edges and on M5 on
+the south and north edges, as in release 1.4. Positions below are pin
+centres along the edge, taken from the final DEF of run 030.
 
 .. list-table::
    :header-rows: 1
@@ -88,47 +99,55 @@ release 1.2's pin for pin (``make dropin``, run 027).
        ``rd_valid``, ``rd_last``, ``rd_ready``
      - M4
      - 154
-     - y 44.556 to 75.564
+     - y 38.700 to 69.708
    * - east
      - ``res_data[63:0]``, ``res_valid``, ``res_ready``
      - M4
      - 66
-     - y 26.988 to 53.964
+     - y 12.924 to 39.900
    * - north
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
      - M5
      - 70
-     - x 31.116 to 39.468
+     - x 5.628 to 13.980
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``
      - M5
      - 34
-     - x 7.116 to 213.900
+     - x 6.444 to 193.020
    * - south
      - ``tck``, ``trst_n``, ``tdi``, ``tms``, ``tdo``
      - M5
      - 5
-     - x 95.628 to 123.372
+     - x 86.316 to 111.324
    * - south
      - ``clk``, ``rst_n``
      - M5
      - 2
-     - x 113.388 and 114.060
+     - x 102.348 and 102.924
 
 The ring's input and output pins both stand at the west end of the north
 edge, so neighbouring copies chain along their north edges.
 
 The abstract covers M1 to M8 whole, because the block's signals use M1 to M7
-and its supply straps M8, so chip wiring goes around the block. On M9 it
-shows 43 VDD and 44 VSS straps, 1.4 um wide and running the core's height
-(y = 2.12 to 139.09 um). The straps stand in VDD and VSS pairs every
-5.08 um, with VSS straps centred at x = 3.344 + 5.08k um (k = 0 to 43) and
-VDD straps at x = 5.744 + 5.08k um (k = 0 to 42). Release 1.3 added the pair
-along the west edge, so the straps moved from release 1.2's places and the
-chip must use the abstract of release 1.3. The spaces between the straps
-(1.0 and 1.28 um) are covered by one M9 obstruction from x = 2.64 to
-222.48 um, so nothing of the chip may be routed over the block on M9 either.
-A 16 um pad covers two or three straps of its own net and reaches three or
+and its supply straps and ring M8, so chip wiring goes around the block. On
+M9 it shows 40 VDD and 41 VSS pin shapes. Of these, 38 VDD and 39 VSS are
+straps 1.54 um wide that run from y = 0.64 to 126.80 um, over the core and
+into the margin. The straps stand in VSS and VDD pairs every 5.16 um, with
+VSS straps centred at x = 3.618 + 5.16k um (k = 0 to 38) and VDD straps at
+x = 6.158 + 5.16k um (k = 0 to 37). The other two shapes of each net are
+the west and east sides of the ring, 0.48 um wide. VDD stands outside, at
+x = 0.88 and 203.024 um (y = 0.64 to 126.80 um), and VSS inside it, at
+x = 1.56 and 202.344 um (y = 1.32 to 126.12 um). Every strap moved with the
+outline, so the chip must use the abstract of release 1.5.
+
+M9 obstructions cover these shapes and the spaces between them (1.0 and
+1.08 um between straps, 0.2 um between the ring's sides) from x = 0.64 to
+200.468 um and from 202.104 to 203.264 um. They leave open the 1.636 um
+between the last VSS strap and the east VSS side of the ring
+(x = 200.468 to 202.104 um), which hold no M9 of the block. Apart from that
+column, nothing of the chip may be routed over the block on M9 either. A
+16 um pad covers two or three straps of its own net and reaches three or
 four of the other, so the bump's via stack must connect only to the straps
 of its own net under the pad.
 
@@ -186,13 +205,13 @@ without hold.
      - 909 ps
      - scan capture at core speed
 
-At the sign-off of the final layout (run 027) the clock tree has 228 ps of
-insertion delay to the registers of ``clk`` at SS, 14.5 ps of skew and
-31.5 ps of clock slew at TT. ``ring_clk`` and ``tck`` arrive at 185 ps and
-132 ps at SS. The memories are clocked ahead of the registers on purpose, by
+At the sign-off of the final layout (run 030) the clock tree has 207 ps of
+insertion delay to the registers of ``clk`` at SS, 19.6 ps of skew at SS and
+38.4 ps of clock slew at TT. ``ring_clk`` and ``tck`` arrive at 174 ps and
+112 ps at SS. The memories are clocked ahead of the registers on purpose, by
 about their hold time. Their clock pins, behind the memory clock gates,
-arrive 43.6 to 53.3 ps before the registers' mean at SS and 25.7 to 35.3 ps
-before it at FF (the ECO stage's clock report of run 027).
+arrive 42.2 to 55.2 ps before the registers' mean at SS and 20.7 to 34.2 ps
+before it at FF (the ECO stage's clock report of run 030).
 
 The timing models carry the insertion delay of each clock, so a chip tree
 balanced to the models meets the block's own.
@@ -257,8 +276,8 @@ between the copies.
 The read and result ports keep the specification's absolute delays outside
 the block (400 and 450 ps), so at 909 ps they leave 479 and 429 ps inside it,
 91 ps less than at 1.0 GHz. The final layout meets the budgets in every mode
-and corner. The sign-off of run 027 reads a worst setup slack of 44.9 ps
-(func, capture and bist at SS) and a worst hold slack of 13.1 ps (FF).
+and corner. The sign-off of run 030 reads a worst setup slack of 34.7 ps
+(func, capture and bist at SS) and a worst hold slack of 12.3 ps (FF).
 The tightest port is the input ``res_ready``, with 53.3 ps of setup slack at
 SS in func, read from the hand-off views in run 027.
 
@@ -370,8 +389,8 @@ each gate follows its functional enable, so a capture pulse is one cycle of
 operation at every register. The chip must take these steps:
 
 * Generate the scan patterns from the netlist and chain order file of
-  release 1.3. Its cells, chains and chain order are new, so patterns of
-  release 1.2 do not apply.
+  release 1.5. Its cells, chains and chain order are new, so patterns of
+  release 1.4 do not apply.
 * Launch off capture only. ``scan_en`` changes only while ``clk`` and
   ``ring_clk`` are held low, and at least 5 ns (the shift budget) ahead of
   the next rising edge, when it falls for capture and when it rises again
@@ -401,13 +420,13 @@ alone.
      - value
      - source
    * - workload power of one copy at TT, 1.1 GHz
-     - 38.9 mW
-     - sign-off of run 027
+     - 38.0 mW
+     - sign-off of run 030
    * - of it in the fourteen memories
      - 22.5 mW
-     - sign-off of run 027
+     - sign-off of run 030
    * - of it in the standard cells
-     - 16.4 mW
+     - 15.5 mW
      - the two lines above
    * - 256 x 128 memory, Liberty, clocked every cycle
      - 3.09 mW
@@ -428,7 +447,7 @@ port's enable opens, so a memory draws clock power only on the cycles that
 access it, and the Liberty figures above are the most it can draw. At the
 workload's activity the fourteen memories draw 22.5 mW by the Liberty view,
 against 15.2 mW at the specified figures scaled to 1.1 GHz
-(6 x 1.65 + 8 x 0.66 mW). Sixteen copies draw 622 mW at TT on this workload.
+(6 x 1.65 + 8 x 0.66 mW). Sixteen copies draw 608 mW at TT on this workload.
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the memories' figures rest on their typical view alone.
 
@@ -441,12 +460,24 @@ Supply grid and IR drop
 -----------------------
 
 The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
-vertically every 5.08 um and on M8 horizontally, so that the sixteen copies
+vertically every 5.16 um and on M8 horizontally, so that the sixteen copies
 can sit anywhere under the 50 um bump array. Each bump must land on M9
-straps of its own net. Over the cells M8 has a strap in every rail gap,
-three VDD and three VSS in every six gaps, and each rail has two via stacks to each M9 strap
-of its net wherever the rail reaches past the second one. Over the memories
-M8 keeps two pairs in every six rail gaps.
+straps of its own net. The M9 straps are 1.54 um wide, and the first (VSS)
+is centred 1.458 um inside the core's west edge. Over the cells M8 has a
+strap in every rail gap, three VDD and three VSS in every six gaps, and each
+rail has two via stacks to each M9 strap of its net wherever the rail
+reaches past the second one. Over the memories M8 keeps two pairs in every
+six rail gaps.
+
+A ring of VDD and VSS closes the grid in the 2.16 um die margin. Its sides
+are 0.48 um wide and 0.2 um apart, with VSS inside, 0.36 um outside the
+core. The sides run on M9 along the west and east edges and on M8 along the
+south and north edges, and they are joined to the straps of both layers.
+The ring takes the outermost M9 to x = 0.88 and 203.024 um, 202.1 um apart
+and more than four bump pitches, so every alignment of the bump array puts
+at least four bumps of each net on the grid. Without the ring the outermost
+straps stood 196.1 um apart, and some alignments had only three
+(kmc_engine plan, section Bumps and grid).
 
 The limit is 3% of 0.63 V (18.9 mV) per rail, counted from the M9 straps
 under the bumps to the cells, at 1.25 times the peak power, with the memories
@@ -457,22 +488,22 @@ package and any chip grid above the straps come on top.
 We assume the bump array as the sign-off reads it: bumps at a 50 um pitch
 through (25, 25) um of the block, with a VDD bump there, 16 um pads and VDD
 and VSS in a checkerboard. The sign-off feeds the grid where these pads
-cover straps of their own net. The column of bumps at x = 225 um stands east
-of the last strap and is not counted, which errs on the safe side. The
-project's checks also take the worst alignment found for a copy (a VSS bump
-at (22, 2) um, with only 4 bumps of each net over the straps), its mirror
-image, and both with the nets swapped.
+cover straps of their own net. In release 1.5's outline all four columns of
+that array (x = 25, 75, 125 and 175 um) stand over the straps, with six
+bumps of each net. The project's checks also take the worst alignment found
+for a copy of release 1.5 (a VSS bump at (0, 27) um, with only 4 bumps of
+each net over the grid), its mirror image, and both with the nets swapped.
 
 ``make ir-check`` loads the cells at 1.25 times their power in the
 sign-off's power report and the memories at 1.25 times their specified power
-at 1.0 GHz, 37.71 mW in all, 17.25 mW of it in the memories. ``make
-ir-check-peak`` takes the peak window of the workload run (from 100,400 to
-107,017 ns, four hitting probes in 89% of its cycles) from the sign-off's
-power check of that window. In that window the walkers climb in 52% of the
-cycles, so the walkers' own 1,223 cells are scaled to both walkers busy in
-every cycle (0.93 to 1.78 mW). The memories take their specified power
-scaled to 1.1 GHz. The whole load, times 1.25, is 48.17 mW, 18.97 mW of it
-in the memories.
+at 1.0 GHz. In run 030 that is 36.58 mW in all, 17.25 mW of it in the
+memories. ``make ir-check-peak`` takes the peak window of the workload run
+(from 100,400 to 107,017 ns, four hitting probes in 89% of its cycles) from
+the sign-off's power check of that window. In that window the walkers climb
+in 52% of the cycles, so the walkers' own 1,187 cells are scaled to both
+walkers busy in every cycle (0.87 to 1.68 mW). The memories take their
+specified power scaled to 1.1 GHz. The whole load, times 1.25, is 46.75 mW
+in run 030, 18.97 mW of it in the memories.
 
 .. list-table::
    :header-rows: 1
@@ -482,38 +513,39 @@ in the memories.
      - VSS
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
-     - 1.89% (13.2 mV)
-     - 2.51% (17.6 mV)
-     - run 027
+     - 2.03% (14.2 mV)
+     - 2.08% (14.5 mV)
+     - run 030
    * - ``make ir-check``, sign-off's alignment
-     - 1.80% (11.33 mV)
-     - 1.50% (9.45 mV)
-     - run 027
+     - 2.09% (13.15 mV)
+     - 1.42% (8.97 mV)
+     - run 030
    * - ``make ir-check``, worst of ten cases
-     - 2.13% (13.43 mV), worst alignment with nets swapped
-     - 2.07% (13.06 mV), worst alignment
-     - run 027
+     - 2.54% (15.97 mV), worst alignment with nets swapped
+     - 2.05% (12.90 mV), worst alignment
+     - run 030
    * - ``make ir-check-peak``, sign-off's alignment
-     - 2.29% (14.41 mV)
-     - 1.69% (10.67 mV)
-     - run 027
+     - 2.17% (13.68 mV)
+     - 1.60% (10.10 mV)
+     - run 030
    * - ``make ir-check-peak``, worst of ten cases
-     - 2.65% (16.70 mV), worst alignment with nets swapped
-     - 2.42% (15.23 mV), worst alignment
-     - run 027
+     - 2.76% (17.38 mV), worst alignment with nets swapped
+     - 2.54% (16.01 mV), worst alignment
+     - run 030
 
 Every case of both checks is under 3%, so the block meets the limit at every
-alignment the checks take, with 2.2 mV to spare at the peak. The worst point
-at the peak is a cell of walker 0's table logic at the north edge
-(200.07, 137.97) um. The sign-off reads its worst drop, on VSS, at a count
-memory (``u_count_path.g_bank[0].u_bank.g_side[0].u_table.u_macro``).
+alignment the checks take, with 1.5 mV to spare at the peak. The worst point
+at the peak lies in the south-west of the core, at (13.77, 25.65) um on VDD.
+The sign-off reads its worst drop, on VSS, at a count memory
+(``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro``).
 
 The specification's limit takes the memories at their specified estimates.
 Their Liberty view draws about three times as much: 43.3 mW for the fourteen
 over the peak window at 1.1 GHz, against 15.2 mW specified. As information
 for the chip's own grid, ``make ir-peak-liberty`` repeats the peak check
-with the memories at their Liberty power over that window (83.31 mW in all,
-54.12 mW of it in the memories):
+with the memories at their Liberty power over that window. It has not been
+run on release 1.5, and the figures below are those of release 1.4's layout
+(83.31 mW in all, 54.12 mW of it in the memories):
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +568,8 @@ At that load every case is over 3%, and the worst points are count memories
 (149.13, 124.94) um on VSS). With both ports clocked in every cycle such a
 memory draws 6.05 mW by its Liberty view, about nine times the specified
 0.66 mW. If the chip's memories draw what their Liberty view
-says, the block's grid does not meet 3% at the peak, and the chip should
-budget for up to 60 mV inside the block.
+says, release 1.4's grid does not meet 3% at the peak, and the chip should
+budget for up to 60 mV inside a copy of release 1.4.
 
 Limits of the views
 -------------------
@@ -570,15 +602,17 @@ Not run
 
 * The timing models were not compared arc by arc with flat timing, and no
   chip top was routed with the abstract.
-* The sign-off's DRC ran on 69 of the 345 windows it draws over the block.
-  ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
-  cells' pins and extracted no device. The kit has no antenna rules.
+* The sign-off's DRC ran on 55 of the 273 windows it draws over the block
+  (run 030). ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
+  to the cells' pins and extracted no device. The kit has no antenna rules.
 * The drop was analysed statically. No dynamic drop was computed.
+* The drop with the memories at their Liberty power
+  (``make ir-peak-liberty``) was not repeated on release 1.5.
 * No scan pattern was generated or simulated from the chain order file, and
   no SDF simulation of shift and capture was run. Capture timing rests on
   the sign-off's static timing.
 
-The whole sign-off of release 1.3 in run 027 passed all 28 checks that apply
-to the block (SIGNOFF PASS), and the release run on the same build passed
-all 29 bars. The drop-in check against release 1.2 passed on its own
-configuration. The mutant count stands at 26 of 30 mutants caught.
+The whole sign-off of release 1.5 in run 030 passed all 28 checks that apply
+to the block (SIGNOFF PASS). The pin-order check against release 1.4, whose
+routed DEF was built again from its commit with the recorded sum, passed on
+its own configuration. The mutant count stands at 26 of 30 mutants caught.
