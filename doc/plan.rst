@@ -361,6 +361,10 @@ free, so the paths through it are timed and get hold repair.
 Floorplan
 ---------
 
+This section gives the floorplan of releases 1.0 to 1.4. Release 1.5 keeps
+its macro row and topology in a smaller outline, whose sizes are derived in
+section Area derivative.
+
 Data flows west to east. The drawing is not to scale. ``>`` or ``<`` marks
 the edge that carries a macro's pins, and the narrow columns marked T0 and
 T3 hold those banks' interfaces.
