@@ -38,3 +38,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029-area-derivative-b,eco,40.4,0.0,12.7,0,312,not read
 029-area-derivative-a2,eco,32.8,0.0,12.8,15,0,not read
 029-area-derivative-a2-ring-wide-straps,eco,26.4,0.0,12.7,14,0,not read
+030-release-1.5-sign-off,eco,34.7,0.0,12.3,14,0,16715
+031-release-1.5-sign-off-timed-fix,eco,34.7,0.0,12.3,14,0,16715
