@@ -4,9 +4,13 @@ kmc_engine test descriptions
 Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
 kmc_engine interface, sections Test access port, Scan and Resets. The figures
-below come from the RTL, from that specification and from the final layout,
-which the whole sign-off of run 027 checked and from which the hand-off views
-were written.
+below come from the RTL, from that specification and from the final layout of
+release 1.5, which the whole sign-off of run 030 checked and from which the
+hand-off views were written. Release 1.5 has release 1.4's RTL, constraints and
+synthesized netlist, placed and routed anew in a smaller die (kmc_engine plan,
+section Area derivative). Its chains, their order, the lockup latches and every
+figure taken from the routed netlist are therefore new, and the counts of
+cells, gates and chains below are those of run 030.
 
 Test access port
 ----------------
@@ -147,7 +151,7 @@ read over the TAP:
    cycles. The test has ended when bit 0 is set and bit 1 is clear.
 
 The bench measures 2,561 core cycles from the first operation to the last
-compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 027),
+compare (MBIST_STATUS bits 31:16, the sign-off's bench figure of run 030),
 against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
@@ -254,7 +258,8 @@ of one of them is not observed by scan: stuck at 0 its memory fails the
 self-test, and stuck at 1 it only draws the memory's idle clock power.
 Patterns must be generated from the netlist and chain order of the release
 that is taped out. Those made for release 1.1 expect every gated register to
-load in capture, and release 1.3 has new cells and chains.
+load in capture. Release 1.5 has new cells and chains, so patterns made for
+release 1.3 or 1.4 do not fit it either.
 
 A pattern launches off capture. Shift and capture must follow these rules:
 
@@ -276,7 +281,7 @@ Shift is timed at 10 ns with ``clk`` and ``ring_clk`` as one waveform. The
 scan inputs and outputs have 5 ns outside the block in shift (the scan row
 of the port budgets in kmc_engine plan). Each chain holds its ``ring_clk``
 flops first, next to ``scan_in``, then its ``clk`` flops. Where a chain
-changes clock, a lockup latch (DLLx1 or DLLx2) on the launching ``ring_clk``
+changes clock, a lockup latch (DLLx1 in run 030) on the launching ``ring_clk``
 is transparent while that clock is low and holds the bit through the high
 phase. It adds no shift cycle. Every scan flop passes its inverted output
 (QN) to the next scan input, so a bit comes out of ``scan_out[k]`` inverted
@@ -288,27 +293,29 @@ only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 027, final layout)
+.. list-table:: Chains (run 030, final layout)
    :header-rows: 1
 
    * - chains
      - scan flops each
      - lockup latches
-   * - 0, 14
+   * - 4, 14
      - 466
      - none
-   * - 13, 15
+   * - 2, 13, 15
      - 467
      - none
-   * - 1, 3, 4, 6, 8, 9, 11, 12
+   * - 0, 1, 3, 6, 8, 9, 11, 12
      - 466
      - one
-   * - 2, 5, 7, 10
+   * - 5, 7, 10
      - 467
      - one
 
-The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 12 lockup
-latches. One load takes 467 shift cycles, 4.67 us at 100 MHz.
+The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 11 lockup
+latches. One load takes 467 shift cycles, 4.67 us at 100 MHz. Release 1.4
+(run 028) had as many flops on each clock in a different order, with 12
+lockup latches.
 
 Chain order file
 ~~~~~~~~~~~~~~~~
@@ -317,7 +324,7 @@ Chain order file
 views. It traces each chain in the final database, written by the ECO stage
 on the routed database,
 through the buffers and inverter pairs that repair put on it, and gives one
-block a chain:
+block a chain after three comment lines. Chain 1 of run 030 begins:
 
 .. code-block:: text
 
@@ -326,11 +333,11 @@ block a chain:
    scan_out scan_out[1]
    length 466
    lockups 1
-   flop 0 <instance> SDFHx1_ASAP7_75t_R ring_clk
+   flop 0 u_ring_node.fetch_buffer[14]$_DFFE_PP_ SDFHx3_ASAP7_75t_R ring_clk
    ...
-   flop 31 <instance> SDFHx1_ASAP7_75t_R ring_clk
-   lockup scan_lockup_0 DLLx1_ASAP7_75t_R ring_clk after 31
-   flop 32 <instance> SDFHx1_ASAP7_75t_R clk
+   flop 31 u_ring_node.fetch_buffer[26]$_DFFE_PP_ SDFHx1_ASAP7_75t_R ring_clk
+   lockup scan_lockup_1 DLLx1_ASAP7_75t_R ring_clk after 31
+   flop 32 u_probe_path.u_extractor.kmer[196]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk
    ...
    end
 
@@ -340,11 +347,12 @@ netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
 
-On the final layout (run 027) the file lists the same cells in the same
-order as the stitch of the placed design, and ``make views-check`` found
-every cell it names in the hand-off netlist with that cell. The scan shift
-simulation of the final netlist passed with that order. No pattern was
-generated or simulated from the file itself.
+On the final layout of run 030 the file lists the same cells in the same
+order as the stitch of the placed design, and ``make views-check`` on that
+build found all 7,462 scan flops and 11 lockup latches that it names in the
+hand-off netlist, each with its cell. The scan shift simulation of the final
+netlist in run 030 passed with that order. No pattern was generated or
+simulated from the file itself.
 
 Capture checks
 ~~~~~~~~~~~~~~
@@ -386,8 +394,8 @@ value elsewhere.
   prediction, if a fault is detected on the copy whose gates follow
   ``scan_mode``, if a fault-free run differs from a second one, if the
   example fault (``u_ring_node`` gate 1 held at 1) is missed, if a gate
-  name matches no instance, if a directed fault is not found by its load or
-  an unreachable one is found.
+  name matches no instance, if a directed fault is not found by its own load
+  or an earlier one, or if an unreachable one is found.
 
 The directed loads are written by ``flow/capture_directed.py`` from the
 routed netlist. For each fault that the random loads miss, it builds the
@@ -430,14 +438,12 @@ Both take the netlist by variable:
      - 8
      - build threads and runs side by side
 
-The capture figures below were taken on the routed netlist of release 1.3
-and its copy in runs 026 and 027 alike, and the stuck-enable figures with
-the directed loads in run 028. Every run agreed with its own trace. With 8
-runs side by side on a shared machine, ``make capture-check`` took under a
-minute. ``make stuck-enables`` took about seven minutes with the random
-loads alone, and 17 minutes with the directed loads and 4 runs side by side.
+The figures below were taken in run 030 on the routed netlist of release
+1.5 and its copy. Every run agreed with its own trace. With 8 runs side by
+side, ``make capture-check`` took under a minute and ``make stuck-enables``
+about nine minutes, the directed loads included.
 
-.. list-table:: Capture against operation, 16 patterns for each clock
+.. list-table:: Capture against operation, 16 patterns for each clock (run 030)
    :header-rows: 1
 
    * - pulse
@@ -445,19 +451,19 @@ loads alone, and 17 minutes with the directed loads and 4 runs side by side.
      - gates following ``scan_mode``
    * - ``clk``
      - all 7,462 registers agree
-     - 29,169 bits of 5,808 registers differ, in all 16 loads
+     - 28,503 bits of 5,654 registers differ, in all 16 loads
    * - ``ring_clk``
      - all 7,462 registers agree
-     - 1,535 bits of 198 registers differ, in all 16 loads
+     - 1,515 bits of 198 registers differ, in all 16 loads
 
-.. list-table:: Stuck gate enables, 64 random loads of each clock and 7 directed ``clk`` loads (run 028)
+.. list-table:: Stuck gate enables, 64 random loads of each clock and 10 directed ``clk`` loads (run 030)
    :header-rows: 1
 
    * - faults
      - routed netlist
      - gates following ``scan_mode``
    * - on 345 ``clk`` gates
-     - 690, 686 detected (650 by the random loads)
+     - 690, 686 detected (641 by the random loads)
      - 690, none detected
    * - on 7 ``ring_clk`` gates
      - 14, 9 detected
@@ -469,12 +475,21 @@ loads alone, and 17 minutes with the directed loads and 4 runs side by side.
      -
      - 704
 
-Random loads found 605 faults within the first 16 loads, 633 within 32 and
-659 within 64. Of the 45 that they missed, the directed loads find 36: the
-30 of the 35 enables that stayed at 0, those outside the ring node (21 gates of the count
-banks, 8 of the result queue, one of the walk control), the 5 that stayed at
-1 (the hit queues of lanes 0, 1, 3 and 4 and one self-test gate) and count
-bank 2's gate 9 held at 0. Nine stay missed, and no scan load can find them:
+Random loads found 596 faults within the first 16 loads, 630 within 32 and
+650 within 64. Ten directed loads follow them in the ``clk`` set, for the 45
+reachable faults among the 54 that the random loads missed, and they find
+all 45:
+
+* 39 enables outside the ring node that stayed at 0 in every random load
+  (30 gates of the count banks, 8 of the result queue and one of the walk
+  control)
+* five that stayed at 1 (the hit queues of lanes 1 to 4 and self-test
+  sequencer gate 4)
+* self-test sequencer gate 3 held at 1, whose enable fell in one random
+  load without changing a register behind the gate
+
+No ``ring_clk`` load is directed. Nine faults stay missed, the same nine as
+in release 1.4 (run 028), and no scan load can find them:
 
 .. list-table:: Stuck enables that no scan load reaches
    :header-rows: 1
@@ -496,6 +511,13 @@ bank 2's gate 9 held at 0. Nine stay missed, and no scan load can find them:
 These faults are left to the functional test. A trial that ran every fault with the patterns
 of both clocks detected none with the other clock's patterns, so each fault
 runs with its own clock's alone.
+
+Run 030 detects the same 695 faults as release 1.4 (run 028), so every
+enable found in release 1.4 is found in release 1.5 too. The loads that find
+them differ, because the same seed puts its bits into other registers along
+the new chains. In release 1.4 (run 028) the random loads found 605, 633
+and 659 faults within 16, 32 and 64 loads, and seven directed loads found
+36 of the 45 that they missed.
 
 Coverage of gates and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,11 +554,11 @@ design review, row C5).
        sequencer's and the probe window writes')
      - 352
      - enable stuck at 0 or 1
-     - scan capture, each gate following its enable. Nine faults on seven
+     - scan capture, each gate following its enable. Nine faults on nine
        gates are reached by no scan load (table above)
      - the unload
    * - scan flops on ``clk`` and ``ring_clk``, lockup latches
-     - 7,462 and 12
+     - 7,462 and 11
      - chain order, shift
      - scan shift
      - ``scan_out``
@@ -561,8 +583,79 @@ the TAP at 20 ns, ``clk`` at 909 ps and ``ring_clk`` at 10 ns. The faulty
 runs go in two states from a random start, because in four states a memory
 that is never clocked reads unknown and its pass bit comes out unknown rather
 than low. The fault-free run goes in both. On the routed netlist of release
-1.3 every one of the 22 runs read only its own memory as failed, the
-fault-free runs read 0x0A01FFFD (2,561 cycles), and the check took about a
-minute with four runs side by side. The table of runs is
+1.5 (run 030) every one of the 22 runs read only its own memory as failed,
+the fault-free runs read 0x0A01FFFD (2,561 cycles), and the check took about
+two minutes with four runs side by side. Its failing cases failed as they
+must (two runs swapped in the report, gate 1 with the fault-free
+expectation, a netlist with one write gate renamed and a gate name that
+matches no instance). The table of runs is
 ``checks/memory_gates/summary.txt`` in the build folder. The 22 gates held
 at 1 were not simulated, since no test can see them.
+
+Timed simulation
+----------------
+
+``make timed-sim`` simulates the routed netlist with the delays of the
+sign-off's extracted parasitics, at SS with the maximum delays against the
+setup checks and at FF with the minimum delays against the hold checks. Cell
+and wire delays are scaled by the derates of the constraints, and clock
+uncertainty has no counterpart. The simulator's settings are given in the
+tools README, section Timed simulation. The runs are:
+
+* the scan shift at 10 ns
+* a launch and capture of 16 random ``clk`` loads at 909 ps, whose unload
+  must equal that of the same run without delays
+* the test port testbench (``kmc_test_port_tb``), which runs the TAP at
+  20 ns, ``clk`` at 909 ps and ``ring_clk`` at 10 ns, and the self-test
+* the capture at 700 ps and the self-test at 600 ps, both at SS, which must
+  fail
+
+A run passes when its testbench passes and no timing check fires after the
+first 1 ns, while the netlist still settles from its unknown start. The
+benches start the three clocks at fixed phases. The first stages of the ten
+synchronizers (``SYNC_FIRST_STAGE``: the two reset synchronizers and those of
+the ring and TAP bridges) keep their clock and scan checks but not the
+checks on their D input, which samples another clock.
+
+.. list-table:: Timed runs on the routed netlist (run 031)
+   :header-rows: 1
+
+   * - run
+     - SS
+     - FF
+   * - shift at 10 ns
+     - pass
+     - pass
+   * - launch and capture at 909 ps
+     - pass, unload equal to the run without delays
+     - pass, unload equal to the run without delays
+   * - TAP and self-test
+     - pass
+     - pass
+   * - capture at 700 ps
+     - fail, 25 checks after 1 ns
+     -
+   * - self-test at 600 ps
+     - fail, testbench failed
+     -
+
+Both timed captures compared 119,367 register bits in 16 loads, and 25 bits
+were unknown in the run without delays.
+
+In run 030 the synchronizers' first stages still had their D checks, and
+the TAP and self-test runs failed at both corners. At FF two setup checks
+fired at 10,584 ns on the first stage of the TAP-to-core synchronizer
+(``u_tap_bridge.u_core_sync``), and the testbench passed. At SS a setup
+check fired at 12,481 ns on the first stage of the ring-to-core synchronizer
+(``u_ring_bridge.u_core_sync``). The simulator made the flop unknown, STATUS
+read the state register as x100 at 14,288 ns, the unknown reached count bank
+3's memories, whose checks fired 128 times, and MBIST_STATUS read unknown.
+In release 1.4 (run 028) both runs passed at the same phases. The other
+clocks' edges drift through every phase of ``clk`` during a run, so whether
+one of the few handshake edges lands in a setup window depends on the clock
+tree's latencies, which the new layout changed. The second stage of each
+synchronizer gives such a sample a cycle to settle, so the first stages
+lost their D checks (112 checks on 10 flops), and the runs passed on the
+same netlist in run 031. The timed runs therefore say nothing about
+metastability, which rests on the synchronizers' design and the sign-off's
+crossing check.
