@@ -591,7 +591,10 @@ which runs all twelve.
        worst, at cells west of the first M9 strap. The floorplan keeps that
        strap within 1.5 um of the core's west edge.
      - ``make ir-check-peak`` at the worst alignments, on the routed layout
-     - STATUS_D2
+     - Closed (runs 029 and 030). On the routed layout without a ring the
+       check failed at 3.42%, so the grid got a ring in the die margin, which
+       leaves no alignment with fewer than four bumps a rail, and 1.54 um M9
+       straps. ``make ir-check-peak`` passed in run 030, 2.76% at worst.
    * - D3
      - The centre channel holds 816 um2 of logic after the scan swap in
        12.06 um of rows between halos, 81% of its rows, and its compare
@@ -613,7 +616,9 @@ which runs all twelve.
      - The result pins stand below 40.15 um, under the ends of the rows
        beside P1. The plan names both port paths.
      - Timing classes at placement and after the tree, sign-off slack
-     - STATUS_D4
+     - Closed (run 030). After the tree, before repair, ``rd_ready`` had
+       +12.7 ps and ``res_ready`` into the gate enable +48.0 ps, and both
+       were over 50 ps after repair. The sign-off's slack check passed.
    * - D5
      - ``make pin-list`` wrote release 1.2's pins over the pin list of the
        new outline, and the placement stage still listed the old file among
@@ -631,6 +636,16 @@ which runs all twelve.
        target printed to a tenth.
      - Reading against ``flow/pins.txt``
      - Closed.
+
+Rows D1 to D6 come from a ninth review, of the area derivative of release
+1.5, given the requirements, the plan with its section Area derivative and
+the floorplan change, before the first placement. Its reviewer also worked
+these cases and found them sound: the outline on the site and row grid, the
+pins of each edge in release 1.4's order on their tracks, M6 over the table
+memories for the crossing bucket words, the tracks under the count
+columns, the clock tree's reach (the farthest sink 207 um from the root,
+against 232 um in release 1.4), the chain lengths and lockup latches, and
+the port budgets of the read, ring and test pins.
 
 Rows T1 to T8 record the gaps of release 1.3's test collateral that
 release 1.4 closes, and row C5 was closed with them. Rows V1 to V4 come from
@@ -690,18 +705,20 @@ anything further in it is not recorded.
 Status
 ------
 
-Of the forty-eight rows, three stay open and stand as weaknesses: C4 (the
+Of the fifty-four rows, four stay open and stand as weaknesses: C4 (the
 pattern generator's view of memory outputs at gate enables, which no run
 compares, although the directed capture loads of row T6 hold for every value
-of the memory outputs), T5 (mutant 94, within the specification) and the
+of the memory outputs), T5 (mutant 94, within the specification), the
 stuck-at-1 half of C5 (a memory gate held open, which only idle clock power
-shows). The other rows are closed. Rows up to G7 were closed by release 1.2,
-whose whole sign-off and own checks passed in run 024, and rows T1 to T8 and
-V1 to V4 by the tests of release 1.4, which passed in run 028 on release
-1.3's layout.
+shows) and D1 (the starting utilization of the smaller outline). The other
+rows are closed. Rows up to G7 were closed by release 1.2, whose whole
+sign-off and own checks passed in run 024, rows T1 to T8 and V1 to V4 by the
+tests of release 1.4, which passed in run 028 on release 1.3's layout, and
+rows D2 to D6 by runs 029 and 030 on release 1.5's layout.
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
 closed by repair alone (run 025), so it had no review of its own. Release
 1.4 changes no RTL, constraint or flow script of the layout, and its new
-tests had the eighth review. The rows above keep their tests, which run on
-release 1.3's layout in runs 027 and 028.
+tests had the eighth review. Release 1.5 changes the outline, the pins and
+the grid only, and had the ninth. Every row's test ran again on release
+1.5's layout in runs 030 and 031.

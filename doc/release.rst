@@ -8,7 +8,139 @@ floorplan takes the new abstract. Release 1.2 is a metal-only change of
 release 1.1 with the same cells, places, pins and outline, and changes
 scan capture alone. Release 1.3 is a faster grade of release 1.2 with the
 same pins and outline. Release 1.4 is release 1.3's layout with new
-production-test collateral.
+production-test collateral. Release 1.5 is the area derivative of release
+1.4, with the same netlist in a smaller outline and new pin places, so it
+is not a drop-in for release 1.4.
+
+Release 1.5
+-----------
+
+Release 1.5 puts release 1.4's engine into a die of 203.904 x 127.44 um
+(25,985.5 um2) in place of 225.936 x 141.210 um (31,904.4 um2), at the same
+909 ps clock and with the same RTL, constraints and synthesized netlist.
+Sixteen engines take about 94,700 um2 less. The chip must take the new
+abstract, timing models and pin places:
+
+* The macro row keeps release 1.4's order and orientations along the north
+  edge. The channels are as wide as their logic and a strap pair need,
+  aligned to any pair of the grid, and the west band takes the rest
+  (17.89 um in place of 37.33 um). The band under the macros is 39.0 um in
+  place of 52.9 um (kmc_engine plan, section Area derivative).
+* The pins keep their edges, layers, shapes and the order on each edge, in
+  new places (``flow/pins.txt``, ``make pin-places``). ``make pin-order``
+  holds the ports and the pin order to release 1.4's routed DEF.
+* The grid gained a ring of VDD and VSS on M8 and M9 in the die margin, and
+  its M9 straps are 1.54 um wide in place of 1.4 um. Without the ring, 4.3%
+  of the bump array's alignments put only three bumps of a net on the grid,
+  and the drop at 1.25 times the peak reached 3.42% (run 029).
+* The starting utilization is 65.6% of the core, against the
+  specification's 53%, which release 1.4 keeps. No cell can be cut, so this
+  stands in ``signoff/pending``.
+* The netlist is the same, so the scan chains, their order and the
+  lockup latches (11 in place of 12) are new, and the chip's patterns must
+  be generated again from release 1.5's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 028)
+     - release 1.5 (run 030)
+   * - die
+     - 225.936 x 141.210 um, 31,904.4 um2
+     - 203.904 x 127.44 um, 25,985.5 um2
+   * - utilization at the floorplan
+     - 53.1%
+     - 65.6%
+   * - setup, hold
+     - +44.9 ps, +13.1 ps
+     - +34.7 ps, +12.3 ps
+   * - workload power at 909 ps
+     - 38.89 mW
+     - 37.99 mW
+   * - drop at 1.25 times the peak, worst alignment
+     - 2.65%
+     - 2.76%
+   * - cells of the final layout
+     - 43,820
+     - 44,085
+   * - routed wire
+     - 339,450 um
+     - 353,487 um
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+860dd4a (run 030) built the layout from scratch and ended SIGNOFF PASS with
+28 checks passed. Every own check passed with its failing cases, among them
+the rebuild of release 1.4 with its DEF sum (``make release-1.4-check``) and
+the ports and pin order against it (``make pin-order``, frozen 2 of 2),
+except the timed simulation: its test port runs failed where a ``tck`` or
+``ring_clk`` edge fell inside the setup window of a synchronizer's first
+stage, which the simulator then made unknown. The first stages lost the
+checks on their D input (f17459b, a32a3a5), a change of the check and not of
+the design, and ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran again
+at a32a3a5 on the same build, whose layout stages redid nothing (run 031).
+It ended SIGNOFF PASS with 28 checks passed, and every own check passed,
+the timed simulation among them. The recorded figures did not change.
+
+``signoff run signoff/kmc_engine.toml --release --out build/signoff-release``
+ran on run 030's build from a clean checkout of dd3a775, with the figures
+that run 030 had just recorded, and ended as follows:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1438 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kmc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every release bar passed, so release 1.5 is signed off against the locked
+limits and its own goals. Its starting utilization of 65.6% departs from the
+specification's 53% and stands in ``signoff/pending``. Its layout is that
+of 860dd4a, whose clean checkout built it, and its release commit is
+a32a3a5, which adds only the timed simulation's change. The commits after
+it add documents and records. ``make views views-check`` passed on run
+030's build, and CI passed on 860dd4a and on a32a3a5 (12 passed, 0 failed).
+
+Rebuilding this and earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds from a checkout of its commit, with ``build/`` linked
+to a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - commands
+   * - 1.5
+     - a32a3a5
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check``
+   * - 1.4
+     - fbb22c6
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check`` (``make release-1.4`` on ``main`` builds its routed DEF
+       in ``build/release_1.4``, and ``make release-1.4-check`` compares its
+       sum)
+   * - 1.3
+     - 899b497
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
+       views-check``
+   * - 1.2
+     - 4c5693e
+     - ``make capture-eco THREADS=8`` (``make release-1.2`` on ``main`` does
+       this in ``build/release_1.2``)
+   * - 1.1
+     - e35def4
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+   * - 1.0
+     - 6e1bd3b
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+
 
 Release 1.4
 -----------
@@ -72,37 +204,6 @@ it change no design file. They compare the equivalence check's changed copy
 from reset (5afd5da), let CI stop when a tool is missing (de7e76f), and add
 documents, the mutant table and the final ``signoff/pending``. CI passed on
 bc0cdb0 with all of them (12 passed, 0 failed).
-
-Rebuilding this and earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each release rebuilds from a checkout of its commit, with ``build/`` linked
-to a scratch folder:
-
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - commit
-     - commands
-   * - 1.4
-     - fbb22c6
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
-       views-check``
-   * - 1.3
-     - 899b497
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
-       views-check``
-   * - 1.2
-     - 4c5693e
-     - ``make capture-eco THREADS=8`` (``make release-1.2`` on ``main`` does
-       this in ``build/release_1.2``)
-   * - 1.1
-     - e35def4
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
-   * - 1.0
-     - 6e1bd3b
-     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
 
 Release 1.3
 -----------
