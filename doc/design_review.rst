@@ -636,6 +636,105 @@ which runs all twelve.
        target printed to a tenth.
      - Reading against ``flow/pins.txt``
      - Closed.
+   * - E1
+     - After ``rst_n`` falls, the refusal reaches the ring through two
+       ``clk`` and two ``ring_clk`` flops, so a reply sampled up to the
+       third ``ring_clk`` edge after the fall (about 30 ns) still sets bit
+       0 while the core is in reset. The new text called this normal without
+       a bound.
+     - serious
+     - No RTL change: the bridge is release 1.5's, and the command is held
+       in the ring node and carried out after the reset, so no write is
+       lost. The specification now gives the window (the first three rising
+       ``ring_clk`` edges after the fall) and what the register then holds.
+     - Bench run ``+test=resets`` (write in the first ring cycle after each
+       reset ends, reset alone in traffic)
+     - Open as a weakness of the bridge, specified.
+   * - E2
+     - A write accepted within about 30 ns of a self-test request reaching
+       the core waits until March C- has run, reads drained meanwhile take
+       the old minimum, and "reaches the core" cannot be seen at the ports.
+       A ring reset during that wait drops the write.
+     - serious
+     - The specification states the window from MBIST_START's Update-IR
+       (less than 40 ns before the reply or 6 ``clk`` cycles after it), that
+       reads judged meanwhile take the old minimum, and that a ring reset
+       drops the waiting write.
+     - Reading against ``kmc_ring_bridge`` and ``kmc_mbist``; no bench run
+       times a self-test request against a write
+     - Closed in the specification; untested.
+   * - E3
+     - The register's value after a write that meets ``rst_n`` depends on
+       the phase, and the text said both "0" and "the written value".
+     - minor
+     - The specification gives three windows by the reply edge R: 5 or more
+       ``clk`` cycles before the fall gives 0, less than 1 cycle before or
+       later gives the written value, and either between.
+     - Bench run ``+test=resets`` covers the first and the last window
+     - Closed; the middle window is not swept.
+   * - E4
+     - New cells placed at the middle of their pins put the 11 flops on T3,
+       131 to 152 um from the best register, on the compare path that the
+       211.3 ps of slack was taken for.
+     - serious
+     - The flops, their gate and the compare are anchored beside the best
+       register (``ECO_ANCHOR_CELLS``), so the long wires fall on the
+       whole-cycle paths from the bridge and back to the read mux.
+     - The ECO's placement record and its routed timing
+     - Closed by the ECO stage.
+   * - E5
+     - The new clock gate's test enable is tied low by synthesis and joined
+       to the test-enable tree only by the floorplan stage, which the ECO
+       does not run, so its flops miss shift pulses.
+     - serious
+     - The gate takes the test enable net of the nearest clock gate of
+       release 1.5, and each new flop that of the nearest scan flop.
+     - ``make scan-shift-final`` on the ECO's netlist
+     - Closed by the ECO stage.
+   * - E6
+     - The nearest chain beside the best register is chain 15 (467 flops);
+       all 11 flops on it give 478 against 466, a spread of 2.6%.
+     - serious
+     - A chain takes new flops only while it stays within 8 flops of the
+       shortest (``ECO_CHAIN_SPREAD``), in placement order.
+     - Chain lengths in the ECO's chain file, ``make check-layout`` on the
+       ECO
+     - Closed by the ECO stage.
+   * - E7
+     - The frozen table did not say how fill (214,722 cells) is counted,
+       and pin moves, the scan inputs of chain successors and the new test
+       enable change routed cells without removing, resizing or moving any.
+     - minor
+     - Fill is taken out only where new cells land and is not counted among
+       the 440 cells. The run record lists every added, removed, resized
+       and moved cell, every moved pin with its old and new net, and the
+       new chain order.
+     - The ECO's frozen check and its change record
+     - Closed by the ECO stage.
+   * - E8
+     - ``res_valid`` stays high at the third ``clk`` edge after ``rst_n``
+       falls when a result is waiting, where the reset already acts on the
+       port (found by the release 1.6 bench, ``+test=resets``, with a
+       result held over a reset). Releases 1.0 to 1.5 have it.
+     - serious
+     - ``res_valid`` falls with the core reset, as ``rd_ready`` does;
+       ``res_data`` and the queue's pop keep the old condition.
+     - Bench run ``+test=resets`` on the ECO's RTL and netlists
+     - Closed in release 1.6; stands in release 1.5.
+
+Rows E1 to E7 come from a tenth review, of the minimum score ECO of release
+1.6, given the requirements, the specification change and the ECO plan,
+before the ECO stage ran; the RTL patch was drafted at the same time and
+changed after the review only by row E8. Its reviewer also worked these
+cases and found them sound: the bound of a write's effect (4 or 5 ``clk``
+edges after the reply edge), one minimum per result taken from the final
+best register at the push, the minimum at 0 giving release 1.5's results,
+the clear at the third edge after ``rst_n`` falls, a write refused in the
+first ring cycle after ``rst_n`` ends, ``ring_rst_n`` alone keeping the
+register, a frame from the third edge after ``ring_rst_n`` ends carried
+out, the free sites beside the result unit (54% full) and the read mux
+(57% full), and the new gate on a leaf net as release 1.5's gates are.
+Row E8 comes from the release 1.6 bench.
 
 Rows D1 to D6 come from a ninth review, of the area derivative of release
 1.5, given the requirements, the plan with its section Area derivative and

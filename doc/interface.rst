@@ -118,8 +118,9 @@ Result stream (east, ``clk``)
      - the path sum of the chosen path; 0 when unclassified
    * - 38
      - unclassified
-     - no k-mer of the read hit, the read had no k-mer, or every walk was
-       malformed
+     - no k-mer of the read hit, the read had no k-mer, every walk was
+       malformed, or (from release 1.6) the chosen path sum is below the
+       minimum score
    * - 39
      - overflow
      - more taxa were counted than the candidate lists hold (see below);
@@ -207,6 +208,16 @@ Choice
   is their lowest common ancestor (the deepest taxon on all of them), and
   the tie flag is set. A read whose paths are all malformed, or that had no
   hit, is unclassified.
+
+Minimum score
+  From release 1.6 the register at 0x0004 holds a minimum score. A read
+  whose chosen path sum is below it leaves as unclassified: taxon 0,
+  score 0, bit 38 set and the tie flag clear. Its tag, overflow,
+  malformed, hits and kmers fields are the same as without the minimum.
+  A sum equal to the minimum is classified. The rule applies to the sum of
+  the chosen path, after the choice and the tie rule, so a tie below the
+  minimum is unclassified too. With the minimum at 0, its reset value,
+  every result equals that of release 1.5.
 
 Overflow
   The engine keeps eight candidates a read for each count bank (taxa with
@@ -313,6 +324,10 @@ after the reset.
    * - 0x0003
      - read
      - results delivered since ``rst_n``, modulo 2^32
+   * - 0x0004
+     - read, write
+     - minimum score (release 1.6): bits 10:0 (reset 0), the other bits
+       read 0 and ignore writes. Release 1.5 reads 0 here
    * - 0x1000 + 256b + i
      - write
      - bucket i of table bank b (b = 0 to 3), data word 0 to 3 as bits 127:0
@@ -326,6 +341,51 @@ bucket sees either the old or the new word, and the order is free. A parent
 table write waits until no walk is running and then writes both copies in
 one cycle, and walks that would start wait for it. So every walk sees one
 parent table throughout.
+
+The minimum score is written and read as the control register is, and is
+refused under the same conditions. A write may arrive while reads are in
+the engine. Each read is judged by the minimum that the register holds
+when its walks have ended and its result word enters the result queue,
+which is after its last beat is taken and before its result is first
+offered on the port. A write changes the register in the core no earlier
+than the rising ``ring_clk`` edge that samples the frame's reply word
+(word 6), and at most 6 ``clk`` cycles after that edge. So for a write whose
+reply sets bit 0, with no core reset and no self-test request near it (see
+below):
+
+- a read whose result is first offered before that ``ring_clk`` edge is
+  judged by the old minimum;
+- a read whose last beat is taken 6 or more ``clk`` cycles after that
+  edge is judged by the new minimum;
+- a read between the two is judged by either, and the order is free. Each
+  such result equals the one of the old minimum or the one of the new
+  minimum.
+
+A core reset clears the register to 0 from the third ``clk`` edge after
+``rst_n`` falls. A write and a core reset that meet leave the register as
+follows, with R the rising ``ring_clk`` edge that samples the write's reply:
+
+- R 5 or more ``clk`` cycles before ``rst_n`` falls: the write is carried
+  out before the reset, and the reset clears it to 0;
+- R less than 1 ``clk`` cycle before ``rst_n`` falls, or later: the write
+  is carried out after the reset and the register holds the written value.
+  The refusal reaches the ring within three ``ring_clk`` cycles of the
+  fall, so a reply sampled at the first, second or third rising
+  ``ring_clk`` edge after ``rst_n`` falls can still set bit 0;
+- R between the two: either, and the order is free.
+
+A self-test request can also hold a write back. If MBIST_START is loaded at
+Update-IR less than 40 ns before R, or less than 6 ``clk`` cycles after it,
+the write may wait until the self-test has ended, and reads judged in the
+meantime take the old minimum. A ring reset while the write waits drops it,
+and the host repeats it. A ring reset alone keeps the register and its
+effect on the results, and a write being carried out in the core
+completes. In the first
+``ring_clk`` cycle after ``rst_n`` ends, the count tables are being
+cleared, so a write there is refused and the host repeats it. A frame that
+starts in the first or second ``ring_clk`` cycle after ``ring_rst_n`` ends
+is dropped as the Resets section says, and one that starts at the third
+cycle or later is carried out normally.
 
 Test access port (south, ``tck``)
 ---------------------------------
@@ -530,7 +590,7 @@ Resets
    * - ``rst_n``
      - 40 ns (four ``ring_clk`` cycles)
      - clears the read path, lanes, count banks, walkers, result queue, the
-       control register and the self-test; ``rd_ready`` and ``res_valid``
+       control register, the minimum score (release 1.6) and the self-test; ``rd_ready`` and ``res_valid``
        are low (from the third ``clk`` edge, see below). When it ends, both count tables are cleared (64 cycles)
        before ``rd_ready`` can rise. Table contents are kept
      - the ring refuses commands (reply bit 1) once it has seen the reset,
@@ -540,7 +600,8 @@ Resets
    * - ``ring_rst_n``
      - 40 ns (four ``ring_clk`` cycles)
      - clears the ring node and the fetch buffer; ``ring_out_valid`` is low
-       and arriving words are dropped
+       and arriving words are dropped. The engine's registers keep their
+       values
      - a command being carried out in the core completes; the core is not
        otherwise affected
    * - ``trst_n``

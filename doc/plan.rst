@@ -1014,6 +1014,103 @@ wide metal at pairs 5.16 um apart, so each net has 30% of M9 in place of
 the first routed build, the worst case at four bumps a rail was 17.34 mV
 (2.75%). The grid keeps release 1.4's design otherwise.
 
+Minimum score (release 1.6)
+---------------------------
+
+Release 1.6 adds the minimum score of kmc_engine interface, section
+Classification, as a functional ECO of release 1.5's routed database. The
+RTL change is a patch in ``eco/``, and every cell of release 1.5 keeps its
+place.
+
+RTL change
+~~~~~~~~~~
+
+* ``kmc_regs`` holds ``min_score[10:0]``, reset by the core reset and
+  written when a ring write to 0x0004 starts, as ``run`` is written from
+  0x0001. The read mux gets the entry for 0x0004. The 11 bits load under
+  an enable, so synthesis gives them a clock gate of their own (4 bits or
+  more take a gate).
+* ``kmc_engine`` and ``kmc_count_path`` pass ``min_score`` to
+  ``kmc_result``.
+* ``kmc_result`` forms ``classified = best.valid && best.score >=
+  min_score`` and uses it in place of ``best.valid`` for the taxon, score,
+  unclassified and tie fields of the result word. The compare sits between
+  the best register and the result queue's entry registers, in the cycle in
+  which the result is pushed. Nothing else in the pipeline moves, so every
+  latency and throughput figure stays.
+
+Timing at 909 ps
+~~~~~~~~~~~~~~~~
+
+From release 1.5's extracted database (run 030), at SS in func mode:
+
+* from the best register to the queue entries: 211.3 ps of setup slack,
+  so the 11-bit compare and the AND behind it (about 60 to 80 ps at SS)
+  fit;
+* the queue entries' worst path, 82.2 ps, starts at ``res_ready`` and runs
+  through the pop select, which the change does not touch;
+* the read data register of ``kmc_regs``: 315.2 ps, and ``run``: 341.8 ps.
+
+The register sits beside the result unit, at the east end of the south
+band (the best register lies at about x 180 to 198 um, y 14 to 40 um). Its
+data and enable come from the bridge registers in the north-west, about
+240 um away in Manhattan distance, and its read-back returns there. Both
+are register-to-register paths of a whole cycle, which a few buffers on M4
+to M7 carry in under 200 ps.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+* The patched RTL is synthesized with release 1.5's settings. Synthesis
+  groups registers under clock gates anew in each run, so the two netlists
+  are compared by next state, not gate by gate. Both are simulated from the
+  same random register states, ports and memory outputs. A net of the new
+  netlist that has a net of the same function in the routed database is
+  taken from it (the one fewest buffers from its source, so a new load taps
+  a buffer tree near its root), and only the rest is built.
+* Where one input pin of a routed cell can be moved onto a new net so that
+  every register behind it gets its new next state and none other changes,
+  the pin is moved and no cell is copied. Registers behind the new ones are
+  compared by their data alone, because a push into the result queue is too
+  rare for random values to reach. Gates left without a load are removed,
+  and the patched netlist is simulated again from other values and must
+  match the new one at every register, memory input and port.
+* The new flops, their clock gate and the compare go beside the best
+  register (about x 178 to 200 um, y 9 to 30 um, 54% full). The long wires
+  then fall on the register's data from the bridge and its read-back, which
+  have a whole cycle each, and not on the compare. Other new cells go to the
+  middle of the cells that they connect. Every cell of release 1.5 is
+  locked, and fill is taken out only where new cells land and put back in
+  the gaps after routing.
+* The new clock gate takes its clock and its test enable from the nearest
+  clock gate of release 1.5, so shift opens it as it opens the others. Each
+  new flop takes the test enable of the nearest scan flop.
+* Each new flop joins the chain of the nearest scan flop that is followed
+  by another ``clk`` flop, right after it, so no lockup latch is needed. A
+  chain takes new flops only while it stays within 8 flops of the shortest
+  chain (466), so the longest is 474 and the spread 1.7%. The nearest chain
+  beside the best register is chain 15 (467), so the flops are split over
+  it and its neighbours in placement order.
+* Repair runs only where a scene misses its margin or a limit, with the new
+  nets estimated from placement and every other net at release 1.5's
+  extraction. The changed nets are routed again, and the block is filled
+  and written out.
+
+The ECO's sign-off configuration holds placement, ports, pins, pin order
+and outline to release 1.5's routed DEF. The run record lists every added,
+removed, resized or moved cell, every moved pin (old and new net) and the
+new chain order, and the configuration names each removed, resized or moved
+cell with its reason. Fill is not counted among the 440 cells. Its goals are
+release 1.5's period and power limits, the die area unchanged, and at most
+440 standard cells added, removed or resized.
+
+The release 1.6 bench found that ``res_valid`` of releases 1.0 to 1.5 is
+still high at the third ``clk`` edge after ``rst_n`` falls when a result is
+waiting, where the reset already acts on the port. The patch makes
+``res_valid`` fall with the core reset, as ``rd_ready`` does. ``res_data``
+and the queue's pop keep the old condition, so the reset reaches only the
+one port path, which has 119.5 ps of slack in release 1.5.
+
 Size
 ----
 
