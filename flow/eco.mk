@@ -1,0 +1,7 @@
+# FUNCTIONAL ECO
+# Settings of release 1.6's ECO stage, apart from release 1.5's settings so that they start none of its
+# stages. The new registers, their clock gate and the compare go beside the best register, and a chain
+# takes new flops while it stays within this many flops of the shortest.
+export ECO_ANCHOR_CELLS = u_regs.min_score* u_regs.clockgate*
+export ECO_ANCHOR_NEAR = u_count_path.u_result.best*
+export ECO_CHAIN_SPREAD = 8
