@@ -29,8 +29,8 @@ if {$corner eq "slow"} {
 
     # ABSTRACT
     # The writer follows every shape, implants included. The chip gets M1 to M8 covered whole, since
-    # the block's signals fill M1 to M7 and its supply straps M8, and on M9 the narrow straps over the
-    # memories, which are no bump site. VDD and VSS keep the full-height M9 straps as their pins.
+    # the block's signals fill M1 to M7 and its supply straps M8. On M9 everything but the supply pins
+    # is obstructed, the narrow straps over the memories included, so the chip sees no free track there.
     set shapes_lef $::env(BUILD)/views_abstract_shapes.lef
     write_abstract_lef $shapes_lef
     set covered {M1 M2 M3 M4 M5 M6 M7 M8}
@@ -40,10 +40,71 @@ if {$corner eq "slow"} {
         expr {double($value) / $dbu}
     }]]
 
+    # M9 PIN SHAPES
+    # Taken from the text as printed rather than from the database, so the obstruction meets each pin
+    # at exactly the coordinates the chip will read.
+    set pin_boxes {}
+    set pin ""
+    set input [open $shapes_lef]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set layer ""
+            continue
+        }
+        if {$pin eq ""} continue
+        if {$line eq "  END $pin"} {
+            set pin ""
+            continue
+        }
+        regexp {^\s+LAYER (\S+) ;} $line -> layer
+        if {$layer ne "M9"} continue
+        if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            lappend pin_boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        } elseif {[regexp {^\s+POLYGON} $line]} {
+            error "views: $pin has a polygon on M9"
+        }
+    }
+    close $input
+
+    # M9 OBSTRUCTION
+    # The die less the union of the pin shapes, in slabs between neighbouring x edges. In each slab the
+    # y intervals that no pin spans stay open as rectangles until a slab without the same interval.
+    set edges [list [$die xMin] [$die xMax]]
+    foreach box $pin_boxes { lappend edges [lindex $box 0] [lindex $box 2] }
+    set edges [lsort -integer -unique $edges]
+    set running [dict create]
+    set obstruction_boxes {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans [lsort -integer -index 0 [lmap box $pin_boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x1 > $left || $x2 < $right} continue
+            list $y1 $y2
+        }]]
+        set free {}
+        set bottom [$die yMin]
+        foreach span $spans {
+            lassign $span y1 y2
+            if {$y1 > $bottom} { lappend free [list $bottom $y1] }
+            set bottom [expr {max($bottom, $y2)}]
+        }
+        if {$bottom < [$die yMax]} { lappend free [list $bottom [$die yMax]] }
+        dict for {interval start} $running {
+            if {$interval in $free} continue
+            lappend obstruction_boxes [list $start [lindex $interval 0] $left [lindex $interval 1]]
+            dict unset running $interval
+        }
+        foreach interval $free {
+            if {![dict exists $running $interval]} { dict set running $interval $left }
+        }
+    }
+    dict for {interval start} $running {
+        lappend obstruction_boxes [list $start [lindex $interval 0] [$die xMax] [lindex $interval 1]]
+    }
+    puts "views: M9 obstruction of [llength $obstruction_boxes] rectangles around [llength $pin_boxes] pin shapes"
+
     set input [open $shapes_lef]
     set output [open $views/$design.lef w]
     set in_obstruction 0
-    set layer ""
     while {[gets $input line] >= 0} {
         if {[regexp {^  OBS$} $line]} {
             set in_obstruction 1
@@ -52,17 +113,14 @@ if {$corner eq "slow"} {
                 puts $output "    LAYER $cover ;"
                 puts $output "     RECT  $die_rect ;"
             }
-            continue
-        }
-        if {$in_obstruction && [regexp {^  END$} $line]} { set in_obstruction 0 }
-        if {$in_obstruction} {
-            if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-                if {$layer eq "M9"} { puts $output $line }
-            } elseif {$layer eq "M9"} {
-                puts $output $line
+            puts $output "    LAYER M9 ;"
+            foreach box $obstruction_boxes {
+                puts $output [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
             }
             continue
         }
+        if {$in_obstruction && [regexp {^  END$} $line]} { set in_obstruction 0 }
+        if {$in_obstruction} continue
         puts $output $line
     }
     close $input

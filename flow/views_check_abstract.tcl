@@ -19,6 +19,7 @@ puts [format "views: %s.lef, block %s of %.3f x %.3f um" $design $design [expr {
 
 # Signal pins stand on the edges, M4 on west and east and M5 on south and north.
 set signal_pins {}
+set supply_boxes {}
 set edges [dict create]
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -30,6 +31,7 @@ foreach mterm [$master getMTerms] {
     if {$type in {POWER GROUND}} {
         foreach box $boxes {
             if {[[$box getTechLayer] getName] ne "M9"} { error "views: $name has a shape on [[$box getTechLayer] getName]" }
+            lappend supply_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         puts "views: $name, [llength $boxes] straps on M9"
         continue
@@ -56,7 +58,7 @@ foreach mterm [$master getMTerms] {
 }
 puts "views: [llength $signal_pins] signal pins, [join [lmap {edge count} $edges { list $edge $count }] {, }]"
 
-# M1 to M8 are covered whole, and M9 holds only the memory straps beside the supply pins.
+# M1 to M8 are covered whole.
 set obstructions [dict create]
 foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
@@ -70,6 +72,50 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
 set extra [lsearch -all -inline -not -regexp [dict keys $obstructions] {^M[1-9]$}]
 if {[llength $extra]} { error "views: obstructions on $extra" }
 puts "views: obstructions on [join [dict keys $obstructions]], [llength [dict get $obstructions M9]] of them on M9"
+
+# M9 COVER
+# The obstruction and the supply pins must tile the die. No obstruction may overlap another or a pin,
+# so their areas add up to the die's only if nothing is left open.
+proc overlap_area {box other} {
+    lassign $box x1 y1 x2 y2
+    lassign $other u1 v1 u2 v2
+    set overlap_width [expr {min($x2, $u2) - max($x1, $u1)}]
+    set overlap_height [expr {min($y2, $v2) - max($y1, $v1)}]
+    expr {$overlap_width > 0 && $overlap_height > 0 ? $overlap_width * $overlap_height : 0}
+}
+
+if {![dict exists $obstructions M9]} { error "views: no obstruction on M9" }
+set m9_obstructions [dict get $obstructions M9]
+set block_box [list 0 0 $width $height]
+set obstruction_area 0
+set pin_area 0
+foreach box $m9_obstructions {
+    if {[overlap_area $box $block_box] != [overlap_area $box $box]} { error "views: M9 obstruction $box leaves the block" }
+    incr obstruction_area [overlap_area $box $box]
+}
+foreach box $supply_boxes { incr pin_area [overlap_area $box $box] }
+set index 0
+foreach box $m9_obstructions {
+    foreach other [concat [lrange $m9_obstructions [incr index] end] $supply_boxes] {
+        if {[overlap_area $box $other]} { error "views: M9 obstruction $box overlaps $other" }
+    }
+}
+
+set die_area [expr {$width * $height}]
+set tolerance [expr {4 * ([llength $m9_obstructions] + [llength $supply_boxes])}] ;# rounding, a few dbu2 a rectangle
+puts [format "views: M9 obstruction %.3f um2 and supply pins %.3f um2 cover %.3f um2 of the die's %.3f um2" \
+    [expr {double($obstruction_area) / $dbu / $dbu}] [expr {double($pin_area) / $dbu / $dbu}] \
+    [expr {double($obstruction_area + $pin_area) / $dbu / $dbu}] [expr {double($die_area) / $dbu / $dbu}]]
+if {abs($obstruction_area + $pin_area - $die_area) > $tolerance} {
+    error "views: M9 obstruction and supply pins cover [expr {$obstruction_area + $pin_area}] of the die's $die_area dbu2"
+}
+
+# Release 1.5 left this column open between the last VSS strap and the ring's east side.
+set column [list [expr {round(200.468 * $dbu)}] 0 [expr {round(202.104 * $dbu)}] $height]
+set column_covered 0
+foreach box $m9_obstructions { incr column_covered [overlap_area $box $column] }
+if {$column_covered != [overlap_area $column $column]} { error "views: the M9 column from x 200.468 to 202.104 um is left open" }
+puts "views: M9 obstruction and supply pins tile the die, the east column included"
 
 # TIMING MODELS
 # Each corner's model is read into a corner of its own, and a top with one copy of the block links
