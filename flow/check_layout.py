@@ -66,7 +66,9 @@ class Layout:
         section = self.section(text, "NETS")
         for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
             name, rest = match.groups()
-            self.nets[unescape(name)] = [(unescape(c), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", rest)]
+            # Only the connections, which stand before the first attribute; a routed DEF's wires follow.
+            connections = rest.split("+", 1)[0]
+            self.nets[unescape(name)] = [(unescape(c), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", connections)]
         section = self.section(text, "SPECIALNETS")
         # A supply wire is any segment over 1 um; via stacks leave only short fill patches on the layers between.
         for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE \w+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", section):
@@ -301,7 +303,7 @@ def check_scan(checks, placed, chains_file, config):
                 master = placed.components[component][0]
                 if (pin == "SI" and SCAN_FLOP.match(master)) or (pin == "D" and LOCKUP.match(master)):
                     found.append((component, pin))
-                elif re.match(r"(BUF|INV|HB)", master) and component in driver:
+                elif re.match(r"(CK)?(BUF|INV|HB)", master) and component in driver:
                     queue.append(driver[component])
         return found
 
