@@ -40,8 +40,11 @@ test -s "$work/in/ref.v"
 
 # NETLIST AND HINTS
 python3 flow/strip_netlist.py "$netlist" "$work/in/net.v" --port scan_out --cell "$TAP_CELL"
-test -s "$BUILD/stages/hints.lec"
-cp -r "$BUILD/stages" "$work/in/stages"
+# A functional ECO keeps the register and clock gate names of the netlist that it edits, so its hints
+# come from that netlist's synthesis (EQCHECK_STAGES).
+stages=${EQCHECK_STAGES:-$BUILD/stages}
+test -s "$stages/hints.lec"
+cp -r "$stages" "$work/in/stages"
 
 # JOB
 # With three clocks the pulse rule is off, so glitches and crossings go unchecked. Scan is held in
