@@ -190,7 +190,7 @@ release-1.5-check: $(BUILD)/final.def
 $(ECO_BUILD)/eco_patch.tcl: $(BUILD)/final.def $(ECO_BUILD)/synth.v flow/eco_patch.py
 	rm -f $@
 	python3 flow/eco_patch.py $(BUILD)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	    --tcl $@ --report $(ECO_BUILD)/eco_patch.txt 2>&1 | tee $(ECO_BUILD)/eco_patch.log
+	    --tcl $@ --report $(ECO_BUILD)/eco_patch.txt --named-synthesis $(ECO_BUILD)/synth_named.v 2>&1 | tee $(ECO_BUILD)/eco_patch.log
 	test -s $@
 
 # The ECO stage on release 1.5's routed database.
@@ -199,7 +199,7 @@ functional-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 $(ECO_BUILD)/functional_eco.inputs: $(ECO_BUILD)/eco_patch.tcl FORCE
 	$(call inputs,$(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/scan_chains_routed.txt $(ECO_BUILD)/eco_patch.tcl \
 	    flow/functional_eco.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/config.mk flow/eco.mk $(SDC_FILES),$(LAYOUT_VERSION) $(ECO_SETTINGS) \
-	    $(ECO_ANCHOR_CELLS) $(ECO_ANCHOR_NEAR) $(ECO_CHAIN_SPREAD))
+	    $(ECO_ANCHOR_CELLS) $(ECO_ANCHOR_NEAR) $(ECO_CHAIN_SPREAD) $(ECO_CLOCK_GATE))
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/functional_eco.inputs
 	$(MAKE) --no-print-directory release-1.5-check
@@ -439,7 +439,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
     ir-check-peak release-1.5-check release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs \
     mutant-proofs
-ECO_CHECK_VARS = BUILD=$(ECO_BUILD) TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
+ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(BUILD)/stages TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
     IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv PEAK_CONFIG=signoff/$(DESIGN_NAME)_eco_peak.toml
 ECO_OWN_CHECKS = eco-check-layout check-constraints-final checks-final capture-check stuck-enables ir-check \
     ir-check-peak memory-gates timed-sim eco-bench-release-1.5
@@ -448,17 +448,24 @@ ECO_OWN_CHECKS = eco-check-layout check-constraints-final checks-final capture-c
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 	status=0; \
 	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 own-checks eco-signoff || status=1; \
+	exit $$status
+
+# Release 1.5's own checks run beside the ECO's stage, sign-off and checks, which read release 1.5's
+# database but write only their own folders.
+.PHONY: own-checks
+own-checks:
+	status=0; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
+	    $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 eco-signoff: functional-eco eco-synth
 	status=0; \
 	signoff run signoff/kmc_engine_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || status=1; \
+	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || { echo "ECO own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -561,10 +568,18 @@ check-constraints: $(CHECK_DB)
 
 # CONTINUOUS INTEGRATION
 # tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only.
-CI_TARGETS = model-test function eco-model-test eco-function bench-gates mbist-proofs mutant-proofs place check-constraints \
-    check-layout early equivalence xcheck scan-shift
+# Release 1.5's and release 1.6's function checks run side by side, and so do the early sign-off and
+# the equivalence check of the placed netlist, which keeps CI near 20 minutes.
+CI_TARGETS = model-test eco-model-test functions bench-gates mbist-proofs mutant-proofs place check-constraints \
+    check-layout early-equivalence xcheck scan-shift
 
-.PHONY: ci ci-list model-test function
+.PHONY: ci ci-list model-test function functions early-equivalence
+functions:
+	$(MAKE) --no-print-directory -j 2 function eco-function
+
+early-equivalence: $(BUILD)/place.odb
+	$(MAKE) --no-print-directory -j 2 early equivalence
+
 ci:
 	tests/ci.sh
 

@@ -5,3 +5,5 @@
 export ECO_ANCHOR_CELLS = u_regs.min_score* u_regs.clockgate*
 export ECO_ANCHOR_NEAR = u_count_path.u_result.best*
 export ECO_CHAIN_SPREAD = 8
+# New clock gates take this cell, as the tree sized release 1.5's gates of about a dozen flops.
+export ECO_CLOCK_GATE = ICGx3_ASAP7_75t_SL

@@ -165,6 +165,7 @@ class Simulation:
         self.width = width
         self.runs = RUNS
         self.run_width = width // RUNS
+        self.zero = set()
         self.seed = seed
         self.functions = {}
         self.driver = {}
@@ -203,7 +204,7 @@ class Simulation:
     def source_value(self, name, master, pin):
         base = base_name(master)
         if base.startswith(('DFF', 'SDF')):
-            state = self.word('register:' + register_key(name))
+            state = 0 if register_key(name) in self.zero else self.word('register:' + register_key(name))
             return state ^ self.mask if pin.startswith('QN') else state
         if base.startswith('TIEHI'):
             return self.mask
@@ -349,6 +350,8 @@ def main():
     parser.add_argument('--bits', type=int, default=8192)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--checks', type=int, default=3)
+    parser.add_argument('--named-synthesis')
     options = parser.parse_args()
 
     library = read_liberty(options.liberty)
@@ -426,6 +429,13 @@ def main():
     if missing:
         raise SystemExit('eco_patch: endpoints of the routed netlist are gone: %s' % ', '.join(missing[:5]))
 
+    # The new netlist again with the new registers at their reset value of 0, where it must act as the
+    # routed one. A pin of a routed cell moves onto a new net only where that net, so held, equals the
+    # pin's present net: the move then takes the old signal's place and nothing else.
+    held_sim = Simulation(new, library, options.bits, options.seed)
+    held_sim.zero = {key[9:] for key in added if key.startswith('register:')}
+    held_values = held_sim.run()
+
     # Nets of the routed netlist by value. Of equal nets, the one fewest cells from the registers and
     # ports is taken, so that a new load taps a buffer tree near its root and takes the earliest copy.
     depth = {}
@@ -451,11 +461,15 @@ def main():
             stack.pop()
         return depth[net]
 
+    # An input port is taken only where no buffer of it exists, since the port's own buffer must be
+    # the only cell on its net.
     by_value = {}
     for net, value in old_values.items():
-        if net in old_sim.driver or net in routed.inputs:
+        if net in old_sim.driver:
             if value not in by_value or logic_depth(net) < logic_depth(by_value[value]):
                 by_value[value] = net
+    for net in routed.inputs:
+        by_value.setdefault(old_values.get(net), net)
 
     edits = Edits(options.prefix)
     patched = copy_netlist(routed)
@@ -581,6 +595,8 @@ def main():
             for net in near:
                 value = new_values.get(net, 0)
                 for inverted in (False, True):
+                    if (held_values.get(net, 0) ^ (mask if inverted else 0)) != saved:
+                        continue
                     inputs[pin] = value ^ mask if inverted else value
                     if function(inputs, mask) == goal:
                         source = complement_of(net) if inverted else realize(net)
@@ -615,7 +631,8 @@ def main():
             new_master = new.cells[new_cell][0]
             old_master = routed.cells[old_cell][0]
             inputs = [(pin, net) for pin, net in sorted(new.cells[new_cell][1].items()) if pin != new_out]
-            agree = all(net in new_fanout or old_values.get(routed.cells[old_cell][1].get(pin)) == new_values.get(net)
+            agree = all(old_values.get(routed.cells[old_cell][1].get(pin)) ==
+                        (held_values.get(net) if net in new_fanout else new_values.get(net))
                         for pin, net in inputs)
             if not SEQUENTIAL.match(base_name(old_master)) and new_out == old_out and agree and \
                     function_of(new_master, new_out) == function_of(old_master, old_out):
@@ -708,12 +725,57 @@ def main():
     # CHECK
     # The patched netlist is simulated from other random values and must give every endpoint of the new
     # netlist its value there; clocks and scan pins that the layout script joins do not enter the values.
-    check_new = Simulation(new, library, options.bits, options.seed + 1000)
-    check_old = Simulation(patched, library, options.bits, options.seed + 1000)
+    report.write('pin moves %d, cells added %d (%d new registers and gates), cells removed %d\n'
+                 % (len(moves), len(edits.cells), len(new_cells), len(dead)))
+    for cell, pin, net in moves:
+        report.write('  move %s/%s onto %s\n' % (cell, pin, net))
+    for name, master in edits.cells:
+        report.write('  add %s %s\n' % (master, name))
+    for cell in dead:
+        report.write('  remove %s %s\n' % (routed.cells[cell][0], cell))
+
+    if options.named_synthesis:
+        write_named(options.synthesized, options.named_synthesis, new_gates, old_gates, placed_name, routed)
+
+    failures = []
+    for seed in range(options.seed + 1000, options.seed + 1000 + options.checks):
+        failures += check(new, patched, library, options.bits, seed, new_points, behind)
+    report_check(report, failures, len(new_points), options.checks)
+    report.close()
+    if failures:
+        raise SystemExit('eco_patch: the patched netlist differs from the new one at %d endpoints' % len(failures))
+    edits.write(options.tcl)
+
+
+# The synthesized netlist with its clock gates named as the routed netlist's gates that clock the same
+# registers, and new gates as the ECO places them, so that a check that pairs gates by name pairs these.
+def write_named(source, target, new_gates, old_gates, placed_name, routed):
+    by_registers = {frozenset(registers): gate for gate, registers in old_gates.items()}
+    names = {}
+    for gate, registers in new_gates.items():
+        names[gate] = by_registers.get(frozenset(registers), placed_name.get(gate, gate))
+    taken = {}
+    for gate, name in names.items():
+        if name in taken and taken[name] != gate:
+            raise SystemExit('eco_patch: gates %s and %s would both be named %s' % (gate, taken[name], name))
+        taken[name] = gate
+    text = open(source).read()
+
+    def rename(match):
+        name = match.group(2)
+        return match.group(1) + '\\' + names[name] + ' ' if name in names else match.group(0)
+
+    text = re.sub(r'^(\s*ICG\w+\s+)\\?(\S+)\s', rename, text, flags=re.M)
+    open(target, 'w').write(text)
+
+
+def check(new, patched, library, bits, seed, new_points, behind):
+    check_new = Simulation(new, library, bits, seed)
+    check_old = Simulation(patched, library, bits, seed)
     new_check = check_new.run()
     old_check = check_old.run()
     check_points, _ = endpoints(patched, check_old)
-    check_mask = (1 << options.bits) - 1
+    check_mask = (1 << bits) - 1
     failures = []
     for key, point in new_points.items():
         if key not in check_points:
@@ -727,22 +789,13 @@ def main():
     for port in new.outputs:
         if not port.startswith('scan_out') and new_check.get(port, 0) != old_check.get(port, 0):
             failures.append('port:' + port)
+    return failures
 
-    report.write('pin moves %d, cells added %d (%d new registers and gates), cells removed %d\n'
-                 % (len(moves), len(edits.cells), len(new_cells), len(dead)))
-    for cell, pin, net in moves:
-        report.write('  move %s/%s onto %s\n' % (cell, pin, net))
-    for name, master in edits.cells:
-        report.write('  add %s %s\n' % (master, name))
-    for cell in dead:
-        report.write('  remove %s %s\n' % (routed.cells[cell][0], cell))
-    report.write('check on the patched netlist: %d of %d endpoints differ\n' % (len(failures), len(new_points)))
+
+def report_check(report, failures, count, runs):
+    report.write('check on the patched netlist, %d sets of values: %d of %d endpoints differ\n' % (runs, len(failures), count))
     for key in failures[:20]:
         report.write('  differs %s\n' % key)
-    report.close()
-    if failures:
-        raise SystemExit('eco_patch: the patched netlist differs from the new one at %d endpoints' % len(failures))
-    edits.write(options.tcl)
 
 
 # DATABASE EDITS

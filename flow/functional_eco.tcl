@@ -113,6 +113,15 @@ proc eco_clock {name pin} {
 }
 
 source $::env(ECO_PATCH)
+
+# Synthesis gives a new gate the smallest cell, which left 79 ps of slew at its flops; it takes the
+# size that release 1.5's tree gave gates of as many flops.
+foreach inst $new_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $::env(ECO_CLOCK_GATE)]
+    }
+}
+
 global_connect
 puts "functional eco: [llength $new_cells] cells added, [llength $moved_pins] pins moved"
 
@@ -398,8 +407,9 @@ foreach scene [sta::scenes] {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Release 1.5's cells stay locked through the repairs, which then buffer and size only new cells and
-# add hold buffers.
+# Release 1.5's cells stay locked through the repairs, which then buffer and size only new cells. Hold
+# is left to a round on the routed and extracted layout: on the estimates, paths of release 1.5 that the
+# ECO does not touch read under the margin and took over a hundred hold buffers.
 set locked [lock_cells {{inst} {
     upvar #0 is_new is_new
     expr {![dict exists $is_new [$inst getName]]}
@@ -415,15 +425,78 @@ if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_remap \
         -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_placing_again
 }
-if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
-    lappend repairs hold
-    unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_dont_use $::env(HOLD_CELLS)
-}
 detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 unlock_cells $locked
 check_placement
+
+# DETAILED ROUTE
+# Nets whose pins changed since the given state lose their wires and are routed again. On a routed
+# block the router can stop on a pin that it finds no way into, on a net that was not changed; every
+# signal wire is then destroyed and the whole block routed again on the guides.
+set route_seconds 0.0
+set route_runs 0
+set rerouted 0
+proc route_changed {before} {
+    global block route_seconds route_runs rerouted
+    foreach {name pins} [net_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $::env(ECO_BUILD)/congestion_eco.rpt
+    set start [clock milliseconds]
+    incr route_runs
+    if {[catch {detailed_route -output_drc $::env(ECO_BUILD)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)} message]} {
+        puts "functional eco: detailed route stopped ($message), every signal net is routed again"
+        incr route_runs
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route -output_drc $::env(ECO_BUILD)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)
+    }
+    set route_seconds [expr {$route_seconds + ([clock milliseconds] - $start) / 1000.0}]
+    set report [open $::env(ECO_BUILD)/eco_drc.rpt]
+    set text [read $report]
+    close $report
+    set violations [regexp -all -line {^\s*violation type} $text]
+    if {!$violations && [string trim $text] ne ""} { error "functional eco: $::env(ECO_BUILD)/eco_drc.rpt holds no violation the script can read" }
+    return $violations
+}
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ECO_BUILD)/$name.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [get_name $scene] $::env(ECO_BUILD)/$name.spef
+    }
+}
+
+set violations [route_changed $nets_routed]
+extract eco
+
+# HOLD
+# On the extracted routes only the paths that the ECO made miss the hold margin, since release 1.5 met
+# it everywhere, so the hold buffers go where the new logic and the new chain links need them.
+puts "functional eco: extracted timing before hold repair"
+report_worst_slack -min -digits 1
+if {[sta::worst_slack -min] < $::env(HOLD_MARGIN)} {
+    lappend repairs hold
+    set before_hold [net_state]
+    global_route -start_incremental
+    set locked [lock_cells {{inst} {
+        upvar #0 is_new is_new
+        expr {![dict exists $is_new [$inst getName]]}
+    }}]
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_dont_use $::env(HOLD_CELLS)
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+    unlock_cells $locked
+    check_placement
+    set violations [route_changed $before_hold]
+}
 
 # CHANGES
 set cells_after [cell_state]
@@ -445,36 +518,8 @@ dict for {name state} $cells_routed {
     if {[string match FILLER* [lindex $state 0]]} continue
     if {![dict exists $cells_after $name]} { lappend removed [list $name [lindex $state 0]] }
 }
-
-set rerouted 0
-dict for {name pins} [net_state] {
-    if {[dict exists $nets_routed $name] && [dict get $nets_routed $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
-}
 puts "functional eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
-    [llength $removed] removed, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(ECO_BUILD)/congestion_eco.rpt
-
-# DETAILED ROUTE
-set route_start [clock milliseconds]
-set route_runs 1
-if {[catch {detailed_route -output_drc $::env(ECO_BUILD)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)} message]} {
-    puts "functional eco: detailed route stopped ($message), every signal net is routed again"
-    incr route_runs
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $::env(ECO_BUILD)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)
-}
-set report [open $::env(ECO_BUILD)/eco_drc.rpt]
-set text [read $report]
-close $report
-set violations [regexp -all -line {^\s*violation type} $text]
-if {!$violations && [string trim $text] ne ""} { error "functional eco: $::env(ECO_BUILD)/eco_drc.rpt holds no violation the script can read" }
-set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
+    [llength $removed] removed, $rerouted nets routed again"
 
 # FILL
 filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
@@ -507,11 +552,7 @@ close $routed_chains
 close $clocked_chains
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(ECO_BUILD)/eco.spef
-foreach scene [sta::scenes] {
-    read_spef -corner [get_name $scene] $::env(ECO_BUILD)/eco.spef
-}
+extract eco
 puts "functional eco: extracted timing"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -535,7 +576,7 @@ puts $record [format "%-26s %6d" "pins moved" [llength $moved_pins]]
 puts $record [format "%-26s %6d" "nets rerouted" $rerouted]
 puts $record [format "%-26s %6d removed, %d added" "fill" $fill_removed $fill_added]
 puts $record [format "%-26s %6.1f s, %d violations left" "detailed route" $route_seconds $violations]
-if {$route_runs > 1} { puts $record "  stopped once, then every signal net was routed again" }
+puts $record "  $route_runs detailed routes: the changed nets, then the nets of the hold repair, and every signal net again wherever the router stopped"
 puts $record ""
 foreach entry [lsort $added] { puts $record "added    [lindex $entry 1] [lindex $entry 0]" }
 foreach entry [lsort $resized] { puts $record "resized  [lindex $entry 0] [lindex $entry 1] -> [lindex $entry 2]" }

@@ -4,7 +4,7 @@ design = "build/kmc_engine_eco/design.json"
 # The design file of the ECO is written by make (eco-src) from design.json, with the RTL, the model and
 # the bench replaced by their patched copies.
 [files]
-synth = "build/kmc_engine_eco/synth.v"
+synth = "build/kmc_engine_eco/synth_named.v"
 def = "build/kmc_engine_eco/final.def"
 gds = "build/kmc_engine_eco/final.gds"
 
@@ -19,6 +19,10 @@ to_ns = "steady_to_ns"
 [frozen]
 start = "build/kmc_engine/final.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["hold9128", "u_count_path.u_result._2088_", "u_count_path.u_result._2092_", "u_count_path.u_result._2095_",
+    "u_count_path.u_result._2103_", "u_count_path.u_result._2111_", "u_count_path.u_result._2118_",
+    "u_count_path.u_result._2125_", "u_count_path.u_result._2131_", "u_count_path.u_result._3120_"]
+reason = "the ECO removes the gates that the new logic leaves without a load: nine gates of release 1.5's result word (taxon, score, unclassified and tie bits, which now follow the minimum score) and one hold buffer of the result pipeline's old data path; fill moves where new cells land and is no part of the frozen placement"
 
 # GOALS
 [[goal]]

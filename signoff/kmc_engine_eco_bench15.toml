@@ -4,7 +4,7 @@ design = "design.json"
 # Only the gate simulation runs on this configuration: release 1.5's bench, unchanged, on the ECO's
 # netlists, where the minimum score stays at its reset value of 0.
 [files]
-synth = "build/kmc_engine_eco/synth.v"
+synth = "build/kmc_engine_eco/synth_named.v"
 def = "build/kmc_engine_eco/final.def"
 gds = "build/kmc_engine_eco/final.gds"
 

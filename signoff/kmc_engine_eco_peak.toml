@@ -4,7 +4,7 @@ design = "build/kmc_engine_eco/design.json"
 # Only the power check runs on this configuration: the ECO's cells over the peak window of its workload
 # run, for make ir-check-peak on the ECO's layout.
 [files]
-synth = "build/kmc_engine_eco/synth.v"
+synth = "build/kmc_engine_eco/synth_named.v"
 def = "build/kmc_engine_eco/final.def"
 gds = "build/kmc_engine_eco/final.gds"
 
