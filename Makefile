@@ -1,5 +1,12 @@
 BUILD ?= build/kmc_engine
 THREADS ?= 8
+# Release 1.6's ECO edits release 1.5's database (ECO_START) in a folder of its own (ECO_BUILD). The
+# own checks run on the ECO with BUILD set to ECO_BUILD, where release 1.5's stage rules stay out, so that
+# no check can start a layout stage in the ECO's folder.
+ECO_START ?= build/kmc_engine
+ECO_BUILD ?= build/kmc_engine_eco
+# Margins of the last repairs, which count among the ECO stages' inputs.
+ECO_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT)
 SHELL = /bin/bash
 comma = ,
 .SHELLFLAGS = -o pipefail -c
@@ -41,6 +48,7 @@ endef
 .PHONY: all synth floorplan place cts global-route route eco gds picture mutant-table views signoff check-layout check-constraints early clean FORCE
 all: place check-layout gds picture
 
+ifneq ($(BUILD),$(ECO_BUILD))
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
@@ -117,7 +125,6 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 # ECO
 # The last repairs on the extracted routes, a detailed route of what they changed, and fill. The margins
 # count among the stage's inputs, so that a margin given on the command line runs it again.
-ECO_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT)
 
 eco: $(BUILD)/final.def
 
@@ -130,11 +137,12 @@ $(BUILD)/final.def: $(BUILD)/eco.inputs
 	test -s $@ && test -s $(BUILD)/final.v && test -s $(BUILD)/eco.odb && test -s $(BUILD)/scan_chains_routed.txt
 	test $$(grep -c '^[a-z_]* *after ' $(BUILD)/eco_changes.txt) -ge 2
 
+endif
+
 # MINIMUM SCORE ECO (RELEASE 1.6)
 # Release 1.6 is a functional ECO of release 1.5's routed database. Its changes to the RTL, the reference
 # model, the bench and the bench's runs are patches in eco/, which are applied to copies in the ECO's
 # build folder, so that release 1.5's files stay as they are. The ECO's design file names the copies.
-ECO_BUILD ?= build/kmc_engine_eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f | sort) design.json
@@ -177,19 +185,19 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
 RELEASE_1_5_SUM = signoff/release_1.5.sha256
 
 .PHONY: release-1.5-check functional-eco eco-picture
-release-1.5-check: $(BUILD)/final.def
+release-1.5-check: $(ECO_START)/final.def
 	sha256sum --check --strict $(RELEASE_1_5_SUM)
 	mkdir -p $(ECO_BUILD)
-	sed '0,/^DESIGN /s//DESIGN changed_/' $(BUILD)/final.def > $(ECO_BUILD)/start_changed.def
-	! cmp -s $(BUILD)/final.def $(ECO_BUILD)/start_changed.def
-	sed 's|$(BUILD)/final.def|$(ECO_BUILD)/start_changed.def|' $(RELEASE_1_5_SUM) > $(ECO_BUILD)/start_changed.sha256
+	sed '0,/^DESIGN /s//DESIGN changed_/' $(ECO_START)/final.def > $(ECO_BUILD)/start_changed.def
+	! cmp -s $(ECO_START)/final.def $(ECO_BUILD)/start_changed.def
+	sed 's|$(ECO_START)/final.def|$(ECO_BUILD)/start_changed.def|' $(RELEASE_1_5_SUM) > $(ECO_BUILD)/start_changed.sha256
 	! sha256sum --check --strict --status $(ECO_BUILD)/start_changed.sha256
 	rm -f $(ECO_BUILD)/start_changed.def
 
 # The edits that take the routed netlist to the patched RTL's, found by simulating both (flow/eco_patch.py).
-$(ECO_BUILD)/eco_patch.tcl: $(BUILD)/final.def $(ECO_BUILD)/synth.v flow/eco_patch.py
+$(ECO_BUILD)/eco_patch.tcl: $(ECO_START)/final.def $(ECO_BUILD)/synth.v flow/eco_patch.py
 	rm -f $@
-	python3 flow/eco_patch.py $(BUILD)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	python3 flow/eco_patch.py $(ECO_START)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
 	    --tcl $@ --report $(ECO_BUILD)/eco_patch.txt --named-synthesis $(ECO_BUILD)/synth_named.v 2>&1 | tee $(ECO_BUILD)/eco_patch.log
 	test -s $@
 
@@ -197,14 +205,14 @@ $(ECO_BUILD)/eco_patch.tcl: $(BUILD)/final.def $(ECO_BUILD)/synth.v flow/eco_pat
 functional-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 
 $(ECO_BUILD)/functional_eco.inputs: $(ECO_BUILD)/eco_patch.tcl FORCE
-	$(call inputs,$(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/scan_chains_routed.txt $(ECO_BUILD)/eco_patch.tcl \
+	$(call inputs,$(ECO_START)/eco.odb $(ECO_START)/eco.spef $(ECO_START)/scan_chains_routed.txt $(ECO_BUILD)/eco_patch.tcl \
 	    flow/functional_eco.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/config.mk flow/eco.mk $(SDC_FILES),$(LAYOUT_VERSION) $(ECO_SETTINGS) \
 	    $(ECO_ANCHOR_CELLS) $(ECO_ANCHOR_NEAR) $(ECO_CHAIN_SPREAD) $(ECO_CLOCK_GATE))
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/functional_eco.inputs
 	$(MAKE) --no-print-directory release-1.5-check
 	rm -f $@ $(ECO_BUILD)/final.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.spef $(ECO_BUILD)/eco_changes.txt
-	ECO_START=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
+	ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
 	    $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(ECO_BUILD)/functional_eco.log
 	test -s $@ && test -s $(ECO_BUILD)/final.v && test -s $(ECO_BUILD)/eco.odb && test -s $(ECO_BUILD)/eco_changes.txt
 	test $$(grep -c '^chain ' $(ECO_BUILD)/eco_changes.txt) -ge 1
@@ -342,8 +350,10 @@ define stream_gds
 	test -s $@
 endef
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(call stream_gds,$(BUILD))
+endif
 
 picture: $(BUILD)/final.png
 
@@ -356,8 +366,10 @@ define layout_picture
 	test -s $@
 endef
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
 	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout)
+endif
 
 # MUTANT TABLE
 # doc/mutants.rst from the sign-off's mutant list, with the test or proof that answers each survivor.
@@ -439,7 +451,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
     ir-check-peak release-1.5-check release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs \
     mutant-proofs
-ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(BUILD)/stages TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
+ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(ECO_START)/stages TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
     IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv PEAK_CONFIG=signoff/$(DESIGN_NAME)_eco_peak.toml
 ECO_OWN_CHECKS = eco-check-layout check-constraints-final checks-final capture-check stuck-enables ir-check \
     ir-check-peak memory-gates timed-sim eco-bench-release-1.5
@@ -471,7 +483,7 @@ eco-signoff: functional-eco eco-synth
 
 # The layout check of the ECO: release 1.5's floorplan with the ECO's routed cells and chains.
 eco-check-layout: $(ECO_BUILD)/final.def
-	python3 flow/check_layout.py --floorplan build/kmc_engine/floorplan.def --placed $(ECO_BUILD)/final.def \
+	python3 flow/check_layout.py --floorplan $(ECO_START)/floorplan.def --placed $(ECO_BUILD)/final.def \
 	    --chains $(ECO_BUILD)/scan_chains.txt --config flow/config.mk
 
 # Release 1.5's bench, unchanged, on the ECO's synthesized and routed netlists.
