@@ -659,3 +659,34 @@ lost their D checks (112 checks on 10 flops), and the runs passed on the
 same netlist in run 031. The timed runs therefore say nothing about
 metastability, which rests on the synchronizers' design and the sign-off's
 crossing check.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the minimum score register as a functional ECO of release
+1.5's routed database (kmc_engine plan, section Minimum score). Its netlist
+is release 1.5's with 224 cells added and 107 removed, so the test ports,
+the self-test, the clock gates of release 1.5 and most of the chains are
+unchanged. What changes for test:
+
+* Eleven new scan flops (``u_regs.min_score[0]`` to ``[10]``, SDFHx1) stand
+  beside the result unit and sit in two chains, each right after a ``clk``
+  flop of its chain, so no lockup latch is added. Chain 15 grows from 467 to
+  474 flops and chain 14 from 466 to 470, and one load takes 474 shift
+  cycles. The chain order file of release 1.6 must be used for every
+  pattern, since every bit after an inserted flop moves by one place and
+  its polarity turns.
+* One new register clock gate (``u_regs.clockgate$_2``, ICGx3) clocks the
+  new flops. Its test enable is the net of the nearest gate of release 1.5,
+  so shift opens it and capture follows its enable, as for the others.
+* ``res_valid`` falls with the core reset in release 1.6 (kmc_engine design
+  review, row E8), which changes the port's value in a capture whose
+  pattern loads the reset synchronizer's second stage high.
+
+The testbench of release 1.6 is release 1.5's with the patch
+``eco/min_score_bench.patch``, and still has twelve runs. Release 1.5's bench
+runs unchanged on release 1.6's synthesized and routed netlists, where the
+minimum stays at its reset value of 0 (``make eco-bench-release-1.5``). The
+own checks above run again on release 1.6's layout with the ECO's build
+folder (``make eco-signoff``), and their figures for release 1.6 are in the
+run record of the release's sign-off.
