@@ -195,10 +195,14 @@ release-1.5-check: $(ECO_START)/final.def
 	rm -f $(ECO_BUILD)/start_changed.def
 
 # The edits that take the routed netlist to the patched RTL's, found by simulating both (flow/eco_patch.py).
+# A register that the script's own check finds wrong is rebuilt whole in the next attempt.
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_START)/final.def $(ECO_BUILD)/synth.v flow/eco_patch.py
-	rm -f $@
-	python3 flow/eco_patch.py $(ECO_START)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	    --tcl $@ --report $(ECO_BUILD)/eco_patch.txt --named-synthesis $(ECO_BUILD)/synth_named.v 2>&1 | tee $(ECO_BUILD)/eco_patch.log
+	rm -f $@ $(ECO_BUILD)/eco_rebuild.txt
+	for attempt in 1 2 3; do \
+	    python3 flow/eco_patch.py $(ECO_START)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	        --tcl $@ --report $(ECO_BUILD)/eco_patch.txt --named-synthesis $(ECO_BUILD)/synth_named.v \
+	        --rebuild $(ECO_BUILD)/eco_rebuild.txt 2>&1 | tee -a $(ECO_BUILD)/eco_patch.log && break; \
+	done
 	test -s $@
 
 # The ECO stage on release 1.5's routed database.

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import glob
+import os
 import gzip
 import random
 import re
@@ -12,7 +13,7 @@ import sys
 # CELL LIBRARY
 # Combinational functions come from the slow corner's Liberty of one threshold, which the other
 # thresholds share. Cells with state are cut points of the simulation.
-RUNS = 8
+RUNS = 16
 SEQUENTIAL = re.compile(r'^(DFF|SDF|DLL|DHL|ICG|fakeram|fakeregfile)')
 SKIPPED = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 
@@ -192,7 +193,7 @@ class Simulation:
         for run in range(self.runs):
             bits = draw.getrandbits(self.run_width)
             if run:
-                depth = draw.choice((1, 2, 3))
+                depth = draw.choice((1, 2, 3, 6))
                 for _ in range(depth):
                     if draw.random() < 0.5:
                         bits &= draw.getrandbits(self.run_width)
@@ -341,16 +342,20 @@ def copy_netlist(netlist):
 
 
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == '--rename-gates':
+        rename_gates(sys.argv[2], sys.argv[3], sys.argv[4])
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument('routed')
     parser.add_argument('synthesized')
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
-    parser.add_argument('--bits', type=int, default=8192)
+    parser.add_argument('--bits', type=int, default=16384)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco_')
-    parser.add_argument('--checks', type=int, default=3)
+    parser.add_argument('--checks', type=int, default=5)
+    parser.add_argument('--rebuild')
     parser.add_argument('--named-synthesis')
     options = parser.parse_args()
 
@@ -511,7 +516,7 @@ def main():
     # trusted: the net lies outside the fanout of the new registers, and random values set it often
     # enough both ways. A rare net, such as a push into one queue entry, reads the same as many
     # others, so it is built from its inputs.
-    floor = 24
+    floor = options.bits // 32
 
     def trusted(net, value):
         return net not in new_fanout and floor <= bin(value).count('1') <= options.bits - floor
@@ -612,6 +617,10 @@ def main():
         for pin, net in pins.items():
             if old_sim.driver.get(net) != (name, pin):
                 load_count[net] += 1
+    # Registers that an earlier attempt's check found wrong are rebuilt whole.
+    forced = set()
+    if options.rebuild and os.path.exists(options.rebuild):
+        forced = set(line.strip() for line in open(options.rebuild) if line.strip())
     rebuilt = []
     for key in sorted(behind):
         if key not in old_points or key not in new_points:
@@ -625,7 +634,9 @@ def main():
         new_driver = new_sim.driver.get(new_data)
         old_driver = old_sim.driver.get(old_data)
         kept = False
-        if new_driver and old_driver and load_count[old_data] == 1 and old_data not in routed.outputs:
+        if key in forced:
+            pass
+        elif new_driver and old_driver and load_count[old_data] == 1 and old_data not in routed.outputs:
             new_cell, new_out = new_driver
             old_cell, old_out = old_driver
             new_master = new.cells[new_cell][0]
@@ -644,7 +655,7 @@ def main():
                     move(old_cell, pin, source)
                     moves.append((old_cell, pin, net))
                     routed.cells[old_cell][1][pin] = '__moved__' + source
-        if not kept and old_driver and load_count[old_data] == 1 and old_data not in routed.outputs \
+        if not kept and key not in forced and old_driver and load_count[old_data] == 1 and old_data not in routed.outputs \
                 and not SEQUENTIAL.match(base_name(routed.cells[old_driver[0]][0])):
             kept = substitute(old_driver[0], old_driver[1], new_data)
         if not kept:
@@ -743,6 +754,10 @@ def main():
     report_check(report, failures, len(new_points), options.checks)
     report.close()
     if failures:
+        if options.rebuild:
+            with open(options.rebuild, 'a') as listing:
+                for key in sorted(set(failures)):
+                    listing.write(key + '\n')
         raise SystemExit('eco_patch: the patched netlist differs from the new one at %d endpoints' % len(failures))
     edits.write(options.tcl)
 
@@ -759,6 +774,22 @@ def write_named(source, target, new_gates, old_gates, placed_name, routed):
         if name in taken and taken[name] != gate:
             raise SystemExit('eco_patch: gates %s and %s would both be named %s' % (gate, taken[name], name))
         taken[name] = gate
+    text = open(source).read()
+
+    def rename(match):
+        name = match.group(2)
+        return match.group(1) + '\\' + names[name] + ' ' if name in names else match.group(0)
+
+    text = re.sub(r'^(\s*ICG\w+\s+)\\?(\S+)\s', rename, text, flags=re.M)
+    open(target, 'w').write(text)
+    with open(target + '.map', 'w') as mapping:
+        for gate in sorted(names):
+            mapping.write('%s %s\n' % (names[gate], gate))
+
+
+# A netlist with its clock gates renamed by a map of old and new names, both ways.
+def rename_gates(source, target, map_path):
+    names = dict(line.split() for line in open(map_path) if line.strip())
     text = open(source).read()
 
     def rename(match):
