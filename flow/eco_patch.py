@@ -184,18 +184,22 @@ class Simulation:
                 else:
                     self.loads[net].append((name, pin))
 
-    # The first run of values is fair; in each later one every source leans to 0 or 1 by a share drawn
-    # for it, so that conditions which need many sources to agree, such as a push into one queue entry,
-    # are met in some runs and tell nets apart that fair values would leave all zero.
+    # The first run of values is fair. In half of the later runs every source leans to 0 or 1 by a share
+    # drawn for it, and in the other half all sources lean the same way, to near all zeros or all ones,
+    # so that conditions which need many sources to agree, such as a push into one queue entry or an
+    # address of 0, are met in some runs and tell apart nets that fair values would leave equal.
     def word(self, key):
         draw = random.Random('%d:%s' % (self.seed, key))
         value = 0
         for run in range(self.runs):
             bits = draw.getrandbits(self.run_width)
             if run:
-                depth = draw.choice((1, 2, 3, 6))
+                shared = random.Random('%d:run:%d' % (self.seed, run))
+                depth = shared.choice((1, 2, 3, 6))
+                together = run % 2 == 0
+                lean_zero = shared.random() < 0.5
                 for _ in range(depth):
-                    if draw.random() < 0.5:
+                    if (lean_zero if together else draw.random() < 0.5):
                         bits &= draw.getrandbits(self.run_width)
                     else:
                         bits |= draw.getrandbits(self.run_width)
