@@ -10,7 +10,61 @@ scan capture alone. Release 1.3 is a faster grade of release 1.2 with the
 same pins and outline. Release 1.4 is release 1.3's layout with new
 production-test collateral. Release 1.5 is the area derivative of release
 1.4, with the same netlist in a smaller outline and new pin places, so it
-is not a drop-in for release 1.4.
+is not a drop-in for release 1.4. Release 1.6 is a functional ECO of release
+1.5 that adds the minimum score register, with release 1.5's outline, pins
+and cell places.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the minimum score of kmc_engine interface, section
+Classification: a register at ring address 0x0004 (bits 10:0, reset 0 by
+``rst_n``) below whose value a read's chosen path sum leaves the read
+unclassified. With the register at 0 every result equals release 1.5's. It
+is a functional ECO of release 1.5's routed database, so release 1.5's cells
+keep their places and only the new logic was placed and routed:
+
+* The RTL, reference model and bench changes are the patches in ``eco/``,
+  which make applies to copies in the ECO's build folder. Release 1.5's RTL,
+  constraints, bench and cases stay as they are, and release 1.5's layout
+  scripts still rebuild its routed DEF with run 030's sum
+  (``make release-1.5-check``).
+* ``res_valid`` now falls with the core reset as ``rd_ready`` does. Releases
+  1.0 to 1.5 still offered a waiting result at the third ``clk`` edge after
+  ``rst_n`` falls (kmc_engine design review, row E8).
+* The ECO stage (``make functional-eco``) synthesizes the patched RTL, finds
+  the changed logic by simulating both netlists (``flow/eco_patch.py``),
+  copies it into release 1.5's database, places the new cells beside their
+  loads with every cell of release 1.5 locked, adds the eleven new flops to
+  chains 14 and 15, hangs the new clock gate on a leaf of the ``clk`` tree,
+  repairs and routes the changed nets and fills (kmc_engine plan, section
+  Minimum score).
+* The pins, the outline and the grid are release 1.5's, so the chip places
+  release 1.6 where release 1.5 stood. The timing models, the netlist, the
+  chain order and the abstract are new. The abstract's M9 obstruction now
+  covers the whole block except the supply pins, where release 1.5 left the
+  gaps between straps and the column from x 200.468 to 202.104 um open.
+* Production-test patterns must be generated again from release 1.6's
+  netlist and chain order, since two chains are longer.
+
+How to rebuild each release from this checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - command
+     - result
+   * - 1.5
+     - ``make eco``, then ``make release-1.5-check``
+     - ``build/kmc_engine/final.def`` with run 030's sum
+   * - 1.6
+     - ``make functional-eco``
+     - ``build/kmc_engine_eco/final.def`` and ``final.gds``
+   * - 1.4
+     - ``make release-1.4-check``
+     - release 1.4's DEF rebuilt from its commit, with run 028's sum
+
 
 Release 1.5
 -----------
