@@ -804,20 +804,26 @@ anything further in it is not recorded.
 Status
 ------
 
-Of the fifty-four rows, four stay open and stand as weaknesses: C4 (the
+Of the sixty-two rows, five stay open and stand as weaknesses: C4 (the
 pattern generator's view of memory outputs at gate enables, which no run
 compares, although the directed capture loads of row T6 hold for every value
 of the memory outputs), T5 (mutant 94, within the specification), the
 stuck-at-1 half of C5 (a memory gate held open, which only idle clock power
-shows) and D1 (the starting utilization of the smaller outline). The other
+shows), D1 (the starting utilization of the smaller outline) and E1 (the
+ring still takes a command in the first three ``ring_clk`` cycles of a core
+reset, specified and carried out after the reset). Row E2 is closed in the
+specification but no bench run times a self-test request against a write,
+and the middle window of row E3 is not swept. The other
 rows are closed. Rows up to G7 were closed by release 1.2, whose whole
 sign-off and own checks passed in run 024, rows T1 to T8 and V1 to V4 by the
 tests of release 1.4, which passed in run 028 on release 1.3's layout, and
-rows D2 to D6 by runs 029 and 030 on release 1.5's layout.
+rows D2 to D6 by runs 029 and 030 on release 1.5's layout, and rows E4 to E8
+by the ECO stage and the sign-off of release 1.6 (runs 032 and 033).
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
 closed by repair alone (run 025), so it had no review of its own. Release
 1.4 changes no RTL, constraint or flow script of the layout, and its new
 tests had the eighth review. Release 1.5 changes the outline, the pins and
-the grid only, and had the ninth. Every row's test ran again on release
+the grid only, and had the ninth. Release 1.6 adds the minimum score
+register as a functional ECO and had the tenth. Every row's test ran again on release
 1.5's layout in runs 030 and 031.

@@ -141,12 +141,13 @@ x = 0.88 and 203.024 um (y = 0.64 to 126.80 um), and VSS inside it, at
 x = 1.56 and 202.344 um (y = 1.32 to 126.12 um). Every strap moved with the
 outline, so the chip must use the abstract of release 1.5.
 
-M9 obstructions cover these shapes and the spaces between them (1.0 and
-1.08 um between straps, 0.2 um between the ring's sides) from x = 0.64 to
-200.468 um and from 202.104 to 203.264 um. They leave open the 1.636 um
-between the last VSS strap and the east VSS side of the ring
-(x = 200.468 to 202.104 um), which hold no M9 of the block. Apart from that
-column, nothing of the chip may be routed over the block on M9 either. A
+In release 1.6 the M9 obstruction is the whole block less these pin
+shapes: 244 rectangles fill every space between the straps, the margin
+around them and the 1.636 um column between the last VSS strap and the east
+VSS side of the ring (x = 200.468 to 202.104 um), which release 1.5's
+abstract left open. Nothing of the chip may be routed over the block on M9.
+``make views-check`` holds the obstruction and the pins to exactly the die's
+area with no overlap. A
 16 um pad covers two or three straps of its own net and reaches three or
 four of the other, so the bump's via stack must connect only to the straps
 of its own net under the pad.
@@ -357,6 +358,17 @@ same copy meets this refusal only behind such a held write.
 A command taken just before a core reset is carried out after it, but one
 taken while ``rst_n`` and ``ring_rst_n`` overlap can be lost, so a host that
 resets either side repeats its last command once both are out of reset.
+
+Release 1.6 adds the minimum score register at 0x0004 (kmc_engine
+interface, section Classification). A read whose chosen path sum is below
+it comes back unclassified (taxon 0, score 0, bit 38 set, tie clear), so a
+host sets it once the tables are loaded, for example to reject reads that
+only a few k-mers support. It is written and read as the control register
+is, ``rst_n`` clears it and a ring reset keeps it. A new value reaches every
+read whose last beat is taken 6 ``clk`` cycles or more after the reply of
+the write, so a host that changes it between batches of reads waits for the
+reply before it sends the next batch. At 0 every result equals release
+1.5's.
 
 Clearing the run bit of the control register closes the read port at once,
 also within a read. ``rd_ready`` falls, and no further beat is taken until

@@ -525,13 +525,27 @@ def main():
     def trusted(net, value):
         return net not in new_fanout and floor <= bin(value).count('1') <= options.bits - floor
 
+    # The logic in front of the new registers and gates is built whole, down to registers, ports and
+    # memory outputs: a write to 0x0004 needs a start, a write and an exact address at once, which no
+    # run of values sets, so its enable had been taken by value from the reset net alone.
+    whole = set()
+    stack = [net for name in new_cells for pin, net in new.cells[name][1].items()
+             if new_sim.driver.get(net) != (name, pin) and pin not in ('CLK', 'SE', 'SI')]
+    while stack:
+        net = stack.pop()
+        driver = new_sim.driver.get(net)
+        if net in whole or not driver or SEQUENTIAL.match(base_name(new.cells[driver[0]][0])):
+            continue
+        whole.add(net)
+        stack.extend(n for p, n in new.cells[driver[0]][1].items() if new_sim.driver.get(n) != (driver[0], p))
+
     def realize(net):
         if net in realized:
             return realized[net]
         value = new_values.get(net)
         if net in ("1'b0", "1'b1"):
             raise SystemExit('eco_patch: constant %s on a new cell' % net)
-        if value in by_value and trusted(net, value):
+        if value in by_value and trusted(net, value) and net not in whole:
             realized[net] = by_value[value]
             return realized[net]
         name, out_pin = new_sim.driver[net]

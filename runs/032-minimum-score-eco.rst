@@ -80,7 +80,17 @@ Layout rounds
        the 10 ps margin, the new gate is an ICGx3, and input ports are
        taken through their buffers.
 
-Round 6 is the ECO that ``make functional-eco`` builds. Its worst setup path
+Round 6 passed the stage's own check, but the sign-off's equivalence check
+still found the minimum score and read data registers wrong. Its
+counterexamples set almost every register to 0, which no run of values had
+come near. Half of the leaning runs now push every source the same way,
+which showed read data bit 0 wrong in the script's own check, and a register
+that the check finds wrong is rebuilt whole in a second attempt. The final
+round adds 230 cells and removes 111 (96 of them in the result unit), with
+setup +9.7 ps and hold +12.7 ps in the stage's own timing, and is the ECO of
+release 1.6 (run 033).
+
+Round 6 was built as follows. Its worst setup path
 runs from ``res_ready`` to the result counter (+11.9 ps in the stage's own
 timing), where release 1.5 had +34.7 ps at the sign-off. Its 331 changed
 cells are 224 added (12 new registers and gate, 202 logic cells, 10

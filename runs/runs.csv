@@ -40,3 +40,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029-area-derivative-a2-ring-wide-straps,eco,26.4,0.0,12.7,14,0,not read
 030-release-1.5-sign-off,eco,34.7,0.0,12.3,14,0,16715
 031-release-1.5-sign-off-timed-fix,eco,34.7,0.0,12.3,14,0,16715
+032-minimum-score-eco-round-2,eco,-32.0,,12.7,,0,not read
+032-minimum-score-eco-round-3,eco,26.8,0.0,12.7,,0,not read
+032-minimum-score-eco-round-4,eco,26.7,0.0,12.7,,0,not read
+032-minimum-score-eco-round-5,eco,12.1,0.0,12.7,,0,not read
+032-minimum-score-eco-round-6,eco,11.9,0.0,12.7,,0,not read
+032-minimum-score-eco-final,eco,9.7,0.0,12.7,,0,not read
