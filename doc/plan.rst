@@ -1068,6 +1068,10 @@ The ECO stage
   netlist that has a net of the same function in the routed database is
   taken from it (the one fewest buffers from its source, so a new load taps
   a buffer tree near its root), and only the rest is built.
+* The logic in front of the new registers and their clock gate is built
+  whole, down to registers, ports and memory outputs, because a write to
+  0x0004 needs a start, a write and an exact address at once, which random
+  values never set (run 033).
 * Where one input pin of a routed cell can be moved onto a new net so that
   every register behind it gets its new next state and none other changes,
   the pin is moved and no cell is copied. Registers behind the new ones are
@@ -1083,7 +1087,9 @@ The ECO stage
   locked, and fill is taken out only where new cells land and put back in
   the gaps after routing.
 * The new clock gate takes its clock and its test enable from the nearest
-  clock gate of release 1.5, so shift opens it as it opens the others. Each
+  clock gate of release 1.5, so shift opens it as it opens the others. It
+  is an ICGx3, as the tree sized release 1.5's gates of about a dozen
+  flops, since the ICGx1 of synthesis left 79 ps of clock slew. Each
   new flop takes the test enable of the nearest scan flop.
 * Each new flop joins the chain of the nearest scan flop that is followed
   by another ``clk`` flop, right after it, so no lockup latch is needed. A
@@ -1091,10 +1097,12 @@ The ECO stage
   chain (466), so the longest is 474 and the spread 1.7%. The nearest chain
   beside the best register is chain 15 (467), so the flops are split over
   it and its neighbours in placement order.
-* Repair runs only where a scene misses its margin or a limit, with the new
-  nets estimated from placement and every other net at release 1.5's
-  extraction. The changed nets are routed again, and the block is filled
-  and written out.
+* Setup and electrical repair run only where a scene misses its margin or
+  a limit, with the new nets estimated from placement and every other net
+  at release 1.5's extraction, and touch only new cells. Hold is repaired
+  after routing, on the extraction, where only the ECO's paths can miss the
+  margin. The changed nets are routed again, and the block is filled and
+  written out.
 
 The ECO's sign-off configuration holds placement, ports, pins, pin order
 and outline to release 1.5's routed DEF. The run record lists every added,
