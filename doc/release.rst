@@ -47,6 +47,26 @@ keep their places and only the new logic was placed and routed:
 * Production-test patterns must be generated again from release 1.6's
   netlist and chain order, since two chains are longer.
 
+Verdict
+~~~~~~~
+
+Release 1.6 is not signed off from a clean checkout. ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (run 033) rebuilt
+release 1.5 with run 030's DEF sum and ended SIGNOFF PASS for it, 28 checks
+passed, but the ECO that it built failed its sign-off, because the minimum
+score was never written in the ECO's netlist (equivalence, gate-level
+bench, power and the checks behind it). The patch script was corrected
+(b743f8f). On the development build, whose release 1.5 DEF has the same sum,
+the corrected ECO then went through the whole sign-off of
+``signoff/kmc_engine_eco.toml`` and the own checks (run 034), with
+SIGNOFF PASS, 29 checks passed and every goal met (354 cells changed, setup
++15.3 ps, 38.01 mW); every own check passed but the own equivalence proof,
+which gave no answer within its budget. Release 1.5's own bench fails one run on the ECO's
+netlists, because it writes 0x0004 as an unused address. A whole ``make
+signoff`` from a clean checkout of the corrected ECO and the release run
+(``signoff run --release``) on the ECO's configuration were not run, and
+``signoff/pending`` says so.
+
 How to rebuild each release from this checkout:
 
 .. list-table::

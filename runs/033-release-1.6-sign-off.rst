@@ -20,8 +20,16 @@ its changed copy failing. The sign-off ended:
 
    SIGNOFF PASS kmc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures equal run 030's: setup +34.7 ps and hold +32.3 ps in func at SS,
-37.99 mW, 2.08% of drop, 44,085 cells and 353,487 um of wire.
+Its figures equal run 030's: setup +34.7 ps, hold +12.3 ps, 37.99 mW, 2.08%
+of drop, 44,085 cells and 353,487 um of wire.
+
+Release 1.5's own checks ran beside the ECO's branch. When this record was
+written (11:20) these had passed with their failing cases: check-layout,
+check-constraints-final, checks, checks-final, capture-check,
+stuck-enables, ir-check, ir-check-peak, release-1.5-check, release-1.4-check
+(release 1.4 rebuilt from its commit with run 028's sum) and pin-order
+(frozen 2 of 2), and memory-gates. The timed simulation, bench-gates and the
+proofs were still running and their outcome is not recorded here.
 
 Release 1.6
 -----------

@@ -46,3 +46,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 032-minimum-score-eco-round-5,eco,12.1,0.0,12.7,,0,not read
 032-minimum-score-eco-round-6,eco,11.9,0.0,12.7,,0,not read
 032-minimum-score-eco-final,eco,9.7,0.0,12.7,,0,not read
+033-release-1.6-sign-off,eco,34.7,0.0,12.3,,0,16715
+034-release-1.6-corrected-eco,eco,15.3,0.0,12.3,,0,16731
