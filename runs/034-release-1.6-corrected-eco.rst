@@ -64,7 +64,9 @@ list, run one by one):
    * - ``make ir-check``
      - 2.53% at worst (VDD, 13.35 mV at the worst alignment 2.12%)
    * - ``make ir-check-peak``
-     - not finished when this record was written; release 1.6 adds 0.3% of cell area to release 1.5, whose peak drop was 2.76%, so it is not known to pass
+     - passed, 10 of 10 cases; 2.76% at worst (VDD, 17.36 mV, worst alignment
+       with the nets swapped), as release 1.5. ``make ir-peak-liberty`` had
+       not finished
    * - ``make eco-bench-release-1.5``
      - FAILED: 22 of 24 items. Release 1.5's ring run writes 0x0004 as an
        unused address and expects the write to be ignored; release 1.6 makes
