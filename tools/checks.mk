@@ -103,10 +103,22 @@ $(GATES_SCAN_MODE_NETLIST): $(FINAL_NETLIST) flow/gate_test_enable.py
 $(FINAL_CHECKS)/gates_scan_mode_taps.v: $(GATES_SCAN_MODE_NETLIST)
 	python3 flow/strip_netlist.py --cell 'FILLER*' $< $@
 
-equivalence-final: $(FINAL_CHECKS)/final_taps.v $(FINAL_CHECKS)/gates_scan_mode_taps.v $(BUILD)/synth.v
-	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/final_taps.v $(FINAL_CHECKS)/eqcheck_final 0
+# A functional ECO keeps the clock gate names of the netlist that it edits, and its own synthesis can
+# number the same gates otherwise. EQCHECK_GATE_MAP (each synthesis name, then the edited netlist's name)
+# gives both routed netlists the synthesis names before the proof, so that its hints pair every gate.
+EQCHECK_GATE_MAP ?=
+FINAL_PROVED = $(if $(EQCHECK_GATE_MAP),_named)
+
+$(FINAL_CHECKS)/%_taps_named.v: $(FINAL_CHECKS)/%_taps.v $(EQCHECK_GATE_MAP) flow/eco_patch.py
+	awk 'NF == 2 {print $$2, $$1}' $(EQCHECK_GATE_MAP) > $@.map
+	python3 flow/eco_patch.py --rename-gates $< $@ $@.map
+
+equivalence-final: $(FINAL_CHECKS)/final_taps$(FINAL_PROVED).v $(FINAL_CHECKS)/gates_scan_mode_taps$(FINAL_PROVED).v \
+    $(BUILD)/synth.v
+	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/final_taps$(FINAL_PROVED).v \
+	    $(FINAL_CHECKS)/eqcheck_final 0
 	@echo "equivalence-final: the netlist whose gates follow scan_mode must fail"
-	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/gates_scan_mode_taps.v \
+	EQCHECK_CONSTANTS='{scan_en: 0}' tools/eqcheck.sh $(FINAL_CHECKS)/gates_scan_mode_taps$(FINAL_PROVED).v \
 	    $(FINAL_CHECKS)/eqcheck_gates_scan_mode 1
 
 # The four-state reset check on the routed netlist (CI runs it on the placed one).

@@ -40,8 +40,7 @@ test -s "$work/in/ref.v"
 
 # NETLIST AND HINTS
 python3 flow/strip_netlist.py "$netlist" "$work/in/net.v" --port scan_out --cell "$TAP_CELL"
-# A functional ECO keeps the register and clock gate names of the netlist that it edits, so its hints
-# come from that netlist's synthesis (EQCHECK_STAGES).
+# A functional ECO's netlist is proved with the hints of the ECO's own synthesis (EQCHECK_STAGES).
 stages=${EQCHECK_STAGES:-$BUILD/stages}
 test -s "$stages/hints.lec"
 cp -r "$stages" "$work/in/stages"
