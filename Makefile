@@ -455,7 +455,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
     ir-check-peak release-1.5-check release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs \
     mutant-proofs
-ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(ECO_START)/stages TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
+ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(ECO_BUILD)/stages EQCHECK_GATE_MAP=$(ECO_BUILD)/synth_named.v.map \
+    TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
     IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv PEAK_CONFIG=signoff/$(DESIGN_NAME)_eco_peak.toml
 ECO_OWN_CHECKS = eco-check-layout check-constraints-final checks-final capture-check stuck-enables ir-check \
     ir-check-peak memory-gates timed-sim eco-bench-release-1.5

@@ -575,8 +575,8 @@ puts $record [format "%-26s %6d" "cells removed" [llength $removed]]
 puts $record [format "%-26s %6d" "pins moved" [llength $moved_pins]]
 puts $record [format "%-26s %6d" "nets rerouted" $rerouted]
 puts $record [format "%-26s %6d removed, %d added" "fill" $fill_removed $fill_added]
+puts $record [format "%-26s %6d" "detailed route runs" $route_runs]
 puts $record [format "%-26s %6.1f s, %d violations left" "detailed route" $route_seconds $violations]
-puts $record "  $route_runs detailed routes: the changed nets, then the nets of the hold repair, and every signal net again wherever the router stopped"
 puts $record ""
 foreach entry [lsort $added] { puts $record "added    [lindex $entry 1] [lindex $entry 0]" }
 foreach entry [lsort $resized] { puts $record "resized  [lindex $entry 0] [lindex $entry 1] -> [lindex $entry 2]" }
