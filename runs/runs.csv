@@ -48,3 +48,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 032-minimum-score-eco-final,eco,9.7,0.0,12.7,,0,not read
 033-release-1.6-sign-off,eco,34.7,0.0,12.3,,0,16715
 034-release-1.6-corrected-eco,eco,15.3,0.0,12.3,,0,16731
+035-release-1.5-rebuild,eco,34.7,0.0,12.3,14,0,16715
+035-release-1.6-clean-sign-off,eco,15.3,0.0,12.3,,0,16731
