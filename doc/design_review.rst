@@ -818,7 +818,7 @@ rows are closed. Rows up to G7 were closed by release 1.2, whose whole
 sign-off and own checks passed in run 024, rows T1 to T8 and V1 to V4 by the
 tests of release 1.4, which passed in run 028 on release 1.3's layout, and
 rows D2 to D6 by runs 029 and 030 on release 1.5's layout, and rows E4 to E8
-by the ECO stage and the sign-off of release 1.6 (runs 032 and 033).
+by the ECO stage and the sign-off of release 1.6 (runs 034 and 035).
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
 closed by repair alone (run 025), so it had no review of its own. Release

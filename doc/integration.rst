@@ -9,8 +9,12 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the final layout of release 1.5 and from the hand-off
-views written from it, and the whole sign-off of run 030 checked it. Release
+The figures come from the final layout of release 1.6 and from the hand-off
+views written from it, and the whole sign-off of run 035 checked it. Release
+1.6 is release 1.5's layout with the minimum score register added by a
+functional ECO, so every cell, pin, strap and clock buffer of release 1.5
+stays where it was, and release 1.6 drops into release 1.5's place on the
+chip. Where a figure is release 1.5's, it names run 030. Release
 1.5 runs ``clk`` at 909 ps (1.1 GHz), the speed grade of a block specified
 at 1.0 GHz. It is the area derivative of release 1.4, with the same RTL,
 constraints and synthesized netlist in a die of 203.904 x 127.44 um in place
@@ -26,8 +30,9 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
-back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
-030.
+back with OpenROAD, OpenSTA and KLayout. For release 1.6 both run with
+``VIEWS_BUILD=build/kmc_engine_eco`` and write into that folder. They ran on
+release 1.5's layout of run 030 and on release 1.6's of run 035.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +69,8 @@ back with OpenROAD, OpenSTA and KLayout. Both ran on the final layout of run
      - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. In run 030 it has 44,099 instances, 14 of them
-memories. The SDC files name objects of that netlist only and source
+memory views of the kit. In run 035 it has 44,231 instances, 14 of them
+memories (release 1.5: 44,099). The SDC files name objects of that netlist only and source
 nothing.
 
 Outline and pins
@@ -76,7 +81,9 @@ and the abstract all change, so the chip must place the copies and route to
 their pins again from release 1.5's views. The ports and the order of the
 pins on each edge stay those of release 1.4. ``make pin-order`` checks them
 with the sign-off's frozen check against release 1.4's routed DEF, and it
-passed in run 030 (ports and pin order, no change).
+passed in run 030 (ports and pin order, no change). Release 1.6's own
+frozen check holds its ports, pins, pin order, outline and the places of
+release 1.5's cells to release 1.5's routed DEF (6 of 6 in run 035).
 
 The block is 203.904 x 127.44 um (25,985.5 um2, 1.6:1) with its origin at
 the lower left corner, against 225.936 x 141.210 um (31,904.4 um2) for
@@ -206,9 +213,9 @@ without hold.
      - 909 ps
      - scan capture at core speed
 
-At the sign-off of the final layout (run 030) the clock tree has 207 ps of
-insertion delay to the registers of ``clk`` at SS, 19.6 ps of skew at SS and
-38.4 ps of clock slew at TT. ``ring_clk`` and ``tck`` arrive at 174 ps and
+At the sign-off of the final layout (run 035) the clock tree has 208 ps of
+insertion delay to the registers of ``clk`` at SS, 19.4 ps of skew at SS and
+38.4 ps of clock slew at TT (release 1.5: 207 ps and 19.6 ps). ``ring_clk`` and ``tck`` arrive at 174 ps and
 112 ps at SS. The memories are clocked ahead of the registers on purpose, by
 about their hold time. Their clock pins, behind the memory clock gates,
 arrive 42.2 to 55.2 ps before the registers' mean at SS and 20.7 to 34.2 ps
@@ -277,10 +284,12 @@ between the copies.
 The read and result ports keep the specification's absolute delays outside
 the block (400 and 450 ps), so at 909 ps they leave 479 and 429 ps inside it,
 91 ps less than at 1.0 GHz. The final layout meets the budgets in every mode
-and corner. The sign-off of run 030 reads a worst setup slack of 34.7 ps
-(func, capture and bist at SS) and a worst hold slack of 12.3 ps (FF).
-The tightest port is the input ``res_ready``, with 53.3 ps of setup slack at
-SS in func, read from the hand-off views in run 027.
+and corner. The sign-off of run 035 reads a worst setup slack of 15.3 ps
+(func, capture and bist at SS, inside the block on the result counter) and
+a worst hold slack of 12.3 ps (FF). Release 1.5 had 34.7 ps of setup slack.
+In release 1.3's hand-off views (run 027) the tightest port was the input
+``res_ready``, with 53.3 ps of setup slack at SS in func. The port slacks
+were not read again from the views of releases 1.5 and 1.6.
 
 Resets
 ------
@@ -433,10 +442,10 @@ alone.
      - source
    * - workload power of one copy at TT, 1.1 GHz
      - 38.0 mW
-     - sign-off of run 030
+     - sign-off of run 035
    * - of it in the fourteen memories
      - 22.5 mW
-     - sign-off of run 030
+     - sign-off of run 035
    * - of it in the standard cells
      - 15.5 mW
      - the two lines above
@@ -508,14 +517,15 @@ each net over the grid), its mirror image, and both with the nets swapped.
 
 ``make ir-check`` loads the cells at 1.25 times their power in the
 sign-off's power report and the memories at 1.25 times their specified power
-at 1.0 GHz. In run 030 that is 36.58 mW in all, 17.25 mW of it in the
-memories. ``make ir-check-peak`` takes the peak window of the workload run
-(from 100,400 to 107,017 ns, four hitting probes in 89% of its cycles) from
-the sign-off's power check of that window. In that window the walkers climb
-in 52% of the cycles, so the walkers' own 1,187 cells are scaled to both
-walkers busy in every cycle (0.87 to 1.68 mW). The memories take their
-specified power scaled to 1.1 GHz. The whole load, times 1.25, is 46.75 mW
-in run 030, 18.97 mW of it in the memories.
+at 1.0 GHz. On release 1.6 (run 035) that is 36.59 mW in all, 17.25 mW of it
+in the memories. ``make ir-check-peak`` takes the peak window of the
+workload run (from 100,517 to 107,144 ns, four hitting probes in 88% of its
+cycles) from the sign-off's power check of that window. In that window the
+walkers climb in 52% of the cycles, so the walkers' own 1,187 cells are
+scaled to both walkers busy in every cycle (0.87 to 1.68 mW). The memories
+take their specified power scaled to 1.1 GHz. The whole load, times 1.25,
+is 46.74 mW, 18.97 mW of it in the memories. Release 1.5's figures (run 030)
+differ from these by 0.01 percentage points or less.
 
 .. list-table::
    :header-rows: 1
@@ -526,24 +536,24 @@ in run 030, 18.97 mW of it in the memories.
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
      - 2.03% (14.2 mV)
-     - 2.08% (14.5 mV)
-     - run 030
+     - 2.08% (14.6 mV)
+     - run 035
    * - ``make ir-check``, sign-off's alignment
-     - 2.09% (13.15 mV)
-     - 1.42% (8.97 mV)
-     - run 030
+     - 2.08% (13.13 mV)
+     - 1.42% (8.96 mV)
+     - run 035
    * - ``make ir-check``, worst of ten cases
-     - 2.54% (15.97 mV), worst alignment with nets swapped
+     - 2.53% (15.96 mV), worst alignment with nets swapped
      - 2.05% (12.90 mV), worst alignment
-     - run 030
+     - run 035
    * - ``make ir-check-peak``, sign-off's alignment
-     - 2.17% (13.68 mV)
+     - 2.17% (13.67 mV)
      - 1.60% (10.10 mV)
-     - run 030
+     - run 035
    * - ``make ir-check-peak``, worst of ten cases
-     - 2.76% (17.38 mV), worst alignment with nets swapped
-     - 2.54% (16.01 mV), worst alignment
-     - run 030
+     - 2.76% (17.36 mV), worst alignment with nets swapped
+     - 2.54% (16.00 mV), worst alignment
+     - run 035
 
 Every case of both checks is under 3%, so the block meets the limit at every
 alignment the checks take, with 1.5 mV to spare at the peak. The worst point
@@ -555,9 +565,8 @@ The specification's limit takes the memories at their specified estimates.
 Their Liberty view draws about three times as much: 43.3 mW for the fourteen
 over the peak window at 1.1 GHz, against 15.2 mW specified. As information
 for the chip's own grid, ``make ir-peak-liberty`` repeats the peak check
-with the memories at their Liberty power over that window. It has not been
-run on release 1.5, and the figures below are those of release 1.4's layout
-(83.31 mW in all, 54.12 mW of it in the memories):
+with the memories at their Liberty power over that window. On release 1.6's
+layout (run 035, 81.85 mW in all, 54.09 mW of it in the memories) it gives:
 
 .. list-table::
    :header-rows: 1
@@ -567,21 +576,22 @@ run on release 1.5, and the figures below are those of release 1.4's layout
      - VSS
      - source
    * - sign-off's alignment
-     - 6.09% (38.34 mV)
-     - 7.95% (50.10 mV)
-     - run 027
+     - 6.00% (37.79 mV)
+     - 6.03% (37.98 mV)
+     - run 035
    * - worst of ten cases
-     - 7.23% (45.53 mV), worst alignment with nets swapped
-     - 9.51% (59.94 mV), worst alignment
-     - run 027
+     - 7.55% (47.58 mV), mirror of the worst alignment
+     - 8.08% (50.88 mV), mirror of the worst alignment with nets swapped
+     - run 035
 
-At that load every case is over 3%, and the worst points are count memories
-(``u_count_path.g_bank[0].u_bank.g_side[0].u_table.u_macro`` at
-(149.13, 124.94) um on VSS). With both ports clocked in every cycle such a
+At that load every case is over 3%, and every worst point is at a count
+memory (``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro`` at
+(153.01, 82.90) um on VSS). With both ports clocked in every cycle such a
 memory draws 6.05 mW by its Liberty view, about nine times the specified
-0.66 mW. If the chip's memories draw what their Liberty view
-says, release 1.4's grid does not meet 3% at the peak, and the chip should
-budget for up to 60 mV inside a copy of release 1.4.
+0.66 mW. If the chip's memories draw what their Liberty view says, release
+1.6's grid does not meet 3% at the peak, and the chip should budget for up
+to 51 mV inside a copy of release 1.6. Release 1.4's layout gave up to
+9.51% (59.94 mV) on the same analysis (run 027).
 
 Limits of the views
 -------------------
@@ -615,11 +625,12 @@ Not run
 * The timing models were not compared arc by arc with flat timing, and no
   chip top was routed with the abstract.
 * The sign-off's DRC ran on 55 of the 273 windows it draws over the block
-  (run 030). ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
+  (runs 030 and 035). ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. The kit has no antenna rules.
 * The drop was analysed statically. No dynamic drop was computed.
 * The drop with the memories at their Liberty power
-  (``make ir-peak-liberty``) was not repeated on release 1.5.
+  (``make ir-peak-liberty``) was not run on release 1.5. It was run on
+  release 1.6 (run 035).
 * No scan pattern was generated or simulated from the chain order file, and
   no SDF simulation of shift and capture was run. Capture timing rests on
   the sign-off's static timing.
@@ -628,3 +639,9 @@ The whole sign-off of release 1.5 in run 030 passed all 28 checks that apply
 to the block (SIGNOFF PASS). The pin-order check against release 1.4, whose
 routed DEF was built again from its commit with the recorded sum, passed on
 its own configuration. The mutant count stands at 26 of 30 mutants caught.
+
+The whole sign-off of release 1.6 in run 035 passed all 29 checks that
+apply, and its release run passed all 30 bars. Every own check passed on
+release 1.6's layout but release 1.5's unchanged bench, whose ring run
+writes 0x0004 as an unused address (kmc_engine test descriptions, section
+Release 1.6).

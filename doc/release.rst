@@ -50,22 +50,25 @@ keep their places and only the new logic was placed and routed:
 Verdict
 ~~~~~~~
 
-Release 1.6 is not signed off from a clean checkout. ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout (run 033) rebuilt
-release 1.5 with run 030's DEF sum and ended SIGNOFF PASS for it, 28 checks
-passed, but the ECO that it built failed its sign-off, because the minimum
-score was never written in the ECO's netlist (equivalence, gate-level
-bench, power and the checks behind it). The patch script was corrected
-(b743f8f). On the development build, whose release 1.5 DEF has the same sum,
-the corrected ECO then went through the whole sign-off of
-``signoff/kmc_engine_eco.toml`` and the own checks (run 034), with
-SIGNOFF PASS, 29 checks passed and every goal met (354 cells changed, setup
-+15.3 ps, 38.01 mW); every own check passed but the own equivalence proof,
-which gave no answer within its budget. Release 1.5's own bench fails one run on the ECO's
-netlists, because it writes 0x0004 as an unused address. A whole ``make
-signoff`` from a clean checkout of the corrected ECO and the release run
-(``signoff run --release``) on the ECO's configuration were not run, and
-``signoff/pending`` says so.
+Release 1.6 passes the sign-off against the locked limits and its goals,
+but one own check fails, so it is not signed off in full. ``make
+signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of 96bf8c3
+(run 035) rebuilt release 1.5 with run 030's DEF sum and ended SIGNOFF PASS
+for it, 28 checks passed. It then ran the ECO stage, which gave run 034's
+DEF, and the ECO's sign-off ended SIGNOFF PASS, 29 checks passed, with
+every goal met (354 cells changed of 440, setup +15.3 ps, 38.01 mW with a
+nonzero minimum). Every own check of both releases passed, the equivalence
+proof of the ECO's routed netlist against the patched RTL among them, but
+release 1.5's unchanged bench on release 1.6's netlists. Its ring run writes
+0x0004 as an unused address and expects 0 back, which release 1.6 makes the
+minimum score, so that run fails and stays listed in ``signoff/pending``.
+The release run (``signoff run signoff/kmc_engine_eco.toml --release``)
+on run 035's build ended SIGNOFF PASS, 30 checks passed, the record's 25
+figures among them.
+
+The first clean-checkout run (run 033) had built an ECO that never wrote
+the minimum score. The patch script was corrected (b743f8f) and the
+corrected ECO passed on the development build (run 034) before run 035.
 
 How to rebuild each release from this checkout:
 

@@ -665,7 +665,7 @@ Release 1.6
 
 Release 1.6 adds the minimum score register as a functional ECO of release
 1.5's routed database (kmc_engine plan, section Minimum score). Its netlist
-is release 1.5's with 224 cells added and 107 removed, so the test ports,
+is release 1.5's with 243 cells added and 111 removed, so the test ports,
 the self-test, the clock gates of release 1.5 and most of the chains are
 unchanged. What changes for test:
 
@@ -685,8 +685,21 @@ unchanged. What changes for test:
 
 The testbench of release 1.6 is release 1.5's with the patch
 ``eco/min_score_bench.patch``, and still has twelve runs. Release 1.5's bench
-runs unchanged on release 1.6's synthesized and routed netlists, where the
-minimum stays at its reset value of 0 (``make eco-bench-release-1.5``). The
-own checks above run again on release 1.6's layout with the ECO's build
+runs unchanged on release 1.6's synthesized and routed netlists
+(``make eco-bench-release-1.5``). Eleven of its runs leave the minimum at its
+reset value of 0 and pass. Its ring run writes a random word to 0x0004 as
+an unused address and expects it to read back 0, so on release 1.6 that
+run fails and stays listed in ``signoff/pending``.
+
+The routed netlist of release 1.6 is proved equal to the patched RTL with
+the hints of the ECO's own synthesis (``make equivalence-final`` with the
+ECO's variables). That synthesis numbers four clock gates of the ring node
+otherwise than release 1.5's did, and the routed netlist keeps release 1.5's
+names, so both netlists of the check first take the synthesis names from
+the map that the patch script writes (``synth_named.v.map``). Without the
+new names the proof gave no answer in 600 s with either synthesis's hints,
+and with release 1.5's it left 245 clock gates without a partner (run 034).
+
+The own checks above run again on release 1.6's layout with the ECO's build
 folder (``make eco-signoff``), and their figures for release 1.6 are in the
 run record of the release's sign-off.
