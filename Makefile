@@ -617,6 +617,26 @@ eco-model-test: $(ECO_BUILD)/design.json
 eco-function: $(ECO_BUILD)/design.json
 	signoff run signoff/kmc_engine_eco.toml --only lock,design,bench,mutants --out $(ECO_BUILD)/signoff-function
 
+# Mutants of the minimum score logic, written by hand, because neither draw of the sign-off's mutant
+# check put one there (run 035). Each must fail a run of the patched bench, the unchanged RTL must pass
+# every run, and a list whose one mutant changes nothing must fail the check.
+ECO_MUTANTS = $(ECO_BUILD)/mutants
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_BUILD)/design.json
+	mkdir -p $(ECO_MUTANTS)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(ECO_BUILD)/design.json > $(ECO_MUTANTS)/plusargs.txt
+	tools/cell_models.sh $(ECO_MUTANTS)/cells
+	tools/eco_mutants.sh eco/min_score_mutants.txt $(ECO_BUILD)/design.json $(ECO_MUTANTS)/plusargs.txt \
+	    $(ECO_MUTANTS)/cells/cells.f $(ECO_MUTANTS)/runs
+	head -n 1 eco/min_score_mutants.txt | awk -F '\t' -v OFS='\t' '{print "unchanged", $$2, $$3, $$3}' \
+	    > $(ECO_MUTANTS)/unchanged.txt
+	@echo "eco-mutants: a mutant that changes nothing must survive and fail the check"
+	! tools/eco_mutants.sh $(ECO_MUTANTS)/unchanged.txt $(ECO_BUILD)/design.json $(ECO_MUTANTS)/plusargs.txt \
+	    $(ECO_MUTANTS)/cells/cells.f $(ECO_MUTANTS)/unchanged > $(ECO_MUTANTS)/unchanged.log 2>&1
+	grep -q '^eco_mutants: 0 of 1 mutants caught$$' $(ECO_MUTANTS)/unchanged.log
+
 early: $(BUILD)/place.odb
 	signoff run signoff/kmc_engine.toml --early $(BUILD)/place.def
 
