@@ -700,6 +700,14 @@ the map that the patch script writes (``synth_named.v.map``). Without the
 new names the proof gave no answer in 600 s with either synthesis's hints,
 and with release 1.5's it left 245 clock gates without a partner (run 034).
 
+The sign-off's mutant check draws its mutants over the whole RTL, and
+neither of its draws on release 1.6 (run 035) put one in the new logic.
+``make eco-mutants`` therefore builds the patched bench once for each
+mutant in ``eco/min_score_mutants.txt`` (the compare at equal scores, bit 10
+of a write, the read-back and the clear in reset) and needs each to fail at
+least one run, with the unchanged RTL passing every run. A list whose one
+mutant changes nothing must fail it.
+
 The own checks above run again on release 1.6's layout with the ECO's build
 folder (``make eco-signoff``), and their figures for release 1.6 are in the
 run record of the release's sign-off.

@@ -215,11 +215,44 @@ control. Its survivors lie in release 1.5's units (2, 3, 5, 26, 98, 102 and
 mutant in the new minimum score logic, and the survivors have no better
 test yet, so the draw is listed in ``signoff/pending``.
 
+Mutants of the new logic
+------------------------
+
+Since neither draw put a mutant in the minimum score logic, ``make
+eco-mutants`` (added after this run, at the commit after 50ef43d) runs four
+hand-made ones on the patched bench in RTL, one build each, on the
+development build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - runs failing of 12
+   * - none (control)
+     - the patched RTL as it is
+     - 0
+   * - ``score_equal``
+     - ``best.score >= min_score`` becomes ``>``
+     - 4 (workload, walks, overflow, resets)
+   * - ``bit_10_lost``
+     - a write keeps bits 9:0 only
+     - 2 (overflow, ring)
+   * - ``read_back_zero``
+     - 0x0004 reads 0
+     - 3 (workload, ring, resets)
+   * - ``kept_in_reset``
+     - ``rst_n`` no longer clears the register
+     - 1 (resets)
+
+Every mutant is caught. A list whose one mutant puts its text back
+unchanged must fail the check, and it did.
+
 Not run
 -------
 
 * The ECO's own checks do not run the placed-netlist checks
   (``make checks``), the bench-gates and the proofs, which hold for release
   1.5's units and ran on release 1.5.
-* No mutant was aimed at the new logic, and no bench run times a self-test
-  request against a write of the minimum (design review, row E2).
+* No bench run times a self-test request against a write of the minimum
+  (design review, row E2).
