@@ -219,7 +219,7 @@ Mutants of the new logic
 ------------------------
 
 Since neither draw put a mutant in the minimum score logic, ``make
-eco-mutants`` (added after this run, at the commit after 50ef43d) runs four
+eco-mutants`` (added after this run, in 74a59ca) runs four
 hand-made ones on the patched bench in RTL, one build each, on the
 development build:
 
