@@ -215,6 +215,14 @@ control. Its survivors lie in release 1.5's units (2, 3, 5, 26, 98, 102 and
 mutant in the new minimum score logic, and the survivors have no better
 test yet, so the draw is listed in ``signoff/pending``.
 
+CI
+--
+
+``.ci/run`` with an empty HOME and an empty build folder, on 550f767 (the
+commits after 96bf8c3 add ``make eco-mutants`` and change documents and
+records only): 12 passed, 0 failed in 966 s, the ECO configuration's lock,
+design, bench and mutant checks among them (``make eco-function``).
+
 Mutants of the new logic
 ------------------------
 
