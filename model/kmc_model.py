@@ -13,6 +13,7 @@ HITS_MAX = 1023
 KMERS_MAX = 4095
 CANDIDATES = 8
 BEAT_BASES = 64
+SCORE_MAX = 2047
 
 # HASH MATRIX
 HASH_ROWS = [
@@ -159,7 +160,7 @@ def unpack_result(word):
 
 
 # CLASSIFICATION
-def classify(bases, tag, buckets, parents):
+def classify(bases, tag, buckets, parents, minimum=0):
     """Result fields of one read, as a dict, with the counts under 'counts'."""
     kmers = canonical_kmers(bases)
 
@@ -205,11 +206,25 @@ def classify(bases, tag, buckets, parents):
     else:
         fields.update(taxon=lowest_common_ancestor(winners), score=best,
                       unclassified=0, tie=1)
+    return apply_minimum(fields, minimum)
+
+
+def apply_minimum(fields, minimum):
+    """Fields of a classified read whose score is below minimum become unclassified."""
+    if not 0 <= minimum <= SCORE_MAX:
+        raise ValueError(f"minimum score {minimum} does not fit 11 bits")
+    if not fields["unclassified"] and fields["score"] < minimum:
+        fields.update(taxon=0, score=0, unclassified=1, tie=0)
     return fields
 
 
-def classify_word(bases, tag, buckets, parents):
-    return pack_result(classify(bases, tag, buckets, parents))
+def word_with_minimum(word, minimum):
+    """Result word under a minimum score, from the word without one."""
+    return pack_result(apply_minimum(unpack_result(word), minimum))
+
+
+def classify_word(bases, tag, buckets, parents, minimum=0):
+    return pack_result(classify(bases, tag, buckets, parents, minimum))
 
 
 # READ STREAM
@@ -292,8 +307,11 @@ def pack_walks(walks, visited):
     return (walks << 16) | visited
 
 
-def check_case(folder):
-    """Reclassify a case from its files; a list of mismatch messages."""
+def check_case(folder, minimum=0):
+    """Reclassify a case from its files; a list of mismatch messages.
+
+    With a minimum score, the expected words are those of the files under it.
+    """
     buckets, parents, beats, results, sizes, walks = load_case(folder)
     reads = beats_to_reads(beats)
     errors = []
@@ -302,7 +320,8 @@ def check_case(folder):
     if len(results) != len(reads) or len(walks) != len(reads):
         errors.append(f"{len(results)} results and {len(walks)} walk words for {len(reads)} reads")
     for index, ((bases, tag), expected, work) in enumerate(zip(reads, results, walks)):
-        fields = classify(bases, tag, buckets, parents)
+        expected = word_with_minimum(expected, minimum)
+        fields = classify(bases, tag, buckets, parents, minimum)
         word = pack_result(fields)
         if word != expected:
             errors.append(f"read {index}: model {word:016x}, file {expected:016x}")

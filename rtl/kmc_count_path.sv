@@ -37,6 +37,7 @@ module kmc_count_path
   output logic                              clearing,
   output logic                              engine_idle,
   output logic [31:0]                       results_count,
+  input  logic [SCORE_BITS-1:0]             min_score,
 
   // SELF-TEST
   input  logic                              bist_select,
@@ -293,6 +294,7 @@ module kmc_count_path
     .read_kmers     (read_kmers[walk_side]),
     .read_hits      (read_hits[walk_side]),
     .read_overflow  (read_overflow[walk_side]),
+    .min_score      (min_score),
     .queue_room     (queue_room),
     .queue_empty    (queue_empty),
     .res_valid      (res_valid),

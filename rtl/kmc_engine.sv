@@ -90,6 +90,7 @@ module kmc_engine #(
   logic                                     clearing;
   logic                                     engine_idle;
   logic [31:0]                              results_count;
+  logic [10:0]                              min_score;
   logic                                     run;
   logic [3:0]                               state;
 
@@ -167,6 +168,7 @@ module kmc_engine #(
     .clearing      (clearing),
     .engine_idle   (engine_idle),
     .results_count (results_count),
+    .min_score     (min_score),
     .bist_select   (bist_select),
     .bist_op       (bist_op),
     .bist_clear    (bist_clear),
@@ -249,6 +251,7 @@ module kmc_engine #(
     .results_count  (results_count),
     .run            (run),
     .state          (state),
+    .min_score      (min_score),
     .tload_valid    (tload_valid),
     .tload_bank     (tload_bank),
     .tload_bucket   (tload_bucket),

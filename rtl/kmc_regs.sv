@@ -16,6 +16,7 @@ module kmc_regs (
   input  logic [31:0]  results_count,
   output logic         run,
   output logic [3:0]   state,
+  output logic [10:0]  min_score,
   // bucket writes
   output logic         tload_valid,
   output logic [1:0]   tload_bank,
@@ -32,10 +33,12 @@ module kmc_regs (
 
   // ADDRESS DECODE
   logic select_control;
+  logic select_minimum;
   logic select_bucket;
   logic select_parent;
 
   assign select_control = core_addr == 32'h0000_0001;
+  assign select_minimum = core_addr == 32'h0000_0004;
   assign select_bucket  = core_addr[31:10] == 22'h4;    // 0x1000 to 0x13FF
   assign select_parent  = core_addr[31:8] == 24'h20;    // 0x2000 to 0x20FF
 
@@ -48,6 +51,14 @@ module kmc_regs (
   end
 
   assign state = {run, engine_idle, bist_active, clearing};
+
+  // MINIMUM SCORE
+  always_ff @(posedge clk) begin
+    if (rst)
+      min_score <= '0;
+    else if (core_start && core_write && select_minimum)
+      min_score <= core_data[10:0];
+  end
 
   // BUCKET WRITE
   // The fields come straight from the bridge registers, which hold still until the next command.
@@ -84,6 +95,7 @@ module kmc_regs (
       32'h0000_0001: read_value = {31'd0, run};
       32'h0000_0002: read_value = {28'd0, state};
       32'h0000_0003: read_value = results_count;
+      32'h0000_0004: read_value = {21'd0, min_score};
       default:       read_value = 32'd0;
     endcase
   end

@@ -19,6 +19,7 @@ module kmc_result
   input  logic [11:0]                            read_kmers,
   input  logic [9:0]                             read_hits,
   input  logic                                   read_overflow,
+  input  logic [SCORE_BITS-1:0]                  min_score,
   output logic                                   queue_room,
   output logic                                   queue_empty,
 
@@ -105,8 +106,12 @@ module kmc_result
   end
 
   // RESULT WORD
+  // A best path whose sum is below the minimum leaves the read unclassified.
   logic [TAXON_BITS-1:0] taxon;
+  logic                  classified;
   logic [63:0]           word;
+
+  assign classified = best.valid && best.score >= min_score;
 
   always_comb begin
     taxon = '0;
@@ -119,12 +124,12 @@ module kmc_result
   always_comb begin
     word = '0;
     word[15:0] = read_tag;
-    word[26:16] = best.valid ? taxon : '0;
-    word[37:27] = best.valid ? best.score : '0;
-    word[38] = !best.valid;
+    word[26:16] = classified ? taxon : '0;
+    word[37:27] = classified ? best.score : '0;
+    word[38] = !classified;
     word[39] = read_overflow;
     word[40] = malformed;
-    word[41] = best.valid && best.tie;
+    word[41] = classified && best.tie;
     word[51:42] = read_hits;
     word[63:52] = read_kmers;
   end
@@ -137,13 +142,17 @@ module kmc_result
 
   logic [QUEUE-1:0][63:0] queue;
   logic [2:0]             fill;
+  logic                   waiting;
   logic                   pop;
   logic [2:0]             slot;
 
-  assign pop = res_valid && res_ready;
+  // res_valid falls with the core reset, as rd_ready does, so that no result is offered at the
+  // third edge after rst_n falls, where the reset acts on the port.
+  assign waiting = fill != 3'd0;
+  assign pop = waiting && res_ready;
   assign slot = fill - 3'(pop);
-  assign res_valid = fill != 3'd0;
-  assign res_data = res_valid ? queue[0] : 64'd0;
+  assign res_valid = waiting && !rst;
+  assign res_data = waiting ? queue[0] : 64'd0;
   assign queue_room = fill != 3'(QUEUE);
   assign queue_empty = fill == 3'd0;
 

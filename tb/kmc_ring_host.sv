@@ -26,6 +26,7 @@ module kmc_ring_host (
   int refusals = 0;
   int frames_checked = 0;
   int words_checked = 0;
+  realtime reply_edge = 0;   // the edge that sampled the reply word of the last frame sent
 
   // CLOCK AND RESET
   initial begin
@@ -207,7 +208,7 @@ module kmc_ring_host (
   // timed body is built once however often it is asked for. A word is
   // driven SKEW after an edge and sampled at the next one, and what it
   // becomes is sampled one edge later still.
-  typedef enum logic [2:0] {DO_WORD, DO_FRAME, DO_CUT, DO_WRITE, DO_READ_COMMAND, DO_FETCH, DO_READ} request_t;
+  typedef enum logic [2:0] {DO_WORD, DO_FRAME, DO_CUT, DO_WRITE, DO_READ_COMMAND, DO_FETCH, DO_READ, DO_LATE} request_t;
   request_t request_kind = DO_WORD;
   bit       request_pending = 0;
   bit       arg_valid = 0;
@@ -235,8 +236,9 @@ module kmc_ring_host (
 
   // Bits 19:0 of the header and bits 31:3 of the reply are random and must
   // pass unchanged. The reply and data word 0 are taken as they leave.
+  // With now set, word 0 is driven at once instead of after the next edge.
   task automatic send_frame(input logic [7:0] hop, input logic [3:0] command, input logic [31:0] address,
-                            input logic [127:0] data);
+                            input logic [127:0] data, input bit now = 0);
     logic [31:0] words [7];
     words[0] = {hop, command, 20'($urandom)};
     words[1] = address;
@@ -248,12 +250,16 @@ module kmc_ring_host (
     got_reply = 'x;
     got_word0 = 'x;
     for (int i = 0; i < 9; i++) begin
-      @(posedge ring_clk);
-      if (i == 4)
-        got_word0 = out_data;
-      if (i == 8)
-        got_reply = out_valid === 1'b1 ? out_data : 'x;
-      #(SKEW);
+      if (i > 0 || !now) begin
+        @(posedge ring_clk);
+        if (i == 4)
+          got_word0 = out_data;
+        if (i == 7)
+          reply_edge = $realtime;
+        if (i == 8)
+          got_reply = out_valid === 1'b1 ? out_data : 'x;
+        #(SKEW);
+      end
       put(i < 7, i == 0, words[i % 7]);
     end
   endtask
@@ -317,6 +323,20 @@ module kmc_ring_host (
             got_word0 = 'x;
         end
 
+        // ring_rst_n for four cycles, then a write for this engine whose word 0 is sampled at edge arg_count
+        // after the pin rises. The pulse returns between two edges, so word 0 of the first edge goes out
+        // at once.
+        DO_LATE: begin
+          start_reset(RING_RST_CYCLES);
+          wait_reset();
+          repeat (arg_count - 2) begin
+            @(posedge ring_clk);
+            #(SKEW);
+            put(0, 0, 0);
+          end
+          send_frame(8'd0, CMD_WRITE, arg_address, arg_data, arg_count == 1);
+        end
+
         // A write for this engine with ring_rst_n asserted for four cycles
         // from just after word 1 is sampled, so words 2 and 3 pass and words
         // 4 and 5 are dropped. Words sampled at the next two edges are
@@ -354,6 +374,15 @@ module kmc_ring_host (
     arg_valid = 0;
     arg_count = cycles;
     serve(DO_WORD);
+  endtask
+
+  task automatic write_after_reset(input int edge_number, input logic [31:0] address, input logic [127:0] data,
+                                   output logic [2:0] bits);
+    arg_count = edge_number;
+    arg_address = address;
+    arg_data = data;
+    serve(DO_LATE);
+    bits = got_reply[2:0];
   endtask
 
   task automatic frame_cut_by_reset(input logic [31:0] address, input logic [127:0] data);

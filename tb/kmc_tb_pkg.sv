@@ -13,6 +13,8 @@ package kmc_tb_pkg;
   localparam logic [31:0] ADDR_CONTROL = 32'h0000_0001;
   localparam logic [31:0] ADDR_STATE = 32'h0000_0002;
   localparam logic [31:0] ADDR_RESULTS = 32'h0000_0003;
+  localparam logic [31:0] ADDR_MINIMUM = 32'h0000_0004;
+  localparam logic [31:0] ADDR_UNUSED = 32'h0000_0005;
   localparam logic [31:0] ADDR_BUCKET = 32'h0000_1000;
   localparam logic [31:0] ADDR_PARENT = 32'h0000_2000;
 
@@ -187,6 +189,19 @@ package kmc_tb_pkg;
     kmers = bases >= 31 ? bases - 30 : 0;
     if (kmers > 4095) kmers = 4095;
     return {12'(kmers), 10'd0, 1'b0, 1'b0, 1'b0, 1'b1, 11'd0, 11'd0, tag};
+  endfunction
+
+  // Result word under a minimum score, from the word without one.
+  function automatic logic [63:0] with_minimum(input logic [63:0] word, input logic [10:0] minimum);
+    logic [63:0] judged;
+    judged = word;
+    if (word[38] === 1'b0 && word[37:27] < minimum) begin
+      judged[26:16] = 0;
+      judged[37:27] = 0;
+      judged[38] = 1;
+      judged[41] = 0;
+    end
+    return judged;
   endfunction
 
 endpackage
