@@ -1,10 +1,5 @@
 BUILD ?= build/kmc_engine
 THREADS ?= 8
-# Release 1.6's ECO edits release 1.5's database (ECO_START) in a folder of its own (ECO_BUILD). The
-# own checks run on the ECO with BUILD set to ECO_BUILD, where release 1.5's stage rules stay out, so that
-# no check can start a layout stage in the ECO's folder.
-ECO_START ?= build/kmc_engine
-ECO_BUILD ?= build/kmc_engine_eco
 # Margins of the last repairs, which count among the ECO stages' inputs.
 ECO_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT)
 SHELL = /bin/bash
@@ -13,7 +8,6 @@ comma = ,
 .DELETE_ON_ERROR:
 
 include flow/config.mk
-include flow/eco.mk
 include tools/tools.mk
 -include tools/bench.mk
 
@@ -48,7 +42,6 @@ endef
 .PHONY: all synth floorplan place cts global-route route eco gds picture mutant-table views signoff check-layout check-constraints early clean FORCE
 all: place check-layout gds picture
 
-ifneq ($(BUILD),$(ECO_BUILD))
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
@@ -136,96 +129,6 @@ $(BUILD)/final.def: $(BUILD)/eco.inputs
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 	test -s $@ && test -s $(BUILD)/final.v && test -s $(BUILD)/eco.odb && test -s $(BUILD)/scan_chains_routed.txt
 	test $$(grep -c '^[a-z_]* *after ' $(BUILD)/eco_changes.txt) -ge 2
-
-endif
-
-# MINIMUM SCORE ECO (RELEASE 1.6)
-# Release 1.6 is a functional ECO of release 1.5's routed database. Its changes to the RTL, the reference
-# model, the bench and the bench's runs are patches in eco/, which are applied to copies in the ECO's
-# build folder, so that release 1.5's files stay as they are. The ECO's design file names the copies.
-ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_COPIES = $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f | sort) design.json
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_BUILD)/design.json
-
-$(ECO_BUILD)/src.inputs: FORCE
-	@mkdir -p $(ECO_BUILD)
-	$(call inputs,$(ECO_COPIES) $(ECO_PATCHES),)
-
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/src.inputs
-	rm -rf $(ECO_SRC) $@
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	! diff -q -r rtl $(ECO_SRC)/rtl > /dev/null
-	python3 -c 'import json, os, sys; src = sys.argv[1]; d = json.load(open(os.path.join(src, "design.json"))); \
-	    moved = lambda f: os.path.join(src, f) if os.path.exists(os.path.join(src, f)) else f; \
-	    d["files"] = [moved(f) for f in d["files"]]; d["bench"]["files"] = [moved(f) for f in d["bench"]["files"]]; \
-	    d["model"] = moved(d["model"]); json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
-
-# The patched RTL is synthesized with release 1.5's script and settings. Its netlist is the ECO's
-# reference for the equivalence checks and the source of the new logic.
-eco-synth: $(ECO_BUILD)/synth.v
-
-$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/design.json FORCE
-	$(call inputs,$(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/config.mk,$(SYNTHESIS_VERSION) LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS))
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	rm -f $@
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_BUILD)/rtl.f
-	RTL_LIST=$(ECO_BUILD)/rtl.f SYNTH_SDC=constraints/kmc_engine_func.sdc SYNTH_DIR=$(ECO_BUILD) \
-	    $(SYNTHESIS) > $(ECO_BUILD)/synth.log 2>&1 || { tail -n 20 $(ECO_BUILD)/synth.log; exit 1; }
-	test -s $@
-
-# Release 1.5's routed DEF, built from this checkout, must have the sum of run 030's before the ECO
-# starts from its database. A copy with one line changed must fail the comparison.
-RELEASE_1_5_SUM = signoff/release_1.5.sha256
-
-.PHONY: release-1.5-check functional-eco eco-picture
-release-1.5-check: $(ECO_START)/final.def
-	sha256sum --check --strict $(RELEASE_1_5_SUM)
-	mkdir -p $(ECO_BUILD)
-	sed '0,/^DESIGN /s//DESIGN changed_/' $(ECO_START)/final.def > $(ECO_BUILD)/start_changed.def
-	! cmp -s $(ECO_START)/final.def $(ECO_BUILD)/start_changed.def
-	sed 's|$(ECO_START)/final.def|$(ECO_BUILD)/start_changed.def|' $(RELEASE_1_5_SUM) > $(ECO_BUILD)/start_changed.sha256
-	! sha256sum --check --strict --status $(ECO_BUILD)/start_changed.sha256
-	rm -f $(ECO_BUILD)/start_changed.def
-
-# The edits that take the routed netlist to the patched RTL's, found by simulating both (flow/eco_patch.py).
-# A register that the script's own check finds wrong is rebuilt whole in the next attempt.
-$(ECO_BUILD)/eco_patch.tcl: $(ECO_START)/final.def $(ECO_BUILD)/synth.v flow/eco_patch.py
-	rm -f $@ $(ECO_BUILD)/eco_rebuild.txt
-	for attempt in 1 2 3; do \
-	    python3 flow/eco_patch.py $(ECO_START)/final.v $(ECO_BUILD)/synth.v --liberty $(PLATFORM_DIR)/lib/NLDM \
-	        --tcl $@ --report $(ECO_BUILD)/eco_patch.txt --named-synthesis $(ECO_BUILD)/synth_named.v \
-	        --rebuild $(ECO_BUILD)/eco_rebuild.txt 2>&1 | tee -a $(ECO_BUILD)/eco_patch.log && break; \
-	done
-	test -s $@
-
-# The ECO stage on release 1.5's routed database.
-functional-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
-
-$(ECO_BUILD)/functional_eco.inputs: $(ECO_BUILD)/eco_patch.tcl FORCE
-	$(call inputs,$(ECO_START)/eco.odb $(ECO_START)/eco.spef $(ECO_START)/scan_chains_routed.txt $(ECO_BUILD)/eco_patch.tcl \
-	    flow/functional_eco.tcl $(ECO_SCRIPTS) flow/scan.tcl flow/config.mk flow/eco.mk $(SDC_FILES),$(LAYOUT_VERSION) $(ECO_SETTINGS) \
-	    $(ECO_ANCHOR_CELLS) $(ECO_ANCHOR_NEAR) $(ECO_CHAIN_SPREAD) $(ECO_CLOCK_GATE))
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/functional_eco.inputs
-	$(MAKE) --no-print-directory release-1.5-check
-	rm -f $@ $(ECO_BUILD)/final.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.spef $(ECO_BUILD)/eco_changes.txt
-	ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl \
-	    $(LAYOUT) flow/functional_eco.tcl 2>&1 | tee $(ECO_BUILD)/functional_eco.log
-	test -s $@ && test -s $(ECO_BUILD)/final.v && test -s $(ECO_BUILD)/eco.odb && test -s $(ECO_BUILD)/eco_changes.txt
-	test $$(grep -c '^chain ' $(ECO_BUILD)/eco_changes.txt) -ge 1
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
-	$(call stream_gds,$(ECO_BUILD))
-
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/layout_picture.py
-	$(call layout_picture,$(DESIGN_NAME) release 1.6$(comma) routed layout)
 
 # RELEASE 1.2
 # The speed grade must fit where release 1.2 sits, so release 1.2's routed DEF is built again from its
@@ -354,10 +257,8 @@ define stream_gds
 	test -s $@
 endef
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(call stream_gds,$(BUILD))
-endif
 
 picture: $(BUILD)/final.png
 
@@ -370,10 +271,8 @@ define layout_picture
 	test -s $@
 endef
 
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/final.png: $(BUILD)/final.def flow/layout_picture.py
 	$(call layout_picture,$(DESIGN_NAME)$(comma) routed layout)
-endif
 
 # MUTANT TABLE
 # doc/mutants.rst from the sign-off's mutant list, with the test or proof that answers each survivor.
@@ -444,32 +343,26 @@ views-check:
 	grep -n "no_such_register/D' not found" $(VIEWS_BUILD)/views_check/bad.log
 
 # SIGN-OFF
-# The whole sign-off of release 1.5's routed layout (signoff/kmc_engine.toml), followed by the project's
-# own scripts, among them the drop at 1.25 times the peak load, the sum of release 1.5's DEF, the
-# rebuild of release 1.4 and the pin order against it. Then release 1.6: the ECO stage on that
-# database, its sign-off (signoff/kmc_engine_eco.toml) and the own scripts again on its layout, with
-# release 1.5's bench on its netlists. The drop-in check and the rebuilds of releases 1.2 and 1.3
-# belong to release 1.4's outline and are left out. Every step runs whatever the others gave, and any
-# failure fails the target. SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+# The whole sign-off of the routed layout (signoff/kmc_engine.toml), followed by the project's own
+# scripts, among them the drop at 1.25 times the peak load, the rebuild of release 1.4 and the pin order
+# against it. Release 1.4 is rebuilt beside the sign-off, in a folder of its own. The drop-in check and
+# the rebuilds of releases 1.2 and 1.3 belong to release 1.4's outline and are left out. Every step runs
+# whatever the others gave, and any failure fails the target. SIGNOFF_FLAGS passes options such as
+# --record to the sign-off command.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-layout check-constraints-final checks checks-final capture-check stuck-enables ir-check \
-    ir-check-peak release-1.5-check release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs \
-    mutant-proofs
-ECO_CHECK_VARS = BUILD=$(ECO_BUILD) EQCHECK_STAGES=$(ECO_BUILD)/stages EQCHECK_GATE_MAP=$(ECO_BUILD)/synth_named.v.map \
-    TIMED_SPEF_DIR=build/signoff/$(DESIGN_NAME)_eco/parasitics \
-    IR_POWER=build/signoff/$(DESIGN_NAME)_eco/power/instances.tsv PEAK_CONFIG=signoff/$(DESIGN_NAME)_eco_peak.toml
-ECO_OWN_CHECKS = eco-check-layout check-constraints-final checks-final capture-check stuck-enables ir-check \
-    ir-check-peak memory-gates timed-sim eco-bench-release-1.5
+    ir-check-peak release-1.4-check pin-order memory-gates timed-sim bench-gates mbist-proofs mutant-proofs
 
-.PHONY: check-constraints-final ir-check-peak dropin eco-signoff eco-check-layout eco-bench-release-1.5
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
+.PHONY: check-constraints-final ir-check-peak dropin signoff-command
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v $(BUILD)/final.png
 	status=0; \
-	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -j 2 own-checks eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-command release-1.4 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release 1.5's own checks run beside the ECO's stage, sign-off and checks, which read release 1.5's
-# database but write only their own folders.
+signoff-command:
+	signoff run signoff/kmc_engine.toml $(SIGNOFF_FLAGS)
+
 .PHONY: own-checks
 own-checks:
 	status=0; \
@@ -477,23 +370,6 @@ own-checks:
 	    $(MAKE) --no-print-directory $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
-
-eco-signoff: functional-eco eco-synth
-	status=0; \
-	signoff run signoff/kmc_engine_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$target || { echo "ECO own check $$target FAILED"; status=1; }; \
-	done; \
-	exit $$status
-
-# The layout check of the ECO: release 1.5's floorplan with the ECO's routed cells and chains.
-eco-check-layout: $(ECO_BUILD)/final.def
-	python3 flow/check_layout.py --floorplan $(ECO_START)/floorplan.def --placed $(ECO_BUILD)/final.def \
-	    --chains $(ECO_BUILD)/scan_chains.txt --config flow/config.mk
-
-# Release 1.5's bench, unchanged, on the ECO's synthesized and routed netlists.
-eco-bench-release-1.5: $(ECO_BUILD)/final.def $(ECO_BUILD)/synth.v
-	signoff run signoff/kmc_engine_eco_bench15.toml --only gatesim --out $(ECO_BUILD)/signoff-bench15
 
 check-constraints-final: $(BUILD)/final.def
 	$(MAKE) --no-print-directory check-constraints CHECK_DB=$(BUILD)/eco.odb
@@ -584,16 +460,13 @@ check-constraints: $(CHECK_DB)
 	grep -q "^Warning: unclocked register/latch pins: u_ring_node" $(CHECK_LOGS)/unclocked.log
 
 # CONTINUOUS INTEGRATION
-# tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only.
-# Release 1.5's and release 1.6's function checks run side by side, and so do the early sign-off and
-# the equivalence check of the placed netlist, which keeps CI near 20 minutes.
-CI_TARGETS = model-test eco-model-test functions bench-gates mbist-proofs mutant-proofs place check-constraints \
+# tests/ci.sh runs these targets in turn and counts them. The flow goes through placement only. The
+# early sign-off and the equivalence check of the placed netlist run side by side, which keeps CI near
+# 20 minutes.
+CI_TARGETS = model-test function bench-gates mbist-proofs mutant-proofs place check-constraints \
     check-layout early-equivalence xcheck scan-shift
 
-.PHONY: ci ci-list model-test function functions early-equivalence
-functions:
-	$(MAKE) --no-print-directory -j 2 function eco-function
-
+.PHONY: ci ci-list model-test function early-equivalence
 early-equivalence: $(BUILD)/place.odb
 	$(MAKE) --no-print-directory -j 2 early equivalence
 
@@ -608,34 +481,6 @@ model-test:
 
 function:
 	signoff run signoff/kmc_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-
-# Release 1.6's patched model and its lock, design, bench and mutant checks, on the patched copies.
-.PHONY: eco-model-test eco-function
-eco-model-test: $(ECO_BUILD)/design.json
-	python3 -m unittest discover -s $(ECO_SRC)/model
-
-eco-function: $(ECO_BUILD)/design.json
-	signoff run signoff/kmc_engine_eco.toml --only lock,design,bench,mutants --out $(ECO_BUILD)/signoff-function
-
-# Mutants of the minimum score logic, written by hand, because neither draw of the sign-off's mutant
-# check put one there (run 035). Each must fail a run of the patched bench, the unchanged RTL must pass
-# every run, and a list whose one mutant changes nothing must fail the check.
-ECO_MUTANTS = $(ECO_BUILD)/mutants
-
-.PHONY: eco-mutants
-eco-mutants: $(ECO_BUILD)/design.json
-	mkdir -p $(ECO_MUTANTS)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	    $(ECO_BUILD)/design.json > $(ECO_MUTANTS)/plusargs.txt
-	tools/cell_models.sh $(ECO_MUTANTS)/cells
-	tools/eco_mutants.sh eco/min_score_mutants.txt $(ECO_BUILD)/design.json $(ECO_MUTANTS)/plusargs.txt \
-	    $(ECO_MUTANTS)/cells/cells.f $(ECO_MUTANTS)/runs
-	head -n 1 eco/min_score_mutants.txt | awk -F '\t' -v OFS='\t' '{print "unchanged", $$2, $$3, $$3}' \
-	    > $(ECO_MUTANTS)/unchanged.txt
-	@echo "eco-mutants: a mutant that changes nothing must survive and fail the check"
-	! tools/eco_mutants.sh $(ECO_MUTANTS)/unchanged.txt $(ECO_BUILD)/design.json $(ECO_MUTANTS)/plusargs.txt \
-	    $(ECO_MUTANTS)/cells/cells.f $(ECO_MUTANTS)/unchanged > $(ECO_MUTANTS)/unchanged.log 2>&1
-	grep -q '^eco_mutants: 0 of 1 mutants caught$$' $(ECO_MUTANTS)/unchanged.log
 
 early: $(BUILD)/place.odb
 	signoff run signoff/kmc_engine.toml --early $(BUILD)/place.def
