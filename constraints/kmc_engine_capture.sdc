@@ -2,8 +2,8 @@ set clk_period 909
 source [file join [file dirname [info script]] kmc_engine_clocks.sdc]
 
 # MODE
-# Capture runs the core at speed from scanned-in state, with every clock gate open and the
-# scan enable low.
+# Capture runs the core at speed from scanned-in state with the scan enable low, so each clock
+# gate follows its functional enable.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

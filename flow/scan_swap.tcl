@@ -1,6 +1,6 @@
 # SCAN SWAP
-# Every plain flop on a scanned clock becomes the scan flop of the same drive and threshold. The TAP's
-# flops and the reset synchronizers keep their asynchronous clear and stay out of the chains.
+# Every plain flop on a scanned clock becomes the scan flop of the same drive and threshold, the reset
+# synchronizers' flops among them. The TAP's flops keep their asynchronous clear and stay out of the chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create $block scan_en]
