@@ -352,17 +352,12 @@ cleared, and while a self-test is pending or running. A refused command has
 no effect, and the host reads the reply bits when the frame returns and
 sends the command again. A fetch is never refused.
 
-A write keeps a copy busy for a short while. In the testbench's ring run of
-run 027 the host sent each frame of a table reload as soon as the last write
-was taken, one frame every nine ring cycles. Each write was refused once and
-taken on its repeat (645 refusals for the 645 words). With three idle ring
-cycles after each write, as in the other runs, no command was refused. A
-copy is therefore busy for more than 9 and at most 12 ring cycles after it
-takes a write, unless the core holds the command longer (a parent table
-write waits until no walk runs). On the chip the reply word of a frame
-returns to the host 22 ring cycles after the frame's first word left it, so
-a host that waits for each reply before it sends the next command to the
-same copy meets this refusal only behind such a held write.
+A write or a read keeps a copy busy for a short while after it is taken
+(kmc_engine interface, section Register ring). On the chip the reply word of
+a frame returns to the host 22 ring cycles after the frame's first word left
+it, so a host that waits for each reply before it sends the next command to
+the same copy meets this refusal only behind a parent table write that waits
+for walks.
 
 A command taken just before a core reset is carried out after it, but one
 taken while ``rst_n`` and ``ring_rst_n`` overlap can be lost, so a host that

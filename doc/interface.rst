@@ -271,7 +271,7 @@ Each engine passes a frame on with the hop count decreased by one (modulo
 256). The engine that receives a frame with hop count 0 is its target and
 carries out its command. A word with ``ring_in_valid`` low is passed on with
 ``ring_out_valid`` low, and a frame that is cut short (a new ``sof``, or a
-gap) is passed on as it came and not carried out.
+gap) is passed on with only its hop count decreased, and is not carried out.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -291,17 +291,24 @@ gap) is passed on as it came and not carried out.
    * - 3
      - fetch
      - replaces data word 0 with the fetch buffer and sets reply bit 2 if the
-       buffer holds the result of a completed read, then empties it
+       buffer holds the result of a completed read, then empties it. With
+       bit 2 clear, data word 0 is free
    * - others
      - none
      - passed on, nothing done
+
+Each completed read replaces the buffer's contents, at most 12 ``ring_clk``
+cycles after its reply word. A read that completes while a fetch passes
+leaves that fetch's bit 2 clear and its data for the next fetch.
 
 The target sets reply bit 0 when it takes a write or a read and bit 1 when
 it refuses one. It refuses while its previous write or read is still being
 carried out, while ``rst_n`` is asserted or the count tables are being
 cleared after it, and while a memory self-test is pending or running. A
 refused command has no effect, and the host repeats it. A fetch is never
-refused. Note that a frame reaches the target a few cycles after a core
+refused. After it takes a write or a read, the target refuses for at most
+12 ``ring_clk`` cycles, counted between the edges that sample the two reply
+words, unless a parent table write waits for walks. Note that a frame reaches the target a few cycles after a core
 reset starts before the refusal takes effect. Such a write is carried out
 after the reset.
 
@@ -319,15 +326,15 @@ after the reset.
      - control: bit 0 run (reset 0). The engine takes reads while it is set
    * - 0x0002
      - read
-     - state: bit 0 clearing, bit 1 self-test pending or running, bit 2 idle
+     - state: bit 0 clearing (the count-table clear after ``rst_n``), bit 1 self-test pending or running, bit 2 idle
        (no read in the engine and no result waiting), bit 3 run
    * - 0x0003
      - read
      - results delivered since ``rst_n``, modulo 2^32
    * - 0x0004
      - read, write
-     - minimum score (release 1.6): bits 10:0 (reset 0), the other bits
-       read 0 and ignore writes. Release 1.5 reads 0 here
+     - minimum score (release 1.6): bits 10:0 (reset 0). Release 1.5 reads 0
+       here
    * - 0x1000 + 256b + i
      - write
      - bucket i of table bank b (b = 0 to 3), data word 0 to 3 as bits 127:0
@@ -335,7 +342,9 @@ after the reset.
      - write
      - word w of the parent table, both copies
 
-Any other address reads as 0 and ignores writes. A table write may arrive
+The other bits of each register read 0 and ignore writes. Any other
+address reads as 0 and ignores writes. A read of a table address returns 0.
+A table write may arrive
 while reads are classified. A probe that meets a bucket write to the same
 bucket sees either the old or the new word, and the order is free. A parent
 table write waits until no walk is running and then writes both copies in
@@ -349,7 +358,10 @@ when its walks have ended and its result word enters the result queue,
 which is after its last beat is taken and before its result is first
 offered on the port. A write changes the register in the core no earlier
 than the rising ``ring_clk`` edge that samples the frame's reply word
-(word 6), and at most 6 ``clk`` cycles after that edge. So for a write whose
+(word 6), and at most 6 ``clk`` cycles after that edge. A write of the
+control register takes effect within the same bound, so a write that clears
+the run bit closes the read port at most 6 ``clk`` cycles after that edge.
+So for a minimum score write whose
 reply sets bit 0, with no core reset and no self-test request near it (see
 below):
 
@@ -372,7 +384,10 @@ follows, with R the rising ``ring_clk`` edge that samples the write's reply:
   The refusal reaches the ring within three ``ring_clk`` cycles of the
   fall, so a reply sampled at the first, second or third rising
   ``ring_clk`` edge after ``rst_n`` falls can still set bit 0;
-- R between the two: either, and the order is free.
+- R between the two: either, and the order is free;
+- a write that a self-test request holds back when ``rst_n`` falls (see
+  below): the write is carried out after the reset, and the register holds
+  the written value.
 
 A self-test request can also hold a write back. If MBIST_START is loaded at
 Update-IR less than 40 ns before R, or less than 6 ``clk`` cycles after it,
@@ -446,7 +461,8 @@ section 1.3, requires.
    * - bits
      - contents
    * - 15:0
-     - tag of the last read beat taken
+     - ``rd_tag`` as sampled with the last beat taken, of any kind; 0 after
+       ``rst_n`` until a beat is taken
    * - 31:16
      - ``res_data[15:0]`` as on the port
    * - 32
@@ -603,7 +619,8 @@ Resets
        and arriving words are dropped. The engine's registers keep their
        values
      - a command being carried out in the core completes; the core is not
-       otherwise affected
+       otherwise affected. A read that completes in the core after the ring
+       reset leaves the fetch buffer empty
    * - ``trst_n``
      - 20 ns (one ``tck`` cycle)
      - puts the controller in Test-Logic-Reset with IDCODE, at once
@@ -633,6 +650,9 @@ Throughput and latency
 The engine has five probe lanes (``LANES`` = 5). A read of L bases takes
 at least max(1, ceil((L - 30) / 5)) cycles on the read path, and the engine
 sustains a read of 150 bases every 50 cycles or better when each read's hits
-fall on at most five taxa. Without bank conflicts, a hit is written to its count table at most 12
+fall on at most five taxa and its k-mers spread over the four table banks as
+hashed random k-mers do. A read takes at least as many cycles as it has
+k-mers on one table bank. These figures hold at ``LANES`` = 5, the value that
+is built and released. Without bank conflicts, a hit is written to its count table at most 12
 cycles after its k-mer leaves the extractor. A walk climbs one level every
 two cycles.
