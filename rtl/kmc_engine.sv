@@ -92,6 +92,7 @@ module kmc_engine #(
   logic [31:0]                              results_count;
   logic [10:0]                              min_score;
   logic                                     run;
+  logic                                     read_finish;      // an open read may take beats
   logic [3:0]                               state;
 
   logic                                     bist_hold;
@@ -102,6 +103,10 @@ module kmc_engine #(
   logic [9:0]                               count_bist_fail;
 
   assign read_enable = run && !clearing && !bist_hold;
+
+  // A pending self-test lets an open read finish with the run bit clear. The ring refuses every write
+  // while the test is pending, so the run bit could not be set again and the test would wait forever.
+  assign read_finish = run || (bist_hold && !bist_select);
 
   // PROBE PATH
   kmc_probe_path #(.LANES(LANES)) u_probe_path (
@@ -115,7 +120,7 @@ module kmc_engine #(
     .rd_last      (rd_last),
     .rd_bases     (rd_bases),
     .read_enable  (read_enable),
-    .run          (run),
+    .run          (read_finish),
     .read_idle    (read_idle),
     .last_tag     (last_tag),
     .read_taken   (read_taken),
