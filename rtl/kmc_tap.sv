@@ -74,18 +74,23 @@ module kmc_tap (
   logic [3:0] instruction;
 
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      ir_shift    <= 4'b0001;
+    if (!trst_n)
+      ir_shift <= 4'b0001;
+    else if (tap_state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (tap_state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // The instruction changes on the falling edge of tck in Test-Logic-Reset and Update-IR, as IEEE
+  // 1149.1 has it, so it is current while tck rests low after that edge.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
       instruction <= IR_IDCODE;
-    end else begin
-      case (tap_state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default: ;
-      endcase
-    end
+    else if (tap_state == TEST_LOGIC_RESET)
+      instruction <= IR_IDCODE;
+    else if (tap_state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // DATA REGISTERS

@@ -36,15 +36,18 @@ module kmc_tap_bridge (
     .q   ({snapshot_ack_seen, start_ack_seen})
   );
 
-  // A request taken at the end of an Update state opens at once if the previous handshake has
-  // closed, so the snapshot is back three edges later. Otherwise it waits as pending.
+  // A request is taken at the falling edge in its Update state, as IEEE 1149.1 updates there, so it
+  // opens even if tck then stops low. It opens at once if the previous handshake has closed, and
+  // otherwise waits as pending. The snapshot registers load at the edge that closes the request, so
+  // they share the falling edge. The acknowledge synchronizer stays on the rising edge, half a period
+  // ahead of the flops that read it.
   logic snapshot_free;
   logic start_free;
 
   assign snapshot_free = !snapshot_open && !snapshot_ack_seen;
   assign start_free    = !start_open && !start_ack_seen;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       snapshot_pending <= 1'b0;
       snapshot_open    <= 1'b0;
@@ -61,7 +64,7 @@ module kmc_tap_bridge (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_snapshot <= 64'd0;
       mbist_snapshot  <= 32'd0;
@@ -71,7 +74,7 @@ module kmc_tap_bridge (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending <= 1'b0;
       start_open    <= 1'b0;
