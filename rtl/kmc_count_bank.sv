@@ -200,14 +200,26 @@ module kmc_count_bank
   logic               bypass;
   logic [ENTRIES-1:0] allocate;
 
+  logic [ENTRIES-1:0] older;
+  logic [ENTRIES-1:0] first_older;
+  logic [ENTRIES-1:0] first_any;
+
+  // Entries of the walk side drain first, because that side holds the oldest open read. A newer read's
+  // taxa would otherwise take the low entries over and over and keep that read from completing.
   always_comb begin
-    logic seen;
-    seen = 1'b0;
+    logic seen_older;
+    logic seen_any;
+    seen_older = 1'b0;
+    seen_any = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       drainable[e] = ent_valid[e] && !side_held[ent_side[e]] && !collides(ent_side[e], ent_key[e], r_valid, r_side, r_key);
-      drain[e] = drainable[e] && !seen;
-      seen = seen || drainable[e];
+      older[e] = drainable[e] && ent_side[e] == walk_side;
+      first_older[e] = older[e] && !seen_older;
+      first_any[e] = drainable[e] && !seen_any;
+      seen_older = seen_older || older[e];
+      seen_any = seen_any || drainable[e];
     end
+    drain = seen_older ? first_older : first_any;
   end
 
   // With the buffer empty the first new taxon, which takes entry 0, goes straight to the update register.
