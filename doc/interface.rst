@@ -80,7 +80,9 @@ host holds a beat and its fields until it is taken, and the engine may hold
 ``rd_ready`` low for any number of cycles. ``rd_ready`` is low while
 ``rst_n`` is asserted, for the count-table clear that follows it, while the
 run bit of the control register is clear, and while a memory self-test is
-pending or running.
+pending or running. While a self-test is pending, though, the rest of a read
+that is open on the port is taken whatever the run bit (see Test access
+port).
 
 Result stream (east, ``clk``)
 -----------------------------
@@ -447,9 +449,9 @@ section 3, are:
      - 32-bit self-test result, below
 
 Data registers shift in at ``tdi`` and out at ``tdo``, least significant bit
-first. A snapshot is taken in the core for STATUS and MBIST_STATUS at
-Update-IR when either instruction is loaded, and again at each Update-DR
-while it is selected. The snapshot is ready four ``tck`` cycles after the
+first. A snapshot is asked for STATUS and MBIST_STATUS at the falling edge
+of ``tck`` in Update-IR when either instruction is loaded, and again in each
+Update-DR while it is selected. The snapshot is ready four ``tck`` cycles after the
 update, and Capture-DR loads the last completed one. Snapshots sample the
 engine while it runs and do not disturb it, as the in-service sampling of
 Radar embedded test and diagnosis technology based on boundary scan,
@@ -480,7 +482,9 @@ section 1.3, requires.
    * - 63:56
      - reads taken since ``rst_n``, bits 7:0
 
-MBIST_START asks for a self-test at Update-IR. The engine finishes taking
+MBIST_START asks for a self-test at the falling edge of ``tck`` in
+Update-IR, where the instruction becomes current, so a request is made even
+if ``tck`` then stops low. The engine finishes taking
 the read on the port (up to and including the beat with ``rd_last``), then
 holds ``rd_ready`` low, waits until every result has left (which needs
 ``res_ready``), and runs March C- on all fourteen memories in parallel at
@@ -489,9 +493,13 @@ down (r0), with all-zero and all-one words. The 256-word memories set the
 length, 10 x 256 operations. The count memories see the same sequence on
 their 64 words. After the test every memory holds zeros, so the tables must
 be loaded again, and the engine takes reads again when the run bit is set.
-Note that the run bit still closes the port within a read, so a self-test
-asked for while the run bit is clear in the middle of a read waits until the
-run bit is set again and the read's last beat is taken.
+While the test is pending, the port takes the rest of an open read even with
+the run bit clear, because the ring refuses every write and read until the
+test has ended. A new read still waits for the run bit. With no read open on the
+port, ``rd_ready`` is low at most 4 ``clk`` cycles after the falling ``tck``
+edge in Update-IR (3 in simulation, where the request's synchronizer never
+resolves late), and the ring refuses every command whose reply word is
+sampled 40 ns or more after that edge.
 A start while a test is pending or running is ignored.
 
 .. list-table:: MBIST_STATUS
