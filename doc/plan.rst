@@ -1014,16 +1014,15 @@ wide metal at pairs 5.16 um apart, so each net has 30% of M9 in place of
 the first routed build, the worst case at four bumps a rail was 17.34 mV
 (2.75%). The grid keeps release 1.4's design otherwise.
 
-Minimum score (release 1.6)
----------------------------
+Minimum score
+-------------
 
-Release 1.6 adds the minimum score of kmc_engine interface, section
-Classification, as a functional ECO of release 1.5's routed database. The
-RTL change is a patch in ``eco/``, and every cell of release 1.5 keeps its
-place.
-
-RTL change
-~~~~~~~~~~
+The minimum score of kmc_engine interface, section Classification, is
+built from the RTL like the rest of the engine. Release 1.6 had added it as
+a functional ECO of release 1.5's routed database, with the changes as
+patches in ``eco/`` and the ECO stage in ``flow/functional_eco.tcl`` and
+``flow/eco_patch.py`` (runs 032 to 035). Those files stay in the tree,
+outside the build and CI, and run at commit 20e5cfb.
 
 * ``kmc_regs`` holds ``min_score[10:0]``, reset by the core reset and
   written when a ring write to 0x0004 starts, as ``run`` is written from
@@ -1039,85 +1038,72 @@ RTL change
   which the result is pushed. Nothing else in the pipeline moves, so every
   latency and throughput figure stays.
 
-Timing at 909 ps
-~~~~~~~~~~~~~~~~
+``res_valid`` falls with the core reset at the third ``clk`` edge after
+``rst_n`` falls, as ``rd_ready`` does. ``res_data`` and the queue's pop
+keep the plain queue condition, so the reset reaches only the one port
+path.
 
-From release 1.5's extracted database (run 030), at SS in func mode:
 
-* from the best register to the queue entries: 211.3 ps of setup slack,
-  so the 11-bit compare and the AND behind it (about 60 to 80 ps at SS)
-  fit;
-* the queue entries' worst path, 82.2 ps, starts at ``res_ready`` and runs
-  through the pop select, which the change does not touch;
-* the read data register of ``kmc_regs``: 315.2 ps, and ``run``: 341.8 ps.
+Self-test and test port timing
+------------------------------
 
-The register sits beside the result unit, at the east end of the south
-band (the best register lies at about x 180 to 198 um, y 14 to 40 um). Its
-data and enable come from the bridge registers in the north-west, about
-240 um away in Manhattan distance, and its read-back returns there. Both
-are register-to-register paths of a whole cycle, which a few buffers on M4
-to M7 carry in under 200 ps.
+Self-test asked for within a read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage
-~~~~~~~~~~~~~
+A self-test waits for the read on the port to end, and the ring refuses
+every write while the test is pending, so the run bit cannot be set again
+then. The extractor's port therefore stays open for the rest of an open read
+while the test is pending (``read_finish`` in ``kmc_engine``: the run bit or
+a pending test), and new reads still need the run bit through
+``read_enable``. Nothing else that the pending test waits on depends on the
+ring: the extractor drains on its own once the last beat is taken, results
+leave on ``res_ready``, a command already in the core ends by itself (a
+parent table write only waits for walks), and the count-table clear ends by
+itself.
 
-* The patched RTL is synthesized with release 1.5's settings. Synthesis
-  groups registers under clock gates anew in each run, so the two netlists
-  are compared by next state, not gate by gate. Both are simulated from the
-  same random register states, ports and memory outputs. A net of the new
-  netlist that has a net of the same function in the routed database is
-  taken from it (the one fewest buffers from its source, so a new load taps
-  a buffer tree near its root), and only the rest is built.
-* The logic in front of the new registers and their clock gate is built
-  whole, down to registers, ports and memory outputs, because a write to
-  0x0004 needs a start, a write and an exact address at once, which random
-  values never set (run 033).
-* Where one input pin of a routed cell can be moved onto a new net so that
-  every register behind it gets its new next state and none other changes,
-  the pin is moved and no cell is copied. Registers behind the new ones are
-  compared by their data alone, because a push into the result queue is too
-  rare for random values to reach. Gates left without a load are removed,
-  and the patched netlist is simulated again from other values and must
-  match the new one at every register, memory input and port.
-* The new flops, their clock gate and the compare go beside the best
-  register (about x 178 to 200 um, y 9 to 30 um, 54% full). The long wires
-  then fall on the register's data from the bridge and its read-back, which
-  have a whole cycle each, and not on the compare. Other new cells go to the
-  middle of the cells that they connect. Every cell of release 1.5 is
-  locked, and fill is taken out only where new cells land and put back in
-  the gaps after routing.
-* The new clock gate takes its clock and its test enable from the nearest
-  clock gate of release 1.5, so shift opens it as it opens the others. It
-  is an ICGx3, as the tree sized release 1.5's gates of about a dozen
-  flops, since the ICGx1 of synthesis left 79 ps of clock slew. Each
-  new flop takes the test enable of the nearest scan flop.
-* Each new flop joins the chain of the nearest scan flop that is followed
-  by another ``clk`` flop, right after it, so no lockup latch is needed. A
-  chain takes new flops only while it stays within 8 flops of the shortest
-  chain (466), so the longest is 474 and the spread 1.7%. The nearest chain
-  beside the best register is chain 15 (467), so the flops are split over
-  it and its neighbours in placement order.
-* Setup and electrical repair run only where a scene misses its margin or
-  a limit, with the new nets estimated from placement and every other net
-  at release 1.5's extraction, and touch only new cells. Hold is repaired
-  after routing, on the extraction, where only the ECO's paths can miss the
-  margin. The changed nets are routed again, and the block is filled and
-  written out.
+Test port update edge
+~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's sign-off configuration holds placement, ports, pins, pin order
-and outline to release 1.5's routed DEF. The run record lists every added,
-removed, resized or moved cell, every moved pin (old and new net) and the
-new chain order, and the configuration names each removed, resized or moved
-cell with its reason. Fill is not counted among the 440 cells. Its goals are
-release 1.5's period and power limits, the die area unchanged, and at most
-440 standard cells added, removed or resized.
+IEEE 1149.1 updates the instruction on the falling edge of ``tck`` in
+Update-IR, and ``tck`` may stop low after it. The instruction register (with
+its IDCODE load in Test-Logic-Reset) and the bridge's request and snapshot
+registers change on that falling edge and keep ``trst_n`` as an
+asynchronous clear. Synthesis builds them from the rising-edge flops with a
+clear on an inverted ``tck``, about 105 flops on that inverter. The paths
+between the two edges have half a ``tck`` period, 10 ns at 50 MHz. The
+acknowledge synchronizer into ``tck`` stays on the rising edge, half a
+period ahead of the registers that read it. The TAP's flops stay out of the
+chains.
 
-The release 1.6 bench found that ``res_valid`` of releases 1.0 to 1.5 is
-still high at the third ``clk`` edge after ``rst_n`` falls when a result is
-waiting, where the reset already acts on the port. The patch makes
-``res_valid`` fall with the core reset, as ``rd_ready`` does. ``res_data``
-and the queue's pop keep the old condition, so the reset reaches only the
-one port path, which has 119.5 ps of slack in release 1.5.
+From the falling edge, the request passes the two-flop synchronizer into
+``clk`` and sets the pending state at the third rising ``clk`` edge (a
+fourth where the first stage resolves late), which holds ``rd_ready`` low at
+once. The ring sees the refusal through one more ``clk`` register and its
+own two-flop synchronizer, at most 4 ``clk`` cycles and 3 ``ring_clk``
+edges, about 34 ns, after the falling edge. That fits the specification's
+window of 40 ns at every ``tck`` up to 50 MHz.
+
+Count bank drain order
+----------------------
+
+New taxa take the lowest free entries of a count bank's update buffer. If
+the drain also took the lowest drainable entry, then with the tail of one
+read and the head of the next in one bank the newer read's taxa would cycle
+through the low entries, the older read's entries would wait, and that read
+could not complete. So a bank drains the lowest drainable entry of the walk
+side first, and any drainable entry only when the walk side has none. The
+walk side changes as each read's result leaves, so it always holds the
+oldest open read. ``walk_side`` is already a registered input of the bank,
+and the rule adds a second six-entry priority pick and a 2:1 select in front
+of the update register, and no state.
+
+The other fixed priorities cannot hold an older read for long. The
+walk-read arbiter, the candidate, scan-mask and free-slot picks and the
+walkers' slots serve one read at a time, and the probe crossbar's starting
+lane rotates every cycle. The count bank's grant of new taxa (the lowest
+lane leads) can refuse an older read's hit while lower lanes bring a newer
+read's taxa, but only while that newer read still has k-mers, since a third
+read cannot open a side, so its wait is bounded by one read.
 
 Size
 ----
