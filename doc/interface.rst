@@ -392,9 +392,9 @@ follows, with R the rising ``ring_clk`` edge that samples the write's reply:
   the written value.
 
 A self-test request can also hold a write back. If MBIST_START is loaded at
-Update-IR less than 40 ns before R, or less than 6 ``clk`` cycles after it,
-the write may wait until the self-test has ended, and reads judged in the
-meantime take the old minimum. A ring reset while the write waits drops it,
+the falling ``tck`` edge in Update-IR less than 40 ns before R, or less
+than 6 ``clk`` cycles after it, the write may wait until the self-test has
+ended, and reads judged in the meantime take the old minimum. A ring reset while the write waits drops it,
 and the host repeats it. A ring reset alone keeps the register and its
 effect on the results, and a write being carried out in the core
 completes. In the first
@@ -450,8 +450,8 @@ section 3, are:
 
 Data registers shift in at ``tdi`` and out at ``tdo``, least significant bit
 first. A snapshot is asked for STATUS and MBIST_STATUS at the falling edge
-of ``tck`` in Update-IR when either instruction is loaded, and again in each
-Update-DR while it is selected. The snapshot is ready four ``tck`` cycles after the
+of ``tck`` in Update-IR when either instruction is loaded, and again at the
+falling edge in each Update-DR while it is selected. The snapshot is ready four ``tck`` cycles after the
 update, and Capture-DR loads the last completed one. Snapshots sample the
 engine while it runs and do not disturb it, as the in-service sampling of
 Radar embedded test and diagnosis technology based on boundary scan,
@@ -495,11 +495,11 @@ their 64 words. After the test every memory holds zeros, so the tables must
 be loaded again, and the engine takes reads again when the run bit is set.
 While the test is pending, the port takes the rest of an open read even with
 the run bit clear, because the ring refuses every write and read until the
-test has ended. A new read still waits for the run bit. With no read open on the
-port, ``rd_ready`` is low at most 4 ``clk`` cycles after the falling ``tck``
-edge in Update-IR (3 in simulation, where the request's synchronizer never
-resolves late), and the ring refuses every command whose reply word is
-sampled 40 ns or more after that edge.
+test has ended. A new read still waits for the run bit. No read begins more
+than 6 ``clk`` cycles after the falling ``tck`` edge in Update-IR, and a read
+open by then is taken to its end. The ring refuses every write and read
+whose reply word is sampled 40 ns or more after that edge, until the test
+has ended.
 A start while a test is pending or running is ignored.
 
 .. list-table:: MBIST_STATUS
@@ -635,8 +635,9 @@ Resets
      - a snapshot or self-test request completes in the core if ``trst_n``
        falls one ``tck`` cycle or more after the falling edge in the
        Update-IR or Update-DR state that made it, and may be dropped if it
-       falls sooner (the host then asks again); a self-test that has started
-       runs to its end
+       falls sooner (the host then asks again). While ``rst_n`` is applied
+       the core takes no request, so ``trst_n`` drops a request held open
+       across the core reset. A self-test that has started runs to its end
 
 Each reset may be asserted alone or with the others, in any order. When
 ``rst_n`` and ``ring_rst_n`` overlap, a command that the ring had accepted

@@ -1075,13 +1075,17 @@ acknowledge synchronizer into ``tck`` stays on the rising edge, half a
 period ahead of the registers that read it. The TAP's flops stay out of the
 chains.
 
-From the falling edge, the request passes the two-flop synchronizer into
-``clk`` and sets the pending state at the third rising ``clk`` edge (a
-fourth where the first stage resolves late), which holds ``rd_ready`` low at
-once. The ring sees the refusal through one more ``clk`` register and its
-own two-flop synchronizer, at most 4 ``clk`` cycles and 3 ``ring_clk``
-edges, about 34 ns, after the falling edge. That fits the specification's
-window of 40 ns at every ``tck`` up to 50 MHz.
+From the falling edge, the request reaches the two-flop synchronizer into
+``clk`` after its crossing delay A (152 ps in the layout, bounded by the
+constraints' maximum delay of one ``clk`` period), and sets the pending
+state three ``clk`` periods after A plus setup, or four where the first
+stage resolves late. That holds ``rd_ready`` low at once, so no read begins
+more than 6 periods after the edge (3 in simulation). The ring sees the
+refusal through one more ``clk`` register and its own two-flop
+synchronizer: ``core_blocked`` is set by A plus setup plus four periods, and
+a reply is refused about 30 ns (three ``ring_clk`` edges) after that, 34 to
+36 ns after the falling edge at 0.909 and 1.0 ns. That leaves about 4 ns of
+the specification's 40 ns window at every ``tck`` up to 50 MHz.
 
 Count bank drain order
 ----------------------
@@ -1089,11 +1093,11 @@ Count bank drain order
 New taxa take the lowest free entries of a count bank's update buffer. If
 the drain also took the lowest drainable entry, then with the tail of one
 read and the head of the next in one bank the newer read's taxa would cycle
-through the low entries, the older read's entries would wait, and that read
-could not complete. So a bank drains the lowest drainable entry of the walk
+through the low entries, and the older read's entries, its walks and the
+side change would be delayed by the newer read. So a bank drains the lowest drainable entry of the walk
 side first, and any drainable entry only when the walk side has none. The
-walk side changes as each read's result leaves, so it always holds the
-oldest open read. ``walk_side`` is already a registered input of the bank,
+walk side changes as each read's result enters the result queue, so it
+always holds the oldest open read. ``walk_side`` is already a registered input of the bank,
 and the rule adds a second six-entry priority pick and a 2:1 select in front
 of the update register, and no state.
 

@@ -89,8 +89,9 @@ Snapshots
 ~~~~~~~~~
 
 STATUS and MBIST_STATUS read a snapshot that the core takes in one ``clk``
-cycle, all fields together. A snapshot is asked for at Update-IR when either
-instruction is loaded and at every Update-DR while one of them is selected.
+cycle, all fields together. A snapshot is asked for at the falling edge of
+``tck`` in Update-IR when either instruction is loaded, and in every
+Update-DR while one of them is selected.
 It is ready four ``tck`` cycles after the update, and Capture-DR loads the
 last completed one. To read a fresh value, the controller therefore spends at
 least four ``tck`` cycles in Run-Test/Idle between the update and the next
@@ -106,7 +107,8 @@ must stay high for one ``tck`` cycle after the update that asks for it.
    * - bits
      - contents
    * - 15:0
-     - tag of the last read beat taken
+     - ``rd_tag`` as sampled with the last beat taken, of any kind; 0 after
+       ``rst_n`` until a beat is taken
    * - 31:16
      - ``res_data[15:0]`` as on the port
    * - 32
@@ -138,11 +140,10 @@ read over the TAP:
    50 MHz. ``ring_clk`` is not needed
    while no ring command is open. Hold ``res_ready`` high, or the engine
    waits until every result has left. End any read on the port with its
-   ``rd_last`` beat, and leave the run bit set until that beat is taken,
-   because a clear run bit closes the port within a read and the test then
-   waits.
+   ``rd_last`` beat. While the test is pending the port takes the rest of
+   an open read even with the run bit clear.
 #. Shift 0b0011 (MBIST_START) into the instruction register. The request is
-   made at Update-IR.
+   made at the falling edge of ``tck`` in Update-IR.
 #. Wait in Run-Test/Idle with ``trst_n`` high for at least 131 ``tck``
    cycles (derived below).
 #. Shift 0b0100 (MBIST_STATUS) into the instruction register, wait four
@@ -156,9 +157,8 @@ against 10 x 256 = 2,560 operations on the 256-word memories. Before the
 first operation the request crosses to ``clk`` in two cycles and the engine
 waits 16 cycles once it is idle, and the result is registered a few cycles
 after the last compare. From the update this comes to under 2,600 core
-cycles, or 2.6 us at 1.0 GHz, which is 130 ``tck`` cycles at 50 MHz. With the
-cycle that leaves Update-IR we wait 131, which also covers the 2.4 us at
-1.1 GHz. At a slower ``tck`` the count scales
+cycles, or 2.6 us at 1.0 GHz, which is 130 ``tck`` cycles at 50 MHz. With one
+spare cycle we wait 131, which also covers the 2.4 us at 1.1 GHz. At a slower ``tck`` the count scales
 with the frequency (27 cycles at 10 MHz).
 
 A start while a test is pending or running is ignored. While the test is
