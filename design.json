@@ -91,7 +91,8 @@
       "+test=handshake +seed=10",
       "+test=tap +seed=11",
       "+test=bist +seed=12",
-      "+test=random +case=random +seed=1"
+      "+test=random +case=random +seed=1",
+      "+test=bist_run_clear +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

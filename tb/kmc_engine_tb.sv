@@ -2184,6 +2184,138 @@ module kmc_engine_tb;
     drain(20000);
   endtask
 
+  // RUN BIT CLEAR WITHIN A READ
+  // The first beat of a long read is taken, the run bit is cleared and MBIST_START is loaded. The
+  // pending test must take the rest of the open read without the run bit, let its result leave, run
+  // and end, while the first beat of the next read waits on the port for the run bit. The bounds
+  // are the bench's own: a beat within OPEN_BEAT_CYCLES of its offer, the result within the 20,000
+  // cycles that every result gets, and the end of the test within March C- (MBIST_MAX_CYCLES) and
+  // the self-test drain (IDLE_STOP_CYCLES) of the result leaving, plus two ring frames to see it.
+  localparam int OPEN_READ_BEATS = 7;
+  localparam int OPEN_BEAT_CYCLES = 1000;
+  localparam int OPEN_RESULT_CYCLES = 20000;
+  localparam int SELFTEST_END_CYCLES = MBIST_MAX_CYCLES + IDLE_STOP_CYCLES + 200;
+
+  task automatic test_bist_run_clear();
+    logic [31:0] status, value;
+    logic [2:0] bits;
+    int read, beats, waited, held_beats, refused;
+    bit taken;
+    realtime update_time, result_time_left, end_time;
+    sink_ready();
+    gap_percent = 0;
+    read = 0;
+    while (read < read_count - 1 && read_first[read + 1] - read_first[read] < OPEN_READ_BEATS)
+      read++;
+    if (read >= read_count - 1) begin
+      fail($sformatf("bist_run_clear: case %s has no read of %0d beats followed by another read", loaded_case,
+                     OPEN_READ_BEATS));
+      finish_run();
+    end
+    beats = read_first[read + 1] - read_first[read];
+    $display("bist_run_clear: read %0d of %0d bases in %0d beats", read, read_bases[read], beats);
+
+    // First beat, run bit cleared, then MBIST_START
+    offer_beat(read_first[read], taken);
+    drive_idle();
+    set_run(0);
+    repeat (20) @(posedge clk);
+    select(IR_MBIST_START);
+    update_time = tap.selftest_request_time;
+    repeat (500) @(posedge clk);
+    mbist_snapshot(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %h: the test asked for within a read with the run bit clear is not pending", status));
+    ring.command(CMD_WRITE, ADDR_CONTROL, 128'd1, bits);
+    if (bits !== 3'b010)
+      fail($sformatf("ring: a write of the run bit while the self-test is pending got reply bits %b, expected refused",
+                     bits));
+
+    // The rest of the open read, with the run bit clear
+    align();
+    for (int b = read_first[read] + 1; b < read_first[read + 1]; b++) begin
+      drive_beat(b);
+      waited = 0;
+      forever begin
+        @(posedge clk);
+        if (rd_ready === 1'b1)
+          break;
+        waited++;
+        if (waited == OPEN_BEAT_CYCLES)
+          break;
+      end
+      if (rd_ready !== 1'b1) begin
+        ring.command(CMD_WRITE, ADDR_CONTROL, 128'd1, bits);
+        mbist_snapshot(status);
+        fail($sformatf("bist_run_clear: beat %0d of %0d of the open read not taken in %0d cycles, %0d cycles after MBIST_START, with the run bit clear; a pending self-test must take the rest of the read open on the port whatever the run bit (kmc_engine interface, section Test access port). The engine hangs: MBIST_STATUS %h, a write of the run bit gets reply bits %b",
+                       b - read_first[read] + 1, beats, OPEN_BEAT_CYCLES, int'(($realtime - update_time) / period),
+                       status, bits));
+        finish_run();
+      end
+      taken_time = $realtime;
+      #(SKEW);
+    end
+    push_expected(read);
+    reads_sent++;
+
+    // The next read waits on the port for the run bit
+    drive_beat(read_first[read + 1]);
+    held_beats = beats_total;
+    waited = 0;
+    while (expect_head != expect_tail && waited < OPEN_RESULT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_head != expect_tail) begin
+      fail($sformatf("bist_run_clear: the result of the open read did not leave in %0d cycles after its last beat",
+                     OPEN_RESULT_CYCLES));
+      finish_run();
+    end
+    result_time_left = $realtime;
+
+    // The test runs once the result has left, and refuses ring writes until it ends
+    refused = 0;
+    forever begin
+      ring.command(CMD_WRITE, ADDR_CONTROL, 128'd0, bits);
+      if (bits === 3'b001)
+        break;
+      if (bits !== 3'b010)
+        fail($sformatf("ring: a write while the self-test runs got reply bits %b", bits));
+      refused++;
+      if ($realtime - result_time_left > SELFTEST_END_CYCLES * period) begin
+        mbist_snapshot(status);
+        fail($sformatf("bist_run_clear: ring writes still refused %0d cycles after the open read's result left, the self-test must end within %0d (MBIST_STATUS %h)",
+                       int'(($realtime - result_time_left) / period), SELFTEST_END_CYCLES, status));
+        finish_run();
+      end
+    end
+    end_time = ring.reply_edge;
+    if (refused == 0)
+      fail("bist_run_clear: the first ring write after the open read's result left was accepted, so no self-test was pending or running");
+    $display("bist_run_clear: the read ended %0d cycles after MBIST_START, its result left %0d cycles later, ring writes were refused %0d times and taken again %0d cycles after that",
+             int'((taken_time - update_time) / period), int'((result_time_left - taken_time) / period), refused,
+             int'((end_time - result_time_left) / period));
+    expect_state(0, 1, "after the self-test that ended the open read");
+    mbist_snapshot(status);
+    check_mbist_done(status, "after the read open at MBIST_START");
+    if (beats_total != held_beats)
+      fail($sformatf("read port: %0d beats of a new read taken with the run bit clear after the open read ended",
+                     beats_total - held_beats));
+
+    // Tables again, then the read waiting on the port
+    zero_tables = 1;
+    forget_tables();
+    load_tables();
+    zero_tables = 0;
+    if (beats_total != held_beats)
+      fail($sformatf("read port: %0d beats of a new read taken with the run bit clear while the tables were loaded",
+                     beats_total - held_beats));
+    stream_behind(read + 1, 1);
+    set_run(1);
+    wait_stream();
+    drain(20000);
+  endtask
+
   // WATCHDOG AND VERDICT
   bit finished = 0;
 
@@ -2241,6 +2373,7 @@ module kmc_engine_tb;
         second_case = "walkbank";
       end
       "ring", "resets", "handshake", "tap", "bist": first_case = "workload";
+      "bist_run_clear": first_case = "saturate";
       default: begin
         fail({"unknown run +test=", test_name});
         finish_run();
@@ -2271,7 +2404,7 @@ module kmc_engine_tb;
   initial begin
     wait (body_start);
     if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
-        test_name != "bist") begin
+        test_name != "bist" && test_name != "bist_run_clear") begin
       case (test_name)
         "workload": test_workload();
         "short": begin
@@ -2328,6 +2461,14 @@ module kmc_engine_tb;
     wait (body_start);
     if (test_name == "bist") begin
       test_bist();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "bist_run_clear") begin
+      test_bist_run_clear();
       body_done = 1;
     end
   end

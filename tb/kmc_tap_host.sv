@@ -30,6 +30,7 @@ module kmc_tap_host (
   int updates_at_capture = 0;
   logic [3:0] instruction_shift = 0;
   int selftest_requests = 0;  // Update-IR with MBIST_START shifted in
+  realtime selftest_request_time = -1.0;  // its falling edge
 
   assign window_open = updates != updates_at_capture;
 
@@ -94,8 +95,10 @@ module kmc_tap_host (
     trst_since_fall <= 0;
     if (trst_n && (state == UPDATE_DR || state == UPDATE_IR))
       updates <= updates + 1;
-    if (trst_n && state == UPDATE_IR && instruction_shift == IR_MBIST_START)
+    if (trst_n && state == UPDATE_IR && instruction_shift == IR_MBIST_START) begin
       selftest_requests <= selftest_requests + 1;
+      selftest_request_time <= $realtime;
+    end
   end
 
   // tdo may change only at a falling edge of tck, or when trst_n is asserted.
