@@ -92,7 +92,8 @@
       "+test=tap +seed=11",
       "+test=bist +seed=12",
       "+test=random +case=random +seed=1",
-      "+test=bist_run_clear +seed=13"
+      "+test=bist_run_clear +seed=13",
+      "+test=tap_update +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2316,6 +2316,188 @@ module kmc_engine_tb;
     drain(20000);
   endtask
 
+  // TEST PORT UPDATE EDGE
+  // The instruction and the self-test request act at the falling edge of tck in Update-IR. A write
+  // of the minimum score whose reply edge R comes UPDATE_WINDOW or more after that edge may not wait
+  // for the self-test, so ring_rst_n during the test must not drop an accepted one. The request
+  // reaches the read port within REQUEST_LATENCY cycles, also with tck stopped after the edge.
+  localparam realtime UPDATE_WINDOW = 40.0;
+  localparam int REQUEST_LATENCY = 5;
+  localparam int RESET_INTO_TEST = 500;
+  localparam realtime TCK_STOP = 20000.0;
+  localparam logic [10:0] UPDATE_MINIMUM = 11'h111;
+
+  realtime ready_fall_time = -1.0;
+  bit kick_pending = 0;          // a scan for the kick process
+  logic [3:0] kick_code = IR_MBIST_START;
+
+  task automatic wait_ready(input string where);
+    int waited;
+    waited = 0;
+    while (rd_ready !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rd_ready !== 1'b1) begin
+      fail($sformatf("read port: rd_ready low for 2000 cycles %s with the run bit set and the engine idle", where));
+      finish_run();
+    end
+  endtask
+
+  // rd_ready must have fallen within REQUEST_LATENCY cycles of the update.
+  task automatic check_latency(input realtime update_time, input realtime fall_before, input string where);
+    int waited;
+    real latency;
+    waited = 0;
+    while (ready_fall_time == fall_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ready_fall_time == fall_before) begin
+      fail($sformatf("tap: rd_ready still high 2000 cycles after the falling tck edge in Update-IR of MBIST_START %s, the request's bound is %0d cycles",
+                     where, REQUEST_LATENCY));
+      return;
+    end
+    latency = (ready_fall_time - update_time) / period;
+    $display("tap_update: rd_ready fell %0.1f clk cycles after the update %s", latency, where);
+    if (latency < 0.0)
+      fail($sformatf("tap: rd_ready fell %0.1f clk cycles before the update of MBIST_START %s", -latency, where));
+    else if (latency > REQUEST_LATENCY)
+      fail($sformatf("tap: rd_ready fell %0.1f clk cycles after the falling tck edge in Update-IR of MBIST_START %s, the request's bound is %0d cycles",
+                     latency, where, REQUEST_LATENCY));
+  endtask
+
+  // One self-test at tck period tck_ns, with a write of value whose reply edge comes offset to
+  // offset + 10 ns after the update, ring_rst_n during the test, and the register read afterwards.
+  task automatic update_step(input realtime tck_ns, input realtime offset, input logic [10:0] value,
+                             inout logic [10:0] held);
+    string where;
+    realtime update_time, reply_target, fall_before, late;
+    logic [127:0] data;
+    logic [31:0] status, seen;
+    logic [2:0] bits;
+    int captures, requests;
+    where = $sformatf("at tck %0.0f MHz", 1000.0 / tck_ns);
+    tap.set_period(tck_ns);
+    wait_ready(where);
+    fall_before = ready_fall_time;
+    captures = tap.ir_captures;
+    requests = tap.selftest_requests;
+    kick_code = IR_MBIST_START;
+    kick_pending = 1;
+
+    // Capture-IR, four Shift-IR edges, Exit1-IR and Update-IR, whose falling edge is half a cycle on
+    wait (tap.ir_captures != captures);
+    update_time = tap.ir_capture_time + 6.5 * tck_ns;
+    reply_target = ring_offset() + RING_PERIOD * $ceil((update_time + offset - ring_offset()) / RING_PERIOD);
+    #(reply_target - 7.5 * RING_PERIOD - $realtime);
+    data = random_word();
+    data[10:0] = value;
+    minimum_pending_value = value;
+    minimum_pending_since = $realtime;
+    minimum_pending = 1;
+    ring.command(CMD_WRITE, ADDR_MINIMUM, data, bits);
+    minimum_pending = 0;
+    wait (tap.selftest_requests != requests);
+    if (tap.selftest_request_time != update_time || ring.reply_edge != reply_target) begin
+      fail($sformatf("bench: update at %0.3f ns and reply edge at %0.3f ns, planned %0.3f and %0.3f", tap.selftest_request_time,
+                     ring.reply_edge, update_time, reply_target));
+      finish_run();
+    end
+    late = ring.reply_edge - update_time;
+    if (bits === 3'b001) begin
+      minimum_record(value, ring.reply_edge);
+      held = value;
+    end else if (bits !== 3'b010) begin
+      fail($sformatf("ring: a minimum score write got reply bits %b", bits));
+    end
+    $display("tap_update: %s, write of %h with R %0.1f ns after the update got reply bits %b", where, value, late, bits);
+    check_latency(update_time, fall_before, where);
+
+    // ring_rst_n during the test drops a write that waits for it
+    if (update_time + RESET_INTO_TEST * period > $realtime)
+      #(update_time + RESET_INTO_TEST * period - $realtime);
+    ring.reset_pulse(RING_RST_CYCLES);
+    ring.idle(2);
+    ring.read(ADDR_MINIMUM, seen);
+    if (seen[10:0] !== held) begin
+      if (bits === 3'b001)
+        fail($sformatf("minimum score: register %h after the self-test %s, expected %h; the write accepted with R %0.1f ns after the falling tck edge in Update-IR of MBIST_START waited for the self-test and was lost in ring_rst_n, where kmc_engine interface, section Register ring, lets a write wait only when the update comes less than %0.0f ns before R",
+                       seen[10:0], where, held, late, UPDATE_WINDOW));
+      else
+        fail($sformatf("minimum score: register %h after the self-test %s, expected %h; the write with R %0.1f ns after the update was refused",
+                       seen[10:0], where, held, late));
+      held = seen[10:0];
+      minimum_record(held, $realtime);
+    end
+
+    wait (!kick_pending);
+    tap.set_period(TCK_PERIOD);
+    wait_mbist(40, 0, where, status);
+    check_mbist_done(status, where);
+    ring.read(ADDR_CONTROL, seen);
+    if (seen[0] !== 1'b1)
+      set_run(1);
+  endtask
+
+  task automatic test_tap_update();
+    logic [10:0] held;
+    logic [31:0] status, value;
+    logic [2:0] bits;
+    realtime update_time, fall_before;
+    int requests, refused;
+    bit valid;
+    sink_ready();
+    write_minimum(UPDATE_MINIMUM);
+    held = UPDATE_MINIMUM;
+
+    // Writes after the update at 10, 25 and 50 MHz
+    for (int k = 0; k < 5; k++)
+      update_step(100.0, UPDATE_WINDOW + 10.0 * (k < 3 ? k : k - 1), 11'h200 + 11'(k), held);
+    for (int k = 0; k < 3; k++)
+      update_step(40.0, UPDATE_WINDOW + 10.0 * k, 11'h210 + 11'(k), held);
+    for (int k = 0; k < 3; k++)
+      update_step(TCK_PERIOD, UPDATE_WINDOW + 10.0 * k, 11'h220 + 11'(k), held);
+
+    // tck stopped at 0 just after the falling edge in Update-IR
+    wait_ready("before tck stops");
+    fall_before = ready_fall_time;
+    requests = tap.selftest_requests;
+    tap.stop_at_update(TCK_STOP);
+    kick_code = IR_MBIST_START;
+    kick_pending = 1;
+    wait (tap.selftest_requests != requests);
+    update_time = tap.selftest_request_time;
+    if (tap.stop_from != update_time) begin
+      fail($sformatf("bench: tck stopped at %0.3f ns, the update fell at %0.3f ns", tap.stop_from, update_time));
+      finish_run();
+    end
+    repeat (REQUEST_LATENCY + 2) @(posedge clk);
+    check_latency(update_time, fall_before, "with tck stopped after the update");
+    repeat (SELFTEST_END_CYCLES) @(posedge clk);
+    refused = 0;
+    do begin
+      ring.command(CMD_READ, ADDR_STATE, 0, bits);
+      refused += bits === 3'b010;
+    end while (bits !== 3'b001 && $realtime < tap.stop_until);
+    if (bits === 3'b001) begin
+      ring.idle(10);
+      ring.fetch(valid, value);
+    end
+    if ($realtime >= tap.stop_until)
+      fail($sformatf("tap_update: the ring refused %0d reads until tck ran again, %0.1f us after the update", refused,
+                     (tap.stop_until - update_time) / 1000.0));
+    else if (ready_fall_time != fall_before && value[STATE_SELFTEST] !== 1'b0)
+      fail($sformatf("state register %h with tck stopped: the self-test has not ended %0d cycles after the update",
+                     value, int'(($realtime - update_time) / period)));
+    wait (!kick_pending);
+    wait_mbist(40, 0, "after tck ran again", status);
+    check_mbist_done(status, "asked for with tck stopped after the update");
+    ring.read(ADDR_CONTROL, value);
+    if (value[0] !== 1'b1)
+      set_run(1);
+  endtask
+
   // WATCHDOG AND VERDICT
   bit finished = 0;
 
@@ -2372,7 +2554,7 @@ module kmc_engine_tb;
         first_case = "misses";
         second_case = "walkbank";
       end
-      "ring", "resets", "handshake", "tap", "bist": first_case = "workload";
+      "ring", "resets", "handshake", "tap", "bist", "tap_update": first_case = "workload";
       "bist_run_clear": first_case = "saturate";
       default: begin
         fail({"unknown run +test=", test_name});
@@ -2386,7 +2568,7 @@ module kmc_engine_tb;
       second_case = "";
     end
 
-    bring_up(first_case, test_name != "handshake");
+    bring_up(first_case, test_name != "handshake" && test_name != "tap_update");
     later_case = second_case;
     body_start = 1;
     wait (body_done);
@@ -2404,7 +2586,7 @@ module kmc_engine_tb;
   initial begin
     wait (body_start);
     if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
-        test_name != "bist" && test_name != "bist_run_clear") begin
+        test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update") begin
       case (test_name)
         "workload": test_workload();
         "short": begin
@@ -2472,5 +2654,26 @@ module kmc_engine_tb;
       body_done = 1;
     end
   end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "tap_update") begin
+      test_tap_update();
+      body_done = 1;
+    end
+  end
+
+  // Scans run from here while the tap_update body times the ring against them. This process and the
+  // rd_ready watch come last, so that the processes above keep the random draws they had before.
+  initial begin
+    forever begin
+      wait (kick_pending);
+      select(kick_code);
+      kick_pending = 0;
+    end
+  end
+
+  always @(negedge rd_ready)
+    ready_fall_time = $realtime;
 
 endmodule

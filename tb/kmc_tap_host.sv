@@ -30,22 +30,61 @@ module kmc_tap_host (
   int updates_at_capture = 0;
   logic [3:0] instruction_shift = 0;
   int selftest_requests = 0;  // Update-IR with MBIST_START shifted in
+  int ir_captures = 0;
+  realtime ir_capture_time = -1.0;  // rising edge that entered Capture-IR
   realtime selftest_request_time = -1.0;  // its falling edge
 
   assign window_open = updates != updates_at_capture;
 
   // CLOCK
+  // A new period takes effect at a rising edge. A stop holds tck at 0 from the falling edge in
+  // Update-IR, and its length must be a whole number of periods, so that the edges stay on the grid
+  // that keeps them clear of the other clocks.
+  realtime tck_period = TCK_PERIOD;
+  realtime period_wanted = TCK_PERIOD;
+  realtime period_origin = 0;         // rising edge at which the period took effect
+  bit      stop_armed = 0;
+  realtime stop_length = 0;
+  realtime stop_from = -1.0;
+  realtime stop_until = -1.0;
+
   initial begin
     tck = 0;
     #(tck_offset());
+    period_origin = $realtime;
+    // The period may change during a run, so the delay is not a constant.
+    /* verilator lint_off ZERODLY */
     forever begin
+      if (period_wanted != tck_period) begin
+        tck_period = period_wanted;
+        period_origin = $realtime;
+      end
       tck = 1;
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       fall_time = $realtime;
       tck = 0;
-      #(TCK_PERIOD / 2.0);
+      if (stop_armed && trst_n && state == UPDATE_IR) begin
+        stop_armed = 0;
+        stop_from = $realtime;
+        stop_until = $realtime + stop_length;
+        #(stop_length);
+      end
+      #(tck_period / 2.0);
     end
+    /* verilator lint_on ZERODLY */
   end
+
+  // Returns once the new period runs.
+  task automatic set_period(input realtime period);
+    period_wanted = period;
+    wait (tck_period == period);
+    @(posedge tck);
+  endtask
+
+  task automatic stop_at_update(input realtime length);
+    stop_length = length;
+    stop_armed = 1;
+  endtask
 
   initial begin
     trst_n = 0;
@@ -83,6 +122,10 @@ module kmc_tap_host (
         fail($sformatf("tap: tdo is %b in %s, outside the Shift states", tdo, state.name()));
       if (state == CAPTURE_DR)
         updates_at_capture <= updates;
+      if (state == SELECT_IR && !tms) begin
+        ir_captures <= ir_captures + 1;
+        ir_capture_time <= $realtime;
+      end
       if (state == CAPTURE_IR)
         instruction_shift <= IR_CAPTURE;
       else if (state == SHIFT_IR)
@@ -233,7 +276,7 @@ module kmc_tap_host (
   // trst_n moves 0.6 ns later when it would change within 0.3 ns of a tck
   // edge, where the order of the two is a race.
   task automatic clear_of_edges();
-    if (edge_distance($realtime, tck_offset(), TCK_PERIOD) < 0.3)
+    if (edge_distance($realtime, period_origin, tck_period) < 0.3)
       #(0.6);
   endtask
 
