@@ -93,7 +93,8 @@
       "+test=bist +seed=12",
       "+test=random +case=random +seed=1",
       "+test=bist_run_clear +seed=13",
-      "+test=tap_update +seed=14"
+      "+test=tap_update +seed=14",
+      "+test=turns +case=turns +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

@@ -137,6 +137,58 @@ def read_from_pattern(rng, tables, pattern):
     return bases[:len(pattern) + km.KMER_BASES - 1] if pattern else bases
 
 
+def packed_read(rng, tables, pattern, budget=20000):
+    """Random bases whose k-mers hit as the pattern says, for nearly full tables.
+
+    A base that leaves its k-mer no room is taken back, and earlier bases
+    with it where needed, so a read still fits where read_from_pattern
+    would give up. The entries are inserted once the whole read fits.
+    """
+    while True:
+        bases = random_bases(rng, km.KMER_BASES - 1)
+        kmers = []
+        added = {}
+        steps = [0]
+
+        def fits(kmer):
+            index, fingerprint = Tables.locate(kmer)
+            slots = tables.slots[index]
+            for entry in slots:
+                if entry >> 31 and (entry >> 11) & 0xFFFFF == fingerprint:
+                    return False
+            if fingerprint in added.get(index, []):
+                return False
+            return sum(1 for e in slots if e) + len(added.get(index, [])) < km.SLOTS
+
+        def extend(position):
+            if position == len(pattern):
+                return True
+            steps[0] += 1
+            if steps[0] > budget:
+                return False
+            choices = [0, 1, 2, 3]
+            rng.shuffle(choices)
+            for b in choices:
+                kmer = km.canonical_kmers(bases[1 - km.KMER_BASES:] + [b])[0]
+                if kmer in kmers or not fits(kmer):
+                    continue
+                index, fingerprint = Tables.locate(kmer)
+                added.setdefault(index, []).append(fingerprint)
+                kmers.append(kmer)
+                bases.append(b)
+                if extend(position + 1):
+                    return True
+                bases.pop()
+                kmers.pop()
+                added[index].pop()
+            return False
+
+        if extend(0):
+            for kmer, taxon in zip(kmers, pattern):
+                tables.insert(kmer, taxon)
+            return bases
+
+
 def periodic(rng, period, length):
     unit = random_bases(rng, period)
     return [unit[i % period] for i in range(length)]
@@ -936,10 +988,42 @@ although every malformed path would sum higher. Tags count up from
     return case
 
 
+# TURNS
+def case_turns():
+    case = Case("turns", 1313, """
+Five taxa of one count bank taking turns. Taxa 64, 464, 864, 1264 and 1664
+are children of the root, all in count bank 0 (bits 1:0 equal to 0) and in
+different parent words. Thirty random reads of 150 bases are built so that
+k-mer i hits taxon i mod 5, so every read counts 24 hits on each taxon and
+the taxa follow each other in turn. Their table banks are as the hash gives
+them. The case streams 150 reads drawn from these thirty. Tags count up from
+0.
+""")
+    tax = case.taxonomy
+    rng = case.rng
+    taxa = [64, 464, 864, 1264, 1664]
+    for taxon in taxa:
+        tax.parent[taxon] = 0
+        tax.length[taxon] = 2
+    kmers = 150 - km.KMER_BASES + 1
+    pattern = [taxa[i % len(taxa)] for i in range(kmers)]
+    reads = [packed_read(rng, case.tables, pattern) for _ in range(30)]
+
+    buckets = case.tables.words()
+    parents = tax.words()
+    for bases in reads:
+        counts = km.classify(bases, 0, buckets, parents)["counts"]
+        if counts != {taxon: kmers // len(taxa) for taxon in taxa}:
+            raise RuntimeError("a read of case turns counts other hits than planned")
+    for _ in range(150):
+        case.add(rng.choice(reads))
+    return case
+
 
 BUILDERS = [case_workload, case_conflicts, case_walks, case_malformed, case_short,
             case_overflow, case_saturate, case_walkbank, case_misses, case_random,
-            case_walkbank_long, case_peak, case_overflow_clear, case_malformed_wide]
+            case_walkbank_long, case_peak, case_overflow_clear, case_malformed_wide,
+            case_turns]
 
 
 def readme(rows):

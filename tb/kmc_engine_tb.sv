@@ -2498,6 +2498,32 @@ module kmc_engine_tb;
       set_run(1);
   endtask
 
+  // FIVE TAXA TAKING TURNS
+  // Every read hits five taxa of count bank 0 in turn. The rate is taken from the first beats, from
+  // read TURNS_FIRST on, so the start of the stream is left out.
+  localparam int TURNS_FIRST = 40;
+
+  task automatic test_turns();
+    int last, figure;
+    real cycles;
+    sink_ready();
+    gap_percent = 0;
+    stream(0, read_count);
+    drain(200000);
+    last = read_count - 1;
+    if (last <= TURNS_FIRST) begin
+      fail($sformatf("case %s of %0d reads is too short to measure", loaded_case, read_count));
+      return;
+    end
+    cycles = (read_start_time[last] - read_start_time[TURNS_FIRST]) / period / (last - TURNS_FIRST);
+    figure = int'($ceil(cycles - 0.001));
+    $display("turns: %0.2f cycles a read between the first beats of reads %0d and %0d", cycles, TURNS_FIRST, last);
+    $display("FIGURE turns_cycles_per_read %0d", figure);
+    if (figure > 50)
+      fail($sformatf("turns_cycles_per_read: %0.2f cycles a read with five taxa of one count bank taking turns, the specification allows 50",
+                     cycles));
+  endtask
+
   // WATCHDOG AND VERDICT
   bit finished = 0;
 
@@ -2556,6 +2582,7 @@ module kmc_engine_tb;
       end
       "ring", "resets", "handshake", "tap", "bist", "tap_update": first_case = "workload";
       "bist_run_clear": first_case = "saturate";
+      "turns": ;
       default: begin
         fail({"unknown run +test=", test_name});
         finish_run();
@@ -2586,7 +2613,7 @@ module kmc_engine_tb;
   initial begin
     wait (body_start);
     if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
-        test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update") begin
+        test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update" && test_name != "turns") begin
       case (test_name)
         "workload": test_workload();
         "short": begin
@@ -2659,6 +2686,14 @@ module kmc_engine_tb;
     wait (body_start);
     if (test_name == "tap_update") begin
       test_tap_update();
+      body_done = 1;
+    end
+  end
+
+  initial begin
+    wait (body_start);
+    if (test_name == "turns") begin
+      test_turns();
       body_done = 1;
     end
   end
