@@ -139,7 +139,7 @@ there, and the two counts must lie between their values at its two ends.
 Runs
 ----
 
-The sign-off runs the twelve entries of the bench's plusargs in
+The sign-off runs the fifteen entries of the bench's plusargs in
 ``design.json``, and ``make bench`` runs the same list. The cases are those
 of Test cases.
 
@@ -296,6 +296,43 @@ of Test cases.
        bases past the end of the last beat, values of ``rd_bases`` above 64,
        and every field while ``rd_valid`` is low.
      - S1
+   * - ``+test=bist_run_clear +seed=13``
+     - Case saturate. The first beat of its read of 400 bases (seven
+       beats) is taken, the run bit is cleared, and MBIST_START is loaded
+       20 cycles later. After 500 cycles MBIST_STATUS must show the test
+       pending and a write of the run bit must be refused. The rest of the
+       read is then offered with the run bit still clear. Each beat must be
+       taken within 1,000 cycles, the result must match the model and
+       leave within 20,000 cycles, and the first beat of the next read,
+       offered at once, must not be taken while the run bit is clear. Ring
+       writes must be refused until the test ends, which must come within
+       4,300 cycles of the result leaving (March C- in under 4,000, the
+       drain of 100 and two ring frames), and MBIST_STATUS must show every
+       memory passing. The tables are loaded again, the run bit is set, and
+       the waiting read must be classified.
+     - R3, self-test
+   * - ``+test=tap_update +seed=14``
+     - MBIST_START with the engine idle and the run bit set, five times at
+       ``tck`` 10 MHz and three times each at 25 and 50 MHz. Each time a
+       write of the minimum score has its reply edge R 40 to 50, 50 to 60,
+       60 to 70 or 70 to 80 ns after the falling edge of ``tck`` in
+       Update-IR, and ``ring_rst_n`` is asserted for 40 ns 500 cycles into
+       the test. A write accepted there must not wait for the test, so the
+       register read after it must hold the last accepted value.
+       ``rd_ready`` must fall within 5 ``clk`` cycles of that falling edge.
+       Last, ``tck`` stops at 0 for 20 us just after the falling edge in
+       Update-IR. ``rd_ready`` must fall within the same bound, the test
+       must end while ``tck`` is stopped (a ring read of the state
+       register), and MBIST_STATUS is read once ``tck`` runs again. The
+       run sets the TAP host's period and stop, and every other run keeps
+       ``tck`` at 50 MHz without a stop.
+     - test access, self-test
+   * - ``+test=turns +case=turns +seed=15``
+     - The reads of case turns back to back with ``res_ready`` high. Every
+       read hits five taxa of count bank 0 in turn. Prints ``FIGURE
+       turns_cycles_per_read N``, the cycles a read between the first beats
+       of reads 40 and 149 rounded up, and fails above 50.
+     - throughput, R1
    * - every run
      - The checks of the previous section, and the RTL's own latency
        assertions.
@@ -412,9 +449,9 @@ Running
 -------
 
 ``make bench`` builds the bench with the simulator in two states, runs all
-twelve entries four at a time and then checks that a copy of the workload
+fifteen entries four at a time and then checks that a copy of the workload
 case with one expected result changed fails on that result.
-``make bench-four-state`` runs the twelve entries in four states. The
+``make bench-four-state`` runs the fifteen entries in four states. The
 commands are in ``tools/bench.mk``. Logs and verdicts go to
 ``build/kmc_engine/bench/``.
 
@@ -565,6 +602,16 @@ from the mutant list of run 028 (``make mutant-table``).
 
 Status
 ------
+
+Runs bist_run_clear, tap_update and turns were added for three faults of
+the RTL of release 1.6, and each fails on it. In bist_run_clear the second
+beat of the open read is never taken, MBIST_STATUS stays pending and the
+run bit cannot be written, so the engine hangs. In tap_update ``rd_ready``
+falls 57 cycles after the update at 10 MHz, 24 at 25 MHz and 14 at 50 MHz,
+writes accepted with R 56.5 and 66.5 ns after the update wait for the test
+and are lost in ``ring_rst_n``, and with ``tck`` stopped no test starts. Case turns runs at
+56.2 cycles a read. The other twelve runs are unchanged, and their logs are
+the same as before the new runs were added.
 
 In run 028, on release 1.3's layout, the sign-off's bench check passed 17
 of 17 items, coverage 99.2% of lines and 98.2% of branches, the mutant
