@@ -81,7 +81,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload +seed=2",
-      "+test=conflicts +case=conflicts +seed=3",
+      "+test=conflicts,turns +seed=3",
       "+test=walks +seed=4",
       "+test=short +case=short +seed=5",
       "+test=overflow +seed=6",
@@ -89,12 +89,9 @@
       "+test=ring +seed=8",
       "+test=resets +seed=9",
       "+test=handshake +seed=10",
-      "+test=tap +seed=11",
-      "+test=bist +seed=12",
-      "+test=random +case=random +seed=1",
-      "+test=bist_run_clear +seed=13",
-      "+test=tap_update +seed=14",
-      "+test=turns +case=turns +seed=15"
+      "+test=tap,tap_update +seed=11",
+      "+test=bist,bist_run_clear +seed=12",
+      "+test=random +case=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

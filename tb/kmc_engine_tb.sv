@@ -1047,7 +1047,6 @@ module kmc_engine_tb;
   // of the case and the run bit.
   task automatic bring_up(input string name, input bit load = 1);
     logic [2:0] bits;
-    logic [31:0] value;
     load_case(name);
     wait (tap_up && ring_up && core_up && clear_read_done);
     bits = clear_read_bits;
@@ -1056,7 +1055,32 @@ module kmc_engine_tb;
     if ($isunknown({rd_ready, res_valid, ring_out_valid, tdo}))
       fail($sformatf("control outputs unknown after reset: rd_ready %b res_valid %b ring_out_valid %b tdo %b",
                      rd_ready, res_valid, ring_out_valid, tdo));
+    start_engine(load);
+  endtask
 
+  // A later test of an entry meets the engine as bring-up leaves it. rst_n and trst_n are pulsed at
+  // their minimum lengths, the bench's port settings go back to their defaults, and the register
+  // checks, the self-test that zeroes every memory, the case's tables and the run bit follow.
+  task automatic restart(input string name, input bit load);
+    load_case(name);
+    sink_ready();
+    gap_percent = 0;
+    noise = 0;
+    stream_stop = 0;
+    watch_from_cycle = -1;
+    watched_beat_cycle = -1;
+    last_pending_open = -1;
+    reads_sent = 0;
+    if (tap.tck_period != TCK_PERIOD)
+      tap.set_period(TCK_PERIOD);
+    core_reset(0);
+    tap.pulse_trst();
+    tap_was_reset();
+    start_engine(load);
+  endtask
+
+  task automatic start_engine(input bit load);
+    logic [31:0] value;
     ring.read(ADDR_STATE, value);
     if (value[STATE_CLEARING] !== 1'b0 || value[STATE_SELFTEST] !== 1'b0 || value[STATE_RUN] !== 1'b0 ||
         value[STATE_IDLE] !== 1'b1)
@@ -2560,20 +2584,12 @@ module kmc_engine_tb;
     end
   end
 
-  initial begin
-    string first_case, second_case;
+  // The cases of a test, or 0 for a name that is no test of the bench
+  function automatic bit test_cases(input string name, output string first_case, output string second_case);
     first_case = "";
     second_case = "";
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "";
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("run: test %s case %s seed %0d clk period %0.3f ns", test_name, case_name, seed, period);
-    $display("clocks: first rising edges clk %0.3f ns, ring_clk %0.3f ns, tck %0.3f ns, ring_rst_n %0.3f ns after ring_clk",
-             clk_offset(), ring_offset(), tck_offset(), ring_reset_phase());
-    case (test_name)
-      "workload", "conflicts", "short", "random": first_case = test_name;
+    case (name)
+      "workload", "conflicts", "short", "random": first_case = name;
       "walks": second_case = "malformed";
       "overflow": second_case = "saturate";
       "backpressure": begin
@@ -2583,118 +2599,194 @@ module kmc_engine_tb;
       "ring", "resets", "handshake", "tap", "bist", "tap_update": first_case = "workload";
       "bist_run_clear": first_case = "saturate";
       "turns": ;
-      default: begin
-        fail({"unknown run +test=", test_name});
-        finish_run();
-      end
+      default: return 0;
     endcase
     if (first_case == "")
-      first_case = test_name;
-    if (case_name != "") begin
-      first_case = case_name;
-      second_case = "";
+      first_case = name;
+    return 1;
+  endfunction
+
+  function automatic void split_list(input string text, output string items [$]);
+    int from;
+    items.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(from < i ? text.substr(from, i - 1) : "");
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // An entry may name several tests, and +case then lists their cases in the same order. Each test
+  // ends with the end-of-run checks, and the next one starts from a restart.
+  initial begin
+    string names [$];
+    string cases [$];
+    string first_case, second_case;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run: test %s case %s seed %0d clk period %0.3f ns", test_name, case_name, seed, period);
+    $display("clocks: first rising edges clk %0.3f ns, ring_clk %0.3f ns, tck %0.3f ns, ring_rst_n %0.3f ns after ring_clk",
+             clk_offset(), ring_offset(), tck_offset(), ring_reset_phase());
+    split_list(test_name, names);
+    split_list(case_name, cases);
+    foreach (names[part]) begin
+      if (!test_cases(names[part], first_case, second_case)) begin
+        fail({"unknown run +test=", names[part]});
+        finish_run();
+      end
     end
 
-    bring_up(first_case, test_name != "handshake" && test_name != "tap_update");
-    later_case = second_case;
-    body_start = 1;
-    wait (body_done);
-    end_checks();
+    foreach (names[part]) begin
+      test_name = names[part];
+      void'(test_cases(test_name, first_case, second_case));
+      if (part < cases.size() && cases[part] != "") begin
+        first_case = cases[part];
+        second_case = "";
+      end
+      if (names.size() > 1) begin
+        part_name = test_name;
+        $display("part %0d of %0d: test %s case %s at %0.1f ns", part + 1, names.size(), test_name, first_case,
+                 $realtime);
+      end
+      if (part == 0)
+        bring_up(first_case, test_name != "handshake" && test_name != "tap_update");
+      else
+        restart(first_case, test_name != "handshake" && test_name != "tap_update");
+      later_case = second_case;
+      body_start = 1;
+      wait (body_done);
+      body_start = 0;
+      body_done = 0;
+      end_checks();
+    end
     finish_run();
   end
 
   // RUN BODIES
   // Each body is a process of its own, because the simulator splits a large
-  // process into functions and can then lose track of a fork inside it.
+  // process into functions and can then lose track of a fork inside it. A body
+  // runs once for each test of its name in the entry.
   bit body_start = 0;
   string later_case = "";
   bit body_done = 0;
 
   initial begin
-    wait (body_start);
-    if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
-        test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update" && test_name != "turns") begin
-      case (test_name)
-        "workload": test_workload();
-        "short": begin
-          sink_random(80, 0);
-          run_cases("");
-        end
-        "backpressure": begin
-          gap_percent = 30;
-          sink_random(35, 800);
-          run_cases(later_case);
-        end
-        "walks": test_walks(later_case);
-        "overflow": test_overflow(later_case);
-        "random": test_random();
-        default: run_cases(later_case);
-      endcase
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
+          test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update" && test_name != "turns") begin
+        case (test_name)
+          "workload": test_workload();
+          "short": begin
+            sink_random(80, 0);
+            run_cases("");
+          end
+          "backpressure": begin
+            gap_percent = 30;
+            sink_random(35, 800);
+            run_cases(later_case);
+          end
+          "walks": test_walks(later_case);
+          "overflow": test_overflow(later_case);
+          "random": test_random();
+          default: run_cases(later_case);
+        endcase
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "ring") begin
-      test_ring();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "ring") begin
+        test_ring();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "resets") begin
-      test_resets();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "resets") begin
+        test_resets();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "handshake") begin
-      test_handshake();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "handshake") begin
+        test_handshake();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "tap") begin
-      test_tap();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "tap") begin
+        test_tap();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "bist") begin
-      test_bist();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "bist") begin
+        test_bist();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "bist_run_clear") begin
-      test_bist_run_clear();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "bist_run_clear") begin
+        test_bist_run_clear();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "tap_update") begin
-      test_tap_update();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "tap_update") begin
+        test_tap_update();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "turns") begin
-      test_turns();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "turns") begin
+        test_turns();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 

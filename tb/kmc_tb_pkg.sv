@@ -122,12 +122,16 @@ package kmc_tb_pkg;
   int errors = 0;
   int notes = 0;
   bit stopped = 0;  // the verdict is out, so nothing more is printed
+  string part_name = "";  // the test now running in an entry of several
 
   function automatic void fail(string message);
     if (stopped)
       return;
     errors++;
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (part_name == "")
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    else
+      $display("BENCH FAIL at %0.3f ns in %s: %s", $realtime, part_name, message);
   endfunction
 
   function automatic void note(string message);
