@@ -89,6 +89,17 @@ Every run begins the same way:
 5. Only the nonzero buckets and parent words of the case are written over
    the ring, then the run bit is set.
 
+An entry of the bench's plusargs can name several tests, which run in turn
+in one simulation (``+test=tap,tap_update``). Each test ends with the
+end-of-run checks. Before each later test, ``rst_n`` and ``trst_n`` are
+pulsed at their minimum lengths, the back-pressure, read gaps and ``tck``
+period go back to their defaults, and steps 3 to 5 are repeated with that
+test's case, so it meets the engine as it would at the start of a run of its
+own. Every test keeps its own checks and bounds. A failure line names the
+test in which it fell (``BENCH FAIL at 152076.344 ns in tap_update: ...``),
+and a failure in any test fails the entry. ``+case``, where given, lists the
+cases in the order of the tests.
+
 Checks in every run
 -------------------
 
@@ -126,7 +137,7 @@ and the reason, and a run stops after 20 of them.
    * - after reset
      - No control output (``rd_ready``, ``res_valid``, ``ring_out_valid``,
        ``tdo``) is unknown, which only a four-state simulation can show.
-   * - end of run
+   * - end of each test
      - No result is missing or extra after 200 idle cycles, the results
        register equals the results counted since ``rst_n``, and the state
        register shows the engine idle.
@@ -139,7 +150,7 @@ there, and the two counts must lie between their values at its two ends.
 Runs
 ----
 
-The sign-off runs the fifteen entries of the bench's plusargs in
+The sign-off runs the twelve entries of the bench's plusargs in
 ``design.json``, and ``make bench`` runs the same list. The cases are those
 of Test cases.
 
@@ -162,12 +173,18 @@ of Test cases.
        figures ``peak_probe_share`` and ``peak_walk_share``, and fails when
        ``peak_probe_share`` is below 85 (see Peak window).
      - throughput, R1, S1, S6, peak load
-   * - ``+test=conflicts +case=conflicts +seed=3``
-     - Five taxa in one count bank, results compared in order. The last
-       reads hit eight taxa of one count bank in shuffled order, so the
-       bank's buffer fills and the lane hit queues back up four deep and
-       more.
-     - R1
+   * - ``+test=conflicts,turns +seed=3``
+     - Test conflicts: five taxa in one count bank, results compared in
+       order. The last reads hit eight taxa of one count bank in shuffled
+       order, so the bank's buffer fills and the lane hit queues back up
+       four deep and more. Then test turns: the reads of case turns back to
+       back with ``res_ready`` high. Every read hits five taxa of count bank
+       0 in turn. Prints ``FIGURE turns_cycles_per_read N``, the cycles a
+       read between the first beats of reads 40 and 149 rounded up, and
+       fails above 50. Conflicts only compares results, and turns times its
+       reads against each other, so neither check depends on what ran
+       before it.
+     - R1, throughput
    * - ``+test=walks +seed=4``
      - Cases walks and then malformed (a self-test between them clears the
        first case's tables): ties, lowest common ancestors, walks finishing
@@ -267,27 +284,54 @@ of Test cases.
        request must run. The run ends with reads against the zeroed
        tables, which must all miss.
      - R2, S4
-   * - ``+test=tap +seed=11``
-     - IDCODE after Test-Logic-Reset by ``tms`` and by ``trst_n``, a 64-bit
-       IDCODE scan (the shifted-in word must come out behind it), scans
-       through Pause-IR and Pause-DR, BYPASS on 0b1111 and on all eleven
-       unlisted codes, MBIST_STATUS after the first test, STATUS with the
+   * - ``+test=tap,tap_update +seed=11``
+     - Test tap: IDCODE after Test-Logic-Reset by ``tms`` and by
+       ``trst_n``, a 64-bit IDCODE scan (the shifted-in word must come out
+       behind it), scans through Pause-IR and Pause-DR, BYPASS on 0b1111
+       and on all eleven unlisted codes, MBIST_STATUS of the self-test at
+       bring-up, STATUS with the
        ports held still (results waiting, run bit clear, engine idle), where
        every field is exact, a Capture-DR with no update since Update-IR
        (which must still show the run bit that the ring cleared after the
        update) and the Update-DR after it, and eight snapshots while reads
-       run.
-     - test access
-   * - ``+test=bist +seed=12``
-     - MBIST_START between the beats of a read, and a second start while
-       the first is pending. The read must finish, no later beat may be
-       taken while the test is pending, ring reads are refused, and only one
-       test runs. The read held at the port is then classified against the
+       run. Then test tap_update: MBIST_START with the engine idle and the
+       run bit set, five times at ``tck`` 10 MHz and three times each at 25
+       and 50 MHz. Each time a write of the minimum score has its reply
+       edge R 40 to 50, 50 to 60, 60 to 70 or 70 to 80 ns after the falling
+       edge of ``tck`` in Update-IR, and ``ring_rst_n`` is asserted for 40
+       ns 500 cycles into the self-test. A write accepted there must not
+       wait for the self-test, so the register read after it must hold the last
+       accepted value. ``rd_ready`` must fall within 5 ``clk`` cycles of
+       that falling edge. Last, ``tck`` stops at 0 for 20 us just after the
+       falling edge in Update-IR. ``rd_ready`` must fall within the same
+       bound, the self-test must end while ``tck`` is stopped (a ring read of the
+       state register), and MBIST_STATUS is read once ``tck`` runs again.
+       Test tap_update sets the TAP host's period and stop, and every other
+       test keeps ``tck`` at 50 MHz without a stop.
+     - test access, self-test
+   * - ``+test=bist,bist_run_clear +seed=12``
+     - Test bist: MBIST_START between the beats of a read, and a second
+       start while the first is pending. The read must finish, no later beat
+       may be taken while the self-test is pending, ring reads are refused,
+       and only one self-test runs. The read held at the port is then classified against the
        zeroed tables. The tables are reloaded and reads classified again.
-       Then MBIST_START with ``res_ready`` held low. The test must stay
+       Then MBIST_START with ``res_ready`` held low. The self-test must stay
        pending while results wait and must still be running 300 cycles after
        they are released. Prints ``FIGURE bist_cycles N``, the cycle field of
-       the first test.
+       the self-test at bring-up. Then test bist_run_clear with case
+       saturate. The first beat of its read of 400 bases (seven beats) is
+       taken, the run bit is cleared, and MBIST_START is loaded 20 cycles
+       later. After 500 cycles MBIST_STATUS must show the self-test pending
+       and a write of the run bit must be refused. The rest of the read is then
+       offered with the run bit still clear. Each beat must be taken within
+       1,000 cycles, the result must match the model and leave within 20,000
+       cycles, and the first beat of the next read, offered at once, must
+       not be taken while the run bit is clear. Ring writes must be refused
+       until the self-test ends, which must come within 4,300 cycles of the
+       result leaving (March C- in under 4,000, the drain of 100 and two
+       ring frames), and MBIST_STATUS must show every memory passing. The
+       tables are loaded again, the run bit is set, and the waiting read
+       must be classified.
      - R3, S4, self-test
    * - ``+test=random +case=random +seed=1``
      - Gaps, random back-pressure with long stalls, and the whole table
@@ -296,43 +340,6 @@ of Test cases.
        bases past the end of the last beat, values of ``rd_bases`` above 64,
        and every field while ``rd_valid`` is low.
      - S1
-   * - ``+test=bist_run_clear +seed=13``
-     - Case saturate. The first beat of its read of 400 bases (seven
-       beats) is taken, the run bit is cleared, and MBIST_START is loaded
-       20 cycles later. After 500 cycles MBIST_STATUS must show the test
-       pending and a write of the run bit must be refused. The rest of the
-       read is then offered with the run bit still clear. Each beat must be
-       taken within 1,000 cycles, the result must match the model and
-       leave within 20,000 cycles, and the first beat of the next read,
-       offered at once, must not be taken while the run bit is clear. Ring
-       writes must be refused until the test ends, which must come within
-       4,300 cycles of the result leaving (March C- in under 4,000, the
-       drain of 100 and two ring frames), and MBIST_STATUS must show every
-       memory passing. The tables are loaded again, the run bit is set, and
-       the waiting read must be classified.
-     - R3, self-test
-   * - ``+test=tap_update +seed=14``
-     - MBIST_START with the engine idle and the run bit set, five times at
-       ``tck`` 10 MHz and three times each at 25 and 50 MHz. Each time a
-       write of the minimum score has its reply edge R 40 to 50, 50 to 60,
-       60 to 70 or 70 to 80 ns after the falling edge of ``tck`` in
-       Update-IR, and ``ring_rst_n`` is asserted for 40 ns 500 cycles into
-       the test. A write accepted there must not wait for the test, so the
-       register read after it must hold the last accepted value.
-       ``rd_ready`` must fall within 5 ``clk`` cycles of that falling edge.
-       Last, ``tck`` stops at 0 for 20 us just after the falling edge in
-       Update-IR. ``rd_ready`` must fall within the same bound, the test
-       must end while ``tck`` is stopped (a ring read of the state
-       register), and MBIST_STATUS is read once ``tck`` runs again. The
-       run sets the TAP host's period and stop, and every other run keeps
-       ``tck`` at 50 MHz without a stop.
-     - test access, self-test
-   * - ``+test=turns +case=turns +seed=15``
-     - The reads of case turns back to back with ``res_ready`` high. Every
-       read hits five taxa of count bank 0 in turn. Prints ``FIGURE
-       turns_cycles_per_read N``, the cycles a read between the first beats
-       of reads 40 and 149 rounded up, and fails above 50.
-     - throughput, R1
    * - every run
      - The checks of the previous section, and the RTL's own latency
        assertions.
@@ -449,9 +456,9 @@ Running
 -------
 
 ``make bench`` builds the bench with the simulator in two states, runs all
-fifteen entries four at a time and then checks that a copy of the workload
+twelve entries four at a time and then checks that a copy of the workload
 case with one expected result changed fails on that result.
-``make bench-four-state`` runs the fifteen entries in four states. The
+``make bench-four-state`` runs the twelve entries in four states. The
 commands are in ``tools/bench.mk``. Logs and verdicts go to
 ``build/kmc_engine/bench/``.
 
@@ -603,15 +610,17 @@ from the mutant list of run 028 (``make mutant-table``).
 Status
 ------
 
-Runs bist_run_clear, tap_update and turns were added for three faults of
-the RTL of release 1.6, and each fails on it. In bist_run_clear the second
+Tests bist_run_clear, tap_update and turns check three faults of the RTL
+of release 1.6, and each fails on it. They run second in the entries
+``+test=bist,bist_run_clear``, ``+test=tap,tap_update`` and
+``+test=conflicts,turns``, whose first tests pass, so these three entries
+fail on that RTL and the nine others pass. In bist_run_clear the second
 beat of the open read is never taken, MBIST_STATUS stays pending and the
 run bit cannot be written, so the engine hangs. In tap_update ``rd_ready``
-falls 57 cycles after the update at 10 MHz, 24 at 25 MHz and 14 at 50 MHz,
-writes accepted with R 56.5 and 66.5 ns after the update wait for the test
-and are lost in ``ring_rst_n``, and with ``tck`` stopped no test starts. Case turns runs at
-56.2 cycles a read. The other twelve runs are unchanged, and their logs are
-the same as before the new runs were added.
+falls about 57 cycles after the update at 10 MHz, 24 at 25 MHz and 13 at
+50 MHz, writes accepted with R 56.2 and 66.2 ns after the update wait for
+the self-test and are lost in ``ring_rst_n``, and with ``tck`` stopped no
+self-test starts. Case turns runs at 56.2 cycles a read.
 
 In run 028, on release 1.3's layout, the sign-off's bench check passed 17
 of 17 items, coverage 99.2% of lines and 98.2% of branches, the mutant
