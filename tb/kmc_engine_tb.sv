@@ -1047,7 +1047,6 @@ module kmc_engine_tb;
   // of the case and the run bit.
   task automatic bring_up(input string name, input bit load = 1);
     logic [2:0] bits;
-    logic [31:0] value;
     load_case(name);
     wait (tap_up && ring_up && core_up && clear_read_done);
     bits = clear_read_bits;
@@ -1056,7 +1055,32 @@ module kmc_engine_tb;
     if ($isunknown({rd_ready, res_valid, ring_out_valid, tdo}))
       fail($sformatf("control outputs unknown after reset: rd_ready %b res_valid %b ring_out_valid %b tdo %b",
                      rd_ready, res_valid, ring_out_valid, tdo));
+    start_engine(load);
+  endtask
 
+  // A later test of an entry meets the engine as bring-up leaves it. rst_n and trst_n are pulsed at
+  // their minimum lengths, the bench's port settings go back to their defaults, and the register
+  // checks, the self-test that zeroes every memory, the case's tables and the run bit follow.
+  task automatic restart(input string name, input bit load);
+    load_case(name);
+    sink_ready();
+    gap_percent = 0;
+    noise = 0;
+    stream_stop = 0;
+    watch_from_cycle = -1;
+    watched_beat_cycle = -1;
+    last_pending_open = -1;
+    reads_sent = 0;
+    if (tap.tck_period != TCK_PERIOD)
+      tap.set_period(TCK_PERIOD);
+    core_reset(0);
+    tap.pulse_trst();
+    tap_was_reset();
+    start_engine(load);
+  endtask
+
+  task automatic start_engine(input bit load);
+    logic [31:0] value;
     ring.read(ADDR_STATE, value);
     if (value[STATE_CLEARING] !== 1'b0 || value[STATE_SELFTEST] !== 1'b0 || value[STATE_RUN] !== 1'b0 ||
         value[STATE_IDLE] !== 1'b1)
@@ -2184,6 +2208,346 @@ module kmc_engine_tb;
     drain(20000);
   endtask
 
+  // RUN BIT CLEAR WITHIN A READ
+  // The first beat of a long read is taken, the run bit is cleared and MBIST_START is loaded. The
+  // pending test must take the rest of the open read without the run bit, let its result leave, run
+  // and end, while the first beat of the next read waits on the port for the run bit. The bounds
+  // are the bench's own: a beat within OPEN_BEAT_CYCLES of its offer, the result within the 20,000
+  // cycles that every result gets, and the end of the test within March C- (MBIST_MAX_CYCLES) and
+  // the self-test drain (IDLE_STOP_CYCLES) of the result leaving, plus two ring frames to see it.
+  localparam int OPEN_READ_BEATS = 7;
+  localparam int OPEN_BEAT_CYCLES = 1000;
+  localparam int OPEN_RESULT_CYCLES = 20000;
+  localparam int SELFTEST_END_CYCLES = MBIST_MAX_CYCLES + IDLE_STOP_CYCLES + 200;
+
+  task automatic test_bist_run_clear();
+    logic [31:0] status, value;
+    logic [2:0] bits;
+    int read, beats, waited, held_beats, refused;
+    bit taken;
+    realtime update_time, result_time_left, end_time;
+    sink_ready();
+    gap_percent = 0;
+    read = 0;
+    while (read < read_count - 1 && read_first[read + 1] - read_first[read] < OPEN_READ_BEATS)
+      read++;
+    if (read >= read_count - 1) begin
+      fail($sformatf("bist_run_clear: case %s has no read of %0d beats followed by another read", loaded_case,
+                     OPEN_READ_BEATS));
+      finish_run();
+    end
+    beats = read_first[read + 1] - read_first[read];
+    $display("bist_run_clear: read %0d of %0d bases in %0d beats", read, read_bases[read], beats);
+
+    // First beat, run bit cleared, then MBIST_START
+    offer_beat(read_first[read], taken);
+    drive_idle();
+    set_run(0);
+    repeat (20) @(posedge clk);
+    select(IR_MBIST_START);
+    update_time = tap.selftest_request_time;
+    repeat (500) @(posedge clk);
+    mbist_snapshot(status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %h: the test asked for within a read with the run bit clear is not pending", status));
+    ring.command(CMD_WRITE, ADDR_CONTROL, 128'd1, bits);
+    if (bits !== 3'b010)
+      fail($sformatf("ring: a write of the run bit while the self-test is pending got reply bits %b, expected refused",
+                     bits));
+
+    // The rest of the open read, with the run bit clear
+    align();
+    for (int b = read_first[read] + 1; b < read_first[read + 1]; b++) begin
+      drive_beat(b);
+      waited = 0;
+      forever begin
+        @(posedge clk);
+        if (rd_ready === 1'b1)
+          break;
+        waited++;
+        if (waited == OPEN_BEAT_CYCLES)
+          break;
+      end
+      if (rd_ready !== 1'b1) begin
+        ring.command(CMD_WRITE, ADDR_CONTROL, 128'd1, bits);
+        mbist_snapshot(status);
+        fail($sformatf("bist_run_clear: beat %0d of %0d of the open read not taken in %0d cycles, %0d cycles after MBIST_START, with the run bit clear; a pending self-test must take the rest of the read open on the port whatever the run bit (kmc_engine interface, section Test access port). The engine hangs: MBIST_STATUS %h, a write of the run bit gets reply bits %b",
+                       b - read_first[read] + 1, beats, OPEN_BEAT_CYCLES, int'(($realtime - update_time) / period),
+                       status, bits));
+        finish_run();
+      end
+      taken_time = $realtime;
+      #(SKEW);
+    end
+    push_expected(read);
+    reads_sent++;
+
+    // The next read waits on the port for the run bit
+    drive_beat(read_first[read + 1]);
+    held_beats = beats_total;
+    waited = 0;
+    while (expect_head != expect_tail && waited < OPEN_RESULT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_head != expect_tail) begin
+      fail($sformatf("bist_run_clear: the result of the open read did not leave in %0d cycles after its last beat",
+                     OPEN_RESULT_CYCLES));
+      finish_run();
+    end
+    result_time_left = $realtime;
+
+    // The test runs once the result has left, and refuses ring writes until it ends
+    refused = 0;
+    forever begin
+      ring.command(CMD_WRITE, ADDR_CONTROL, 128'd0, bits);
+      if (bits === 3'b001)
+        break;
+      if (bits !== 3'b010)
+        fail($sformatf("ring: a write while the self-test runs got reply bits %b", bits));
+      refused++;
+      if ($realtime - result_time_left > SELFTEST_END_CYCLES * period) begin
+        mbist_snapshot(status);
+        fail($sformatf("bist_run_clear: ring writes still refused %0d cycles after the open read's result left, the self-test must end within %0d (MBIST_STATUS %h)",
+                       int'(($realtime - result_time_left) / period), SELFTEST_END_CYCLES, status));
+        finish_run();
+      end
+    end
+    end_time = ring.reply_edge;
+    if (refused == 0)
+      fail("bist_run_clear: the first ring write after the open read's result left was accepted, so no self-test was pending or running");
+    $display("bist_run_clear: the read ended %0d cycles after MBIST_START, its result left %0d cycles later, ring writes were refused %0d times and taken again %0d cycles after that",
+             int'((taken_time - update_time) / period), int'((result_time_left - taken_time) / period), refused,
+             int'((end_time - result_time_left) / period));
+    expect_state(0, 1, "after the self-test that ended the open read");
+    mbist_snapshot(status);
+    check_mbist_done(status, "after the read open at MBIST_START");
+    if (beats_total != held_beats)
+      fail($sformatf("read port: %0d beats of a new read taken with the run bit clear after the open read ended",
+                     beats_total - held_beats));
+
+    // Tables again, then the read waiting on the port
+    zero_tables = 1;
+    forget_tables();
+    load_tables();
+    zero_tables = 0;
+    if (beats_total != held_beats)
+      fail($sformatf("read port: %0d beats of a new read taken with the run bit clear while the tables were loaded",
+                     beats_total - held_beats));
+    stream_behind(read + 1, 1);
+    set_run(1);
+    wait_stream();
+    drain(20000);
+  endtask
+
+  // TEST PORT UPDATE EDGE
+  // The instruction and the self-test request act at the falling edge of tck in Update-IR. A write
+  // of the minimum score whose reply edge R comes UPDATE_WINDOW or more after that edge may not wait
+  // for the self-test, so ring_rst_n during the test must not drop an accepted one. The request
+  // reaches the read port within REQUEST_LATENCY cycles, also with tck stopped after the edge.
+  localparam realtime UPDATE_WINDOW = 40.0;
+  localparam int REQUEST_LATENCY = 5;
+  localparam int RESET_INTO_TEST = 500;
+  localparam realtime TCK_STOP = 20000.0;
+  localparam logic [10:0] UPDATE_MINIMUM = 11'h111;
+
+  realtime ready_fall_time = -1.0;
+  bit kick_pending = 0;          // a scan for the kick process
+  logic [3:0] kick_code = IR_MBIST_START;
+
+  task automatic wait_ready(input string where);
+    int waited;
+    waited = 0;
+    while (rd_ready !== 1'b1 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rd_ready !== 1'b1) begin
+      fail($sformatf("read port: rd_ready low for 2000 cycles %s with the run bit set and the engine idle", where));
+      finish_run();
+    end
+  endtask
+
+  // rd_ready must have fallen within REQUEST_LATENCY cycles of the update.
+  task automatic check_latency(input realtime update_time, input realtime fall_before, input string where);
+    int waited;
+    real latency;
+    waited = 0;
+    while (ready_fall_time == fall_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ready_fall_time == fall_before) begin
+      fail($sformatf("tap: rd_ready still high 2000 cycles after the falling tck edge in Update-IR of MBIST_START %s, the request's bound is %0d cycles",
+                     where, REQUEST_LATENCY));
+      return;
+    end
+    latency = (ready_fall_time - update_time) / period;
+    $display("tap_update: rd_ready fell %0.1f clk cycles after the update %s", latency, where);
+    if (latency < 0.0)
+      fail($sformatf("tap: rd_ready fell %0.1f clk cycles before the update of MBIST_START %s", -latency, where));
+    else if (latency > REQUEST_LATENCY)
+      fail($sformatf("tap: rd_ready fell %0.1f clk cycles after the falling tck edge in Update-IR of MBIST_START %s, the request's bound is %0d cycles",
+                     latency, where, REQUEST_LATENCY));
+  endtask
+
+  // One self-test at tck period tck_ns, with a write of value whose reply edge comes offset to
+  // offset + 10 ns after the update, ring_rst_n during the test, and the register read afterwards.
+  task automatic update_step(input realtime tck_ns, input realtime offset, input logic [10:0] value,
+                             inout logic [10:0] held);
+    string where;
+    realtime update_time, reply_target, fall_before, late;
+    logic [127:0] data;
+    logic [31:0] status, seen;
+    logic [2:0] bits;
+    int captures, requests;
+    where = $sformatf("at tck %0.0f MHz", 1000.0 / tck_ns);
+    tap.set_period(tck_ns);
+    wait_ready(where);
+    fall_before = ready_fall_time;
+    captures = tap.ir_captures;
+    requests = tap.selftest_requests;
+    kick_code = IR_MBIST_START;
+    kick_pending = 1;
+
+    // Capture-IR, four Shift-IR edges, Exit1-IR and Update-IR, whose falling edge is half a cycle on
+    wait (tap.ir_captures != captures);
+    update_time = tap.ir_capture_time + 6.5 * tck_ns;
+    reply_target = ring_offset() + RING_PERIOD * $ceil((update_time + offset - ring_offset()) / RING_PERIOD);
+    #(reply_target - 7.5 * RING_PERIOD - $realtime);
+    data = random_word();
+    data[10:0] = value;
+    minimum_pending_value = value;
+    minimum_pending_since = $realtime;
+    minimum_pending = 1;
+    ring.command(CMD_WRITE, ADDR_MINIMUM, data, bits);
+    minimum_pending = 0;
+    wait (tap.selftest_requests != requests);
+    if (tap.selftest_request_time != update_time || ring.reply_edge != reply_target) begin
+      fail($sformatf("bench: update at %0.3f ns and reply edge at %0.3f ns, planned %0.3f and %0.3f", tap.selftest_request_time,
+                     ring.reply_edge, update_time, reply_target));
+      finish_run();
+    end
+    late = ring.reply_edge - update_time;
+    if (bits === 3'b001) begin
+      minimum_record(value, ring.reply_edge);
+      held = value;
+    end else if (bits !== 3'b010) begin
+      fail($sformatf("ring: a minimum score write got reply bits %b", bits));
+    end
+    $display("tap_update: %s, write of %h with R %0.1f ns after the update got reply bits %b", where, value, late, bits);
+    check_latency(update_time, fall_before, where);
+
+    // ring_rst_n during the test drops a write that waits for it
+    if (update_time + RESET_INTO_TEST * period > $realtime)
+      #(update_time + RESET_INTO_TEST * period - $realtime);
+    ring.reset_pulse(RING_RST_CYCLES);
+    ring.idle(2);
+    ring.read(ADDR_MINIMUM, seen);
+    if (seen[10:0] !== held) begin
+      if (bits === 3'b001)
+        fail($sformatf("minimum score: register %h after the self-test %s, expected %h; the write accepted with R %0.1f ns after the falling tck edge in Update-IR of MBIST_START waited for the self-test and was lost in ring_rst_n, where kmc_engine interface, section Register ring, lets a write wait only when the update comes less than %0.0f ns before R",
+                       seen[10:0], where, held, late, UPDATE_WINDOW));
+      else
+        fail($sformatf("minimum score: register %h after the self-test %s, expected %h; the write with R %0.1f ns after the update was refused",
+                       seen[10:0], where, held, late));
+      held = seen[10:0];
+      minimum_record(held, $realtime);
+    end
+
+    wait (!kick_pending);
+    tap.set_period(TCK_PERIOD);
+    wait_mbist(40, 0, where, status);
+    check_mbist_done(status, where);
+    ring.read(ADDR_CONTROL, seen);
+    if (seen[0] !== 1'b1)
+      set_run(1);
+  endtask
+
+  task automatic test_tap_update();
+    logic [10:0] held;
+    logic [31:0] status, value;
+    logic [2:0] bits;
+    realtime update_time, fall_before;
+    int requests, refused;
+    bit valid;
+    sink_ready();
+    write_minimum(UPDATE_MINIMUM);
+    held = UPDATE_MINIMUM;
+
+    // Writes after the update at 10, 25 and 50 MHz
+    for (int k = 0; k < 5; k++)
+      update_step(100.0, UPDATE_WINDOW + 10.0 * (k < 3 ? k : k - 1), 11'h200 + 11'(k), held);
+    for (int k = 0; k < 3; k++)
+      update_step(40.0, UPDATE_WINDOW + 10.0 * k, 11'h210 + 11'(k), held);
+    for (int k = 0; k < 3; k++)
+      update_step(TCK_PERIOD, UPDATE_WINDOW + 10.0 * k, 11'h220 + 11'(k), held);
+
+    // tck stopped at 0 just after the falling edge in Update-IR
+    wait_ready("before tck stops");
+    fall_before = ready_fall_time;
+    requests = tap.selftest_requests;
+    tap.stop_at_update(TCK_STOP);
+    kick_code = IR_MBIST_START;
+    kick_pending = 1;
+    wait (tap.selftest_requests != requests);
+    update_time = tap.selftest_request_time;
+    if (tap.stop_from != update_time) begin
+      fail($sformatf("bench: tck stopped at %0.3f ns, the update fell at %0.3f ns", tap.stop_from, update_time));
+      finish_run();
+    end
+    repeat (REQUEST_LATENCY + 2) @(posedge clk);
+    check_latency(update_time, fall_before, "with tck stopped after the update");
+    repeat (SELFTEST_END_CYCLES) @(posedge clk);
+    refused = 0;
+    do begin
+      ring.command(CMD_READ, ADDR_STATE, 0, bits);
+      refused += bits === 3'b010;
+    end while (bits !== 3'b001 && $realtime < tap.stop_until);
+    if (bits === 3'b001) begin
+      ring.idle(10);
+      ring.fetch(valid, value);
+    end
+    if ($realtime >= tap.stop_until)
+      fail($sformatf("tap_update: the ring refused %0d reads until tck ran again, %0.1f us after the update", refused,
+                     (tap.stop_until - update_time) / 1000.0));
+    else if (ready_fall_time != fall_before && value[STATE_SELFTEST] !== 1'b0)
+      fail($sformatf("state register %h with tck stopped: the self-test has not ended %0d cycles after the update",
+                     value, int'(($realtime - update_time) / period)));
+    wait (!kick_pending);
+    wait_mbist(40, 0, "after tck ran again", status);
+    check_mbist_done(status, "asked for with tck stopped after the update");
+    ring.read(ADDR_CONTROL, value);
+    if (value[0] !== 1'b1)
+      set_run(1);
+  endtask
+
+  // FIVE TAXA TAKING TURNS
+  // Every read hits five taxa of count bank 0 in turn. The rate is taken from the first beats, from
+  // read TURNS_FIRST on, so the start of the stream is left out.
+  localparam int TURNS_FIRST = 40;
+
+  task automatic test_turns();
+    int last, figure;
+    real cycles;
+    sink_ready();
+    gap_percent = 0;
+    stream(0, read_count);
+    drain(200000);
+    last = read_count - 1;
+    if (last <= TURNS_FIRST) begin
+      fail($sformatf("case %s of %0d reads is too short to measure", loaded_case, read_count));
+      return;
+    end
+    cycles = (read_start_time[last] - read_start_time[TURNS_FIRST]) / period / (last - TURNS_FIRST);
+    figure = int'($ceil(cycles - 0.001));
+    $display("turns: %0.2f cycles a read between the first beats of reads %0d and %0d", cycles, TURNS_FIRST, last);
+    $display("FIGURE turns_cycles_per_read %0d", figure);
+    if (figure > 50)
+      fail($sformatf("turns_cycles_per_read: %0.2f cycles a read with five taxa of one count bank taking turns, the specification allows 50",
+                     cycles));
+  endtask
+
   // WATCHDOG AND VERDICT
   bit finished = 0;
 
@@ -2220,10 +2584,46 @@ module kmc_engine_tb;
     end
   end
 
-  initial begin
-    string first_case, second_case;
+  // The cases of a test, or 0 for a name that is no test of the bench
+  function automatic bit test_cases(input string name, output string first_case, output string second_case);
     first_case = "";
     second_case = "";
+    case (name)
+      "workload", "conflicts", "short", "random": first_case = name;
+      "walks": second_case = "malformed";
+      "overflow": second_case = "saturate";
+      "backpressure": begin
+        first_case = "misses";
+        second_case = "walkbank";
+      end
+      "ring", "resets", "handshake", "tap", "bist", "tap_update": first_case = "workload";
+      "bist_run_clear": first_case = "saturate";
+      "turns": ;
+      default: return 0;
+    endcase
+    if (first_case == "")
+      first_case = name;
+    return 1;
+  endfunction
+
+  function automatic void split_list(input string text, output string items [$]);
+    int from;
+    items.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(from < i ? text.substr(from, i - 1) : "");
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // An entry may name several tests, and +case then lists their cases in the same order. Each test
+  // ends with the end-of-run checks, and the next one starts from a restart.
+  initial begin
+    string names [$];
+    string cases [$];
+    string first_case, second_case;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     void'($value$plusargs("case=%s", case_name));
@@ -2232,104 +2632,175 @@ module kmc_engine_tb;
     $display("run: test %s case %s seed %0d clk period %0.3f ns", test_name, case_name, seed, period);
     $display("clocks: first rising edges clk %0.3f ns, ring_clk %0.3f ns, tck %0.3f ns, ring_rst_n %0.3f ns after ring_clk",
              clk_offset(), ring_offset(), tck_offset(), ring_reset_phase());
-    case (test_name)
-      "workload", "conflicts", "short", "random": first_case = test_name;
-      "walks": second_case = "malformed";
-      "overflow": second_case = "saturate";
-      "backpressure": begin
-        first_case = "misses";
-        second_case = "walkbank";
-      end
-      "ring", "resets", "handshake", "tap", "bist": first_case = "workload";
-      default: begin
-        fail({"unknown run +test=", test_name});
+    split_list(test_name, names);
+    split_list(case_name, cases);
+    foreach (names[part]) begin
+      if (!test_cases(names[part], first_case, second_case)) begin
+        fail({"unknown run +test=", names[part]});
         finish_run();
       end
-    endcase
-    if (first_case == "")
-      first_case = test_name;
-    if (case_name != "") begin
-      first_case = case_name;
-      second_case = "";
     end
 
-    bring_up(first_case, test_name != "handshake");
-    later_case = second_case;
-    body_start = 1;
-    wait (body_done);
-    end_checks();
+    foreach (names[part]) begin
+      test_name = names[part];
+      void'(test_cases(test_name, first_case, second_case));
+      if (part < cases.size() && cases[part] != "") begin
+        first_case = cases[part];
+        second_case = "";
+      end
+      if (names.size() > 1) begin
+        part_name = test_name;
+        $display("part %0d of %0d: test %s case %s at %0.1f ns", part + 1, names.size(), test_name, first_case,
+                 $realtime);
+      end
+      if (part == 0)
+        bring_up(first_case, test_name != "handshake" && test_name != "tap_update");
+      else
+        restart(first_case, test_name != "handshake" && test_name != "tap_update");
+      later_case = second_case;
+      body_start = 1;
+      wait (body_done);
+      body_start = 0;
+      body_done = 0;
+      end_checks();
+    end
     finish_run();
   end
 
   // RUN BODIES
   // Each body is a process of its own, because the simulator splits a large
-  // process into functions and can then lose track of a fork inside it.
+  // process into functions and can then lose track of a fork inside it. A body
+  // runs once for each test of its name in the entry.
   bit body_start = 0;
   string later_case = "";
   bit body_done = 0;
 
   initial begin
-    wait (body_start);
-    if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
-        test_name != "bist") begin
-      case (test_name)
-        "workload": test_workload();
-        "short": begin
-          sink_random(80, 0);
-          run_cases("");
-        end
-        "backpressure": begin
-          gap_percent = 30;
-          sink_random(35, 800);
-          run_cases(later_case);
-        end
-        "walks": test_walks(later_case);
-        "overflow": test_overflow(later_case);
-        "random": test_random();
-        default: run_cases(later_case);
-      endcase
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name != "ring" && test_name != "resets" && test_name != "handshake" && test_name != "tap" &&
+          test_name != "bist" && test_name != "bist_run_clear" && test_name != "tap_update" && test_name != "turns") begin
+        case (test_name)
+          "workload": test_workload();
+          "short": begin
+            sink_random(80, 0);
+            run_cases("");
+          end
+          "backpressure": begin
+            gap_percent = 30;
+            sink_random(35, 800);
+            run_cases(later_case);
+          end
+          "walks": test_walks(later_case);
+          "overflow": test_overflow(later_case);
+          "random": test_random();
+          default: run_cases(later_case);
+        endcase
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "ring") begin
-      test_ring();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "ring") begin
+        test_ring();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "resets") begin
-      test_resets();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "resets") begin
+        test_resets();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "handshake") begin
-      test_handshake();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "handshake") begin
+        test_handshake();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "tap") begin
-      test_tap();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "tap") begin
+        test_tap();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
 
   initial begin
-    wait (body_start);
-    if (test_name == "bist") begin
-      test_bist();
-      body_done = 1;
+    forever begin
+      wait (body_start);
+      if (test_name == "bist") begin
+        test_bist();
+        body_done = 1;
+      end
+      wait (!body_start);
     end
   end
+
+  initial begin
+    forever begin
+      wait (body_start);
+      if (test_name == "bist_run_clear") begin
+        test_bist_run_clear();
+        body_done = 1;
+      end
+      wait (!body_start);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (body_start);
+      if (test_name == "tap_update") begin
+        test_tap_update();
+        body_done = 1;
+      end
+      wait (!body_start);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (body_start);
+      if (test_name == "turns") begin
+        test_turns();
+        body_done = 1;
+      end
+      wait (!body_start);
+    end
+  end
+
+  // Scans run from here while the tap_update body times the ring against them. This process and the
+  // rd_ready watch come last, so that the processes above keep the random draws they had before.
+  initial begin
+    forever begin
+      wait (kick_pending);
+      select(kick_code);
+      kick_pending = 0;
+    end
+  end
+
+  always @(negedge rd_ready)
+    ready_fall_time = $realtime;
 
 endmodule
