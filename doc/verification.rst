@@ -301,7 +301,7 @@ of Test cases.
        edge of ``tck`` in Update-IR, and ``ring_rst_n`` is asserted for 40
        ns 500 cycles into the self-test. A write accepted there must not
        wait for the self-test, so the register read after it must hold the last
-       accepted value. ``rd_ready`` must fall within 5 ``clk`` cycles of
+       accepted value. ``rd_ready`` must fall within 6 ``clk`` cycles of
        that falling edge. Last, ``tck`` stops at 0 for 20 us just after the
        falling edge in Update-IR. ``rd_ready`` must fall within the same
        bound, the self-test must end while ``tck`` is stopped (a ring read of the

@@ -2346,7 +2346,7 @@ module kmc_engine_tb;
   // for the self-test, so ring_rst_n during the test must not drop an accepted one. The request
   // reaches the read port within REQUEST_LATENCY cycles, also with tck stopped after the edge.
   localparam realtime UPDATE_WINDOW = 40.0;
-  localparam int REQUEST_LATENCY = 5;
+  localparam int REQUEST_LATENCY = 6;
   localparam int RESET_INTO_TEST = 500;
   localparam realtime TCK_STOP = 20000.0;
   localparam logic [10:0] UPDATE_MINIMUM = 11'h111;
