@@ -660,9 +660,9 @@ which runs all twelve.
        (less than 40 ns before the reply or 6 ``clk`` cycles after it), that
        reads judged meanwhile take the old minimum, and that a ring reset
        drops the waiting write.
-     - Reading against ``kmc_ring_bridge`` and ``kmc_mbist``; no bench run
-       times a self-test request against a write
-     - Closed in the specification; untested.
+     - Reading against ``kmc_ring_bridge`` and ``kmc_mbist``; bench entry
+       ``+test=tap,tap_update`` times writes 40 to 80 ns after the request
+     - Closed. No run times a write inside the window.
    * - E3
      - The register's value after a write that meets ``rst_n`` depends on
        the phase, and the text said both "0" and "the written value".
@@ -721,6 +721,102 @@ which runs all twelve.
        ``res_data`` and the queue's pop keep the old condition.
      - Bench run ``+test=resets`` on the ECO's RTL and netlists
      - Closed in release 1.6; stands in release 1.5.
+   * - H1
+     - A self-test asked for while the run bit is clear, between the beats
+       of a read: the port stays closed, the test waits for the read's last
+       beat, and the ring refuses the write that would set the run bit, so
+       the engine hangs until ``rst_n``.
+     - serious
+     - While the test is pending the port takes the rest of an open read
+       whatever the run bit (``read_finish``).
+     - Bench entry ``+test=bist,bist_run_clear`` on RTL and both netlists
+     - Closed in release 1.7.
+   * - H2
+     - The instruction and the snapshot and self-test requests changed on
+       the rising ``tck`` edge that leaves Update-IR, half a period late, so
+       the 40 ns window of a held write grew with the ``tck`` period and a
+       ``tck`` stopped low after Update-IR asked for no test.
+     - serious
+     - The instruction register and the bridge's request and snapshot
+       registers change on the falling edge.
+     - Bench entry ``+test=tap,tap_update`` (``tck`` 10, 25 and 50 MHz, and
+       ``tck`` stopped) on RTL and both netlists
+     - Closed in release 1.7.
+   * - H3
+     - Five taxa of one count bank hit in turn by every read: the lowest
+       drainable entry drains first, the newer read's taxa hold the low
+       entries, and the older read's entries wait, 54.8 to 56.1 cycles a
+       read.
+     - serious
+     - The walk side's entries drain first.
+     - Bench entry ``+test=conflicts,turns`` (case turns, at most 50 cycles
+       a read)
+     - Closed in release 1.7.
+   * - F1
+     - "``rd_ready`` is low at most 4 ``clk`` cycles after the update" does
+       not hold for a read whose first beat is taken before the pending
+       state is set, nor for a crossing delay near the constraint's 909 ps.
+     - minor
+     - The specification says that no read begins more than 6 ``clk``
+       cycles after the falling edge and that a read open by then is taken
+       to its end.
+     - Bench entry ``+test=tap,tap_update``
+     - Closed.
+   * - F2
+     - "The ring refuses every command" takes in the fetch, which is never
+       refused, and gives no end to the refusal.
+     - minor
+     - Writes and reads, until the test has ended.
+     - Reading of the specification
+     - Closed.
+   * - F3
+     - With ``rst_n`` applied the core takes no request, so ``trst_n`` one
+       ``tck`` cycle after the update still drops it, against the Resets
+       table.
+     - minor
+     - The Resets table says so.
+     - Simulation of the test port alone
+     - Closed in the specification.
+   * - F4
+     - The held-write window and the Update-DR request did not name the
+       falling edge.
+     - minor
+     - Both name it.
+     - Reading of the specification
+     - Closed.
+   * - F5
+     - The plan said that the older read could not complete under the old
+       drain order, where it is delayed, and that the walk side changes as
+       a result leaves, where it changes as the result enters the queue.
+     - minor
+     - Plan corrected.
+     - Reading of the plan and ``kmc_count_path``
+     - Closed.
+   * - F6
+     - The ring's refusal was counted in edges, 4 ``clk`` cycles, where the
+       register behind the pending state adds one.
+     - minor
+     - The plan derives it in time: 34 to 36 ns after the falling edge, 4 ns
+       inside the 40 ns window.
+     - Reading of the plan; ``+test=tap,tap_update``
+     - Closed.
+
+Rows H1 to H3 record three faults of release 1.6 that tests written after
+it found, and release 1.7 mends them. Rows F1 to F6 come from an eleventh
+review, of those repairs, given the plan's sections Self-test and test port
+timing and Count bank drain order, the specification change and the RTL,
+after the RTL was written. Its reviewer simulated the test port and the
+engine and also found these sound: the rest of an open read taken and a new
+read refused with the run bit clear, a ring reset while the test is
+pending, a start in the cycle after ``rd_last``, ``res_ready`` low, a start
+during the count-table clear, reads shorter than 31 bases, the request at
+the third ``clk`` edge after the update at 0.909 and 1.0 ns, back-to-back
+Update-DR and Capture-DR, ``tck`` stopped low, ``trst_n`` from 0 to 21 ns
+after the update, the half-cycle paths (9.3 ns of slack at worst), the
+``tck`` flops out of the chains, and the drain order against the bypass,
+the collision rule, ``side_held``, coalescing and forwarding. The
+throughput figures and a start in the very cycle of ``rd_last`` were not
+simulated by it.
 
 Rows E1 to E7 come from a tenth review, of the minimum score ECO of release
 1.6, given the requirements, the specification change and the ECO plan,
@@ -804,26 +900,28 @@ anything further in it is not recorded.
 Status
 ------
 
-Of the sixty-two rows, five stay open and stand as weaknesses: C4 (the
+Of the seventy-one rows, five stay open and stand as weaknesses: C4 (the
 pattern generator's view of memory outputs at gate enables, which no run
 compares, although the directed capture loads of row T6 hold for every value
 of the memory outputs), T5 (mutant 94, within the specification), the
 stuck-at-1 half of C5 (a memory gate held open, which only idle clock power
 shows), D1 (the starting utilization of the smaller outline) and E1 (the
 ring still takes a command in the first three ``ring_clk`` cycles of a core
-reset, specified and carried out after the reset). Row E2 is closed in the
-specification but no bench run times a self-test request against a write,
-and the middle window of row E3 is not swept. The other
+reset, specified and carried out after the reset). No bench run times a
+write inside the window of row E2, and the middle window of row E3 is not
+swept. The other
 rows are closed. Rows up to G7 were closed by release 1.2, whose whole
 sign-off and own checks passed in run 024, rows T1 to T8 and V1 to V4 by the
 tests of release 1.4, which passed in run 028 on release 1.3's layout, and
 rows D2 to D6 by runs 029 and 030 on release 1.5's layout, and rows E4 to E8
-by the ECO stage and the sign-off of release 1.6 (runs 034 and 035).
+by the ECO stage and the sign-off of release 1.6 (runs 034 and 035). Rows H1
+to H3 and F1 to F6 are closed by release 1.7's sign-off (run 036).
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
 closed by repair alone (run 025), so it had no review of its own. Release
 1.4 changes no RTL, constraint or flow script of the layout, and its new
 tests had the eighth review. Release 1.5 changes the outline, the pins and
 the grid only, and had the ninth. Release 1.6 adds the minimum score
-register as a functional ECO and had the tenth. Every row's test ran again on release
-1.5's layout in runs 030 and 031.
+register as a functional ECO and had the tenth. Release 1.7 repairs three
+units and builds a new layout, and had the eleventh. Every row's test ran
+again on release 1.7's layout in run 036.
