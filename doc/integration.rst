@@ -363,9 +363,9 @@ A command taken just before a core reset is carried out after it, but one
 taken while ``rst_n`` and ``ring_rst_n`` overlap can be lost, so a host that
 resets either side repeats its last command once both are out of reset.
 
-Release 1.6 adds the minimum score register at 0x0004 (kmc_engine
-interface, section Classification). A read whose chosen path sum is below
-it comes back unclassified (taxon 0, score 0, bit 38 set, tie clear), so a
+The minimum score register at 0x0004 (kmc_engine interface, section
+Classification) sets a floor on the chosen path sum. A read whose sum is
+below it comes back unclassified (taxon 0, score 0, bit 38 set, tie clear), so a
 host sets it once the tables are loaded, for example to reject reads that
 only a few k-mers support. It is written and read as the control register
 is, ``rst_n`` clears it and a ring reset keeps it. A new value reaches every
@@ -374,10 +374,11 @@ the write, so a host that changes it between batches of reads waits for the
 reply before it sends the next batch. At 0 every result equals release
 1.5's.
 
-Clearing the run bit of the control register closes the read port at once,
-also within a read. ``rd_ready`` falls, and no further beat is taken until
-the bit is set again. A self-test asked for in that state waits until the
-run bit is set and the read's last beat has been taken.
+Clearing the run bit of the control register closes the read port within
+6 ``clk`` cycles of the write's reply, also within a read. ``rd_ready``
+falls, and no further beat is taken until the bit is set again, except that
+a self-test asked for in that state takes the rest of the open read first.
+The host must then offer that read's remaining beats, or the test waits.
 
 Test access port
 ----------------
