@@ -660,54 +660,22 @@ same netlist in run 031. The timed runs therefore say nothing about
 metastability, which rests on the synchronizers' design and the sign-off's
 crossing check.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 adds the minimum score register as a functional ECO of release
-1.5's routed database (kmc_engine plan, section Minimum score). Its netlist
-is release 1.5's with 243 cells added and 111 removed, so the test ports,
-the self-test, the clock gates of release 1.5 and most of the chains are
-unchanged. What changes for test:
+Release 1.7 is a new layout with the minimum score register and three
+repairs in the RTL (kmc_engine plan, sections Minimum score, Self-test and
+test port timing, and Count bank drain order). Its netlist, chain order and
+clock gates are new, so production-test patterns must be generated again
+from release 1.7's netlist and chain order. What changes for test:
 
-* Eleven new scan flops (``u_regs.min_score[0]`` to ``[10]``, SDFHx1) stand
-  beside the result unit and sit in two chains, each right after a ``clk``
-  flop of its chain, so no lockup latch is added. Chain 15 grows from 467 to
-  474 flops and chain 14 from 466 to 470, and one load takes 474 shift
-  cycles. The chain order file of release 1.6 must be used for every
-  pattern, since every bit after an inserted flop moves by one place and
-  its polarity turns.
-* One new register clock gate (``u_regs.clockgate$_2``, ICGx3) clocks the
-  new flops. Its test enable is the net of the nearest gate of release 1.5,
-  so shift opens it and capture follows its enable, as for the others.
-* ``res_valid`` falls with the core reset in release 1.6 (kmc_engine design
-  review, row E8), which changes the port's value in a capture whose
-  pattern loads the reset synchronizer's second stage high.
-
-The testbench of release 1.6 is release 1.5's with the patch
-``eco/min_score_bench.patch``, and still has twelve runs. Release 1.5's bench
-runs unchanged on release 1.6's synthesized and routed netlists
-(``make eco-bench-release-1.5``). Eleven of its runs leave the minimum at its
-reset value of 0 and pass. Its ring run writes a random word to 0x0004 as
-an unused address and expects it to read back 0, so on release 1.6 that
-run fails and stays listed in ``signoff/pending``.
-
-The routed netlist of release 1.6 is proved equal to the patched RTL with
-the hints of the ECO's own synthesis (``make equivalence-final`` with the
-ECO's variables). That synthesis numbers four clock gates of the ring node
-otherwise than release 1.5's did, and the routed netlist keeps release 1.5's
-names, so both netlists of the check first take the synthesis names from
-the map that the patch script writes (``synth_named.v.map``). Without the
-new names the proof gave no answer in 600 s with either synthesis's hints,
-and with release 1.5's it left 245 clock gates without a partner (run 034).
-
-The sign-off's mutant check draws its mutants over the whole RTL, and
-neither of its draws on release 1.6 (run 035) put one in the new logic.
-``make eco-mutants`` therefore builds the patched bench once for each
-mutant in ``eco/min_score_mutants.txt`` (the compare at equal scores, bit 10
-of a write, the read-back and the clear in reset) and needs each to fail at
-least one run, with the unchanged RTL passing every run. A list whose one
-mutant changes nothing must fail it.
-
-The own checks above run again on release 1.6's layout with the ECO's build
-folder (``make eco-signoff``), and their figures for release 1.6 are in the
-run record of the release's sign-off.
+* The sixteen chains hold 467 or 468 cells each, 12 lockup latches among
+  them, and the eleven minimum score flops are scan flops of the chains
+  like every other core register.
+* The TAP takes the instruction, and asks for snapshots and the
+  self-test, at the falling edge of ``tck`` in Update-IR and Update-DR. The
+  procedures above hold unchanged, and the wait of 131 ``tck`` cycles keeps
+  one spare cycle.
+* A self-test asked for within a read takes the rest of that read first,
+  also with the run bit clear, so the tester must offer the remaining beats
+  or end the read before MBIST_START.
