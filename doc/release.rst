@@ -12,10 +12,64 @@ production-test collateral. Release 1.5 is the area derivative of release
 1.4, with the same netlist in a smaller outline and new pin places, so it
 is not a drop-in for release 1.4. Release 1.6 is a functional ECO of release
 1.5 that adds the minimum score register, with release 1.5's outline, pins
-and cell places.
+and cell places. Release 1.7 mends three faults of release 1.6 in the RTL
+and is a new layout in release 1.5's outline, with its pins.
+
+Release 1.7
+-----------
+
+Release 1.7 has release 1.6's function with three repairs, each found by a
+test written after release 1.6 (kmc_engine design review, rows H1 to H3):
+
+* A self-test asked for while the run bit is clear, between the beats of a
+  read, hung the engine until ``rst_n``. While a test is pending the port
+  now takes the rest of an open read whatever the run bit (kmc_engine
+  interface, section Test access port).
+* The TAP took the instruction, and asked for snapshots and the self-test,
+  on the rising ``tck`` edge that leaves Update-IR, half a period late. It
+  now acts on the falling edge, as IEEE 1149.1 has it, so a test is asked
+  for with ``tck`` stopped low, and the 40 ns window of a ring write held by
+  a self-test request holds at every ``tck``.
+* Five taxa of one count bank, hit in turn, slowed the engine to about 56
+  cycles a read. Each count bank now drains the walk side's entries first.
+
+The minimum score register and the earlier ``res_valid`` change are in the
+RTL, and the layout is built from it by the flow of release 1.5 with the
+same floorplan, grid, pins and settings. The outline and the pin places are
+release 1.5's and 1.6's, so release 1.7 takes their place on the chip. The
+cells, the clock tree, the chain order, the timing models and the abstract
+are new, and production-test patterns must be generated again. Release
+1.6's ECO files (``eco/``, ``flow/functional_eco.tcl``, ``flow/eco_patch.py``,
+``flow/eco.mk`` and ``tools/eco_mutants.sh``) stay in the tree, outside the
+build and CI, and run at commit 20e5cfb.
+
+Verdict
+~~~~~~~
+
+VERDICT_1_7
+
+How to rebuild releases from this checkout (releases 1.5 and 1.6 rebuild
+from commit 20e5cfb, below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - command
+     - result
+   * - 1.7
+     - ``make``, ``make signoff``
+     - ``build/kmc_engine/final.def`` and ``final.gds``
+   * - 1.4
+     - ``make release-1.4-check``
+     - release 1.4's DEF rebuilt from its commit, with run 028's sum
+
 
 Release 1.6
 -----------
+
+The make targets and files named in this section are those of commit
+20e5cfb, where release 1.6 is built.
 
 Release 1.6 adds the minimum score of kmc_engine interface, section
 Classification: a register at ring address 0x0004 (bits 10:0, reset 0 by
@@ -69,25 +123,6 @@ figures among them.
 The first clean-checkout run (run 033) had built an ECO that never wrote
 the minimum score. The patch script was corrected (b743f8f) and the
 corrected ECO passed on the development build (run 034) before run 035.
-
-How to rebuild each release from this checkout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - release
-     - command
-     - result
-   * - 1.5
-     - ``make eco``, then ``make release-1.5-check``
-     - ``build/kmc_engine/final.def`` with run 030's sum
-   * - 1.6
-     - ``make functional-eco``
-     - ``build/kmc_engine_eco/final.def`` and ``final.gds``
-   * - 1.4
-     - ``make release-1.4-check``
-     - release 1.4's DEF rebuilt from its commit, with run 028's sum
-
 
 Release 1.5
 -----------
@@ -193,6 +228,11 @@ to a scratch folder:
    * - release
      - commit
      - commands
+   * - 1.6
+     - 20e5cfb
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (builds release 1.5,
+       then the ECO), ``make views views-check
+       VIEWS_BUILD=build/kmc_engine_eco``
    * - 1.5
      - a32a3a5
      - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, ``make views
