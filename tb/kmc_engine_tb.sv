@@ -2220,6 +2220,10 @@ module kmc_engine_tb;
   localparam int OPEN_RESULT_CYCLES = 20000;
   localparam int SELFTEST_END_CYCLES = MBIST_MAX_CYCLES + IDLE_STOP_CYCLES + 200;
 
+  localparam int RUN_CLEAR_CYCLES = 6;
+  realtime second_taken_time = -1.0;
+  bit second_watch = 0;
+
   task automatic test_bist_run_clear();
     logic [31:0] status, value;
     logic [2:0] bits;
@@ -2243,10 +2247,34 @@ module kmc_engine_tb;
     offer_beat(read_first[read], taken);
     drive_idle();
     set_run(0);
+
+    // The cleared run bit closes the port within the read, so the second beat, offered from 6 cycles
+    // after the write's reply, must wait until the self-test is asked for.
+    repeat (RUN_CLEAR_CYCLES) @(posedge clk);
+    align();
+    drive_beat(read_first[read] + 1);
+    second_taken_time = -1.0;
+    second_watch = 1;
+    fork
+      begin
+        do
+          @(posedge clk);
+        while (rd_ready !== 1'b1 && second_watch);
+        if (second_watch) begin
+          second_taken_time = $realtime;
+          #(SKEW);
+          drive_idle();
+        end
+      end
+    join_none
     repeat (20) @(posedge clk);
     select(IR_MBIST_START);
     update_time = tap.selftest_request_time;
     repeat (500) @(posedge clk);
+    second_watch = 0;
+    if (second_taken_time >= 0.0 && second_taken_time < update_time)
+      fail($sformatf("bist_run_clear: beat 2 of the open read taken %0d cycles after the write that cleared the run bit and before MBIST_START; the run bit closes the port within a read (kmc_engine interface, section Register ring)",
+                     int'((second_taken_time - ring.reply_edge) / period)));
     mbist_snapshot(status);
     if (status[1] !== 1'b1)
       fail($sformatf("MBIST_STATUS %h: the test asked for within a read with the run bit clear is not pending", status));
@@ -2257,7 +2285,7 @@ module kmc_engine_tb;
 
     // The rest of the open read, with the run bit clear
     align();
-    for (int b = read_first[read] + 1; b < read_first[read + 1]; b++) begin
+    for (int b = read_first[read] + (second_taken_time >= 0.0 ? 2 : 1); b < read_first[read + 1]; b++) begin
       drive_beat(b);
       waited = 0;
       forever begin
