@@ -743,8 +743,9 @@ The die is 3,776 sites by 472 rows, 203.904 x 127.44 um (25,985.5 um2,
      - (201.744, 125.280)
      - 199.584 x 123.120 um, 24,572.8 um2
 
-The floorplan reports 5,813.0 um2 of cells after the scan swap and
-10,299.5 um2 of macros, 65.6% of the core. This departs from the
+The floorplan reports 5,839.9 um2 of cells after the scan swap and
+10,299.5 um2 of macros, 65.7% of the core (release 1.7; release 1.5's
+netlist gave 5,813.0 um2 and 65.6%). This departs from the
 specification's starting utilization of 53%, which release 1.4 keeps
 (53.1%). A 53% start with this netlist needs the 30,337 um2 core of
 release 1.4.
@@ -766,7 +767,7 @@ taller column beside it, and at least 8.5 um, which holds one pair of
 channel to a pair of the grid, which lays two pairs in each M9 pitch, and
 gives the rest to the west band. It also keeps the grid's first strap
 within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
-10.32 um from 1.458 um:
+10.32 um from 1.458 um, in release 1.7:
 
 .. list-table::
    :header-rows: 1
@@ -783,19 +784,19 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - 17.89
    * - T0 to T1
      - T0 interface
-     - 73
+     - 72
      - 8.53
-     - 9.09
+     - 9.15
    * - T1 to T2
      - T1 and T2 interfaces, return crossbar, compare
-     - 715
-     - 14.20
-     - 14.22
+     - 713
+     - 14.15
+     - 14.17
    * - T2 to T3
      - T3 interface
-     - 73
+     - 72
      - 8.53
-     - 10.12
+     - 9.96
    * - T3 to CA
      - none (halos)
      -
@@ -803,9 +804,9 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - 2.17
    * - CA to CB
      - count banks, read-modify-write, candidates
-     - 1,202
-     - 17.93
-     - 17.94
+     - 1,214
+     - 18.09
+     - 18.10
    * - CB to P0
      - none (halos)
      -
@@ -813,7 +814,7 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - 2.18
    * - P0 to P1
      - walkers
-     - 246
+     - 247
      - 8.53
      - 8.93
 
