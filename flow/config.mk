@@ -57,6 +57,11 @@ export STRAP_OFFSET = 1.0
 export GRID_STRAP_WIDTH = 1.54
 export GRID_STRAP_SPACING = 1.0
 export GRID_STRAP_PAIRS = 2
+# Columns whose supply pins keep clear of the M9 straps' edges at their signal pin end: the count columns,
+# whose memories draw the most current for their size, and P1. The room left between the pin end and a
+# strap's edge allows for the M4 track snap of the memory's place.
+export MEMORY_STRAP_CLEAR_COLUMNS = CA CB P1
+export MEMORY_STRAP_CLEARANCE = 0.06
 # Ring of VDD and VSS in the 2.16 um die margin: 0.48 um wide (under the 0.5 um class of wide-metal
 # spacing), 0.2 um apart and 0.36 um outside the core, so at least 1.0 um from the nearest M9 strap.
 export RING_WIDTH = 0.48

@@ -39,6 +39,49 @@ foreach {slot pattern orient} $row {
     dict set column_height $slot [expr {double([[[lindex $found 0] getMaster] getHeight]) * [llength $found] / $dbu}]
 }
 
+# SUPPLY PIN ENDS
+# Where each column's M4 supply pins end on its signal pin edge, from the column's west edge, as oriented.
+set pin_end [dict create]
+foreach {slot pattern orient} $row {
+    set master [[lindex [dict get $macros $slot] 0] getMaster]
+    set from Inf
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set from [expr {min($from, double([$box xMin]) / $dbu)}]
+            }
+        }
+    }
+    if {$from == Inf} { error "macros: $slot has no supply pin on M4" }
+    # The memories' signal pins lie on their west edge, which MY turns east.
+    dict set pin_end $slot [expr {$orient eq "MY" ? [dict get $column_width $slot] - $from : $from}]
+}
+
+# An M9 strap that stands partly over a memory's supply pins at their signal pin end loses its stacks to
+# them there, which left every memory of a count column with one of its two VDD straps unjoined, or puts a
+# stack's M4 too near a signal pin (P1). So the columns named in MEMORY_STRAP_CLEAR_COLUMNS move west by
+# sites until no strap of the grid crosses that end of their supply pins.
+proc clear_of_straps {x slot pitch offset} {
+    upvar pin_end pin_end core_lx core_lx site site
+    if {$slot ni $::env(MEMORY_STRAP_CLEAR_COLUMNS)} { return $x }
+    set step [expr {$pitch / $::env(GRID_STRAP_PAIRS)}]
+    set first [expr {$core_lx + fmod($offset, $step)}]
+    set reach [expr {$::env(GRID_STRAP_WIDTH) / 2.0 + $::env(MEMORY_STRAP_CLEARANCE)}]
+    for {set tries 0} {$tries * $site < $step} {incr tries} {
+        set edge [expr {$x + [dict get $pin_end $slot]}]
+        set crossed 0
+        foreach shift [list 0.0 [expr {$::env(GRID_STRAP_WIDTH) + $::env(GRID_STRAP_SPACING)}]] {
+            set centre [expr {$first + $shift + floor(($edge - $first - $shift) / $step) * $step}]
+            if {$edge - $centre < $reach || $centre + $step - $edge < $reach} { set crossed 1 }
+        }
+        if {!$crossed} { return $x }
+        set x [expr {$x - $site}]
+    }
+    error "macros: column $slot finds no place clear of the M9 straps"
+}
+
 # A channel is as wide as its logic needs at the channel density over the height of the taller column
 # beside it, and wide enough for one pair of M9 straps. The pair must stand a halo inside the ends of
 # the rows, which stop a halo short of the memories: a strap over the ends of the rows found no room
@@ -70,13 +113,13 @@ set core_uy [expr {double([$core yMax]) / $dbu}]
 
 proc lay_row {pitch offset} {
     upvar column_width column_width channel_width channel_width channels channels
-    upvar core_lx core_lx core_ux core_ux halo halo pair_width pair_width site site
+    upvar core_lx core_lx core_ux core_ux halo halo pair_width pair_width site site pin_end pin_end
     set column_x [dict create]
     set slots [dict keys $column_width]
     set east $core_ux
     for {set index [expr {[llength $slots] - 1}]} {$index >= 0} {incr index -1} {
         set slot [lindex $slots $index]
-        set x [expr {$east - [dict get $column_width $slot]}]
+        set x [clear_of_straps [expr {$east - [dict get $column_width $slot]}] $slot $pitch $offset]
         dict set column_x $slot $x
         if {$index == 0} break
         set neighbour [lindex $slots [expr {$index - 1}]]
@@ -101,6 +144,7 @@ set strap_offset $::env(STRAP_OFFSET)
 set best -1
 for {set step -6} {$step <= 6} {incr step} {
     set pitch [expr {$::env(STRAP_PITCH) + $step * 0.08}]
+    if {$pitch / $::env(GRID_STRAP_PAIRS) < 2 * ($::env(GRID_STRAP_WIDTH) + $::env(GRID_STRAP_SPACING)) - 1e-6} continue
     for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + $site}]} {
         if {fmod($offset, $pitch / $::env(GRID_STRAP_PAIRS)) > $::env(GRID_WEST_MAX)} continue
         set west [dict get [lay_row $pitch $offset] T0]
