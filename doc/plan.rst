@@ -766,8 +766,13 @@ taller column beside it, and at least 8.5 um, which holds one pair of
 1.6 um M9 straps clear of the halos. The floorplan script aligns each
 channel to a pair of the grid, which lays two pairs in each M9 pitch, and
 gives the rest to the west band. It also keeps the grid's first strap
-within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
-10.32 um from 1.458 um, in release 1.7:
+within 1.5 um of the core's west edge (see Bumps and grid), and keeps the
+count columns and P1 where no M9 strap crosses the end of their memories'
+supply pins on the signal pin edge. A strap across that end loses its
+stacks to the pins there, which left each memory of a column with one of
+its two VDD straps, or brings a stack's M4 too near a signal pin. The pitch
+and offset are chosen to leave the widest west band. In release 1.7, with a
+pitch of 10.40 um from 0.054 um:
 
 .. list-table::
    :header-rows: 1
@@ -781,12 +786,12 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - ring node, read port, extractor
      - about 640
      - 8.7 and a strap pair
-     - 17.89
+     - 16.76
    * - T0 to T1
      - T0 interface
      - 72
      - 8.53
-     - 9.15
+     - 9.58
    * - T1 to T2
      - T1 and T2 interfaces, return crossbar, compare
      - 713
@@ -796,7 +801,7 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - T3 interface
      - 72
      - 8.53
-     - 9.96
+     - 10.60
    * - T3 to CA
      - none (halos)
      -
@@ -816,7 +821,7 @@ within 1.5 um of the core's west edge (see Bumps and grid). With a pitch of
      - walkers
      - 247
      - 8.53
-     - 8.93
+     - 8.98
 
 Areas are those of the synthesized netlist before the scan swap, which
 adds about 10%, and the widths count both halos. So a channel holds its
@@ -971,7 +976,7 @@ rail, with 21.6 mV (3.42%) on VDD at a clock buffer in the south-west band,
 about 80 um from the nearest VDD bumps.
 
 M8 fills every rail gap over the cells and every rail stack is doubled, and
-M9 carries two straps every 5.16 um. The three-bump alignments come from
+M9 carries two straps every 5.16 um (5.20 um in release 1.7). The three-bump alignments come from
 the width: the core is
 199.6 um wide, under four bump pitches, so the first and last M9 straps
 stood 196.1 um apart and a column of bumps could fall beside them at both
