@@ -42,6 +42,14 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 unset_clock_latency [get_pins $memory_pins]
 report_cts -out_file $::env(BUILD)/cts_report.txt
 
+# Repair can hang loads back on a port's net beside the port's buffer (res_ready in run 037), so every
+# net of a port other than the clocks is kept as it is from here on.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk ring_clk tck} || [$bterm getSigType] in {POWER GROUND}} continue
+    set port_net [$bterm getNet]
+    if {$port_net ne "NULL"} { $port_net setDoNotTouch 1 }
+}
+
 # PORT BUDGETS
 # The constraints are read again now that the tree exists, so that every port delay counts from the
 # mean clock arrival at the registers.
