@@ -320,9 +320,10 @@ of Test cases.
        they are released. Prints ``FIGURE bist_cycles N``, the cycle field of
        the self-test at bring-up. Then test bist_run_clear with case
        saturate. The first beat of its read of 400 bases (seven beats) is
-       taken, the run bit is cleared, and MBIST_START is loaded 20 cycles
-       later. After 500 cycles MBIST_STATUS must show the self-test pending
-       and a write of the run bit must be refused. The rest of the read is then
+       taken and the run bit is cleared. From 6 cycles after the write's
+       reply the second beat is offered, and it must not be taken before
+       MBIST_START, which is loaded 20 cycles later. After 500 cycles MBIST_STATUS must show the self-test pending
+       and a write of the run bit must be refused. The rest of the read is
        offered with the run bit still clear. Each beat must be taken within
        1,000 cycles, the result must match the model and leave within 20,000
        cycles, and the first beat of the next read, offered at once, must
