@@ -110,10 +110,11 @@ if {abs($obstruction_area + $pin_area - $die_area) > $tolerance} {
     error "views: M9 obstruction and supply pins cover [expr {$obstruction_area + $pin_area}] of the die's $die_area dbu2"
 }
 
-# Release 1.5 left this column open between the last VSS strap and the ring's east side.
+# Release 1.5 left this column open between the last VSS strap and the ring's east side. A strap of
+# another grid pitch may stand in it, so the supply pins count as cover too.
 set column [list [expr {round(200.468 * $dbu)}] 0 [expr {round(202.104 * $dbu)}] $height]
 set column_covered 0
-foreach box $m9_obstructions { incr column_covered [overlap_area $box $column] }
+foreach box [concat $m9_obstructions $supply_boxes] { incr column_covered [overlap_area $box $column] }
 if {$column_covered != [overlap_area $column $column]} { error "views: the M9 column from x 200.468 to 202.104 um is left open" }
 puts "views: M9 obstruction and supply pins tile the die, the east column included"
 
