@@ -9,30 +9,24 @@ is specified in kmc_engine interface, and the tests through them are
 described in kmc_engine test descriptions. These notes give what the chip
 needs from the hand-off alone.
 
-The figures come from the final layout of release 1.6 and from the hand-off
-views written from it, and the whole sign-off of run 035 checked it. Release
-1.6 is release 1.5's layout with the minimum score register added by a
-functional ECO, so every cell, pin, strap and clock buffer of release 1.5
-stays where it was, and release 1.6 drops into release 1.5's place on the
-chip. Where a figure is release 1.5's, it names run 030. Release
-1.5 runs ``clk`` at 909 ps (1.1 GHz), the speed grade of a block specified
-at 1.0 GHz. It is the area derivative of release 1.4, with the same RTL,
-constraints and synthesized netlist in a die of 203.904 x 127.44 um in place
-of the 225.936 x 141.210 um of releases 1.3 and 1.4. The outline, the pin
-places and the abstract change, so release 1.5 does not drop into release
-1.4's place on the chip. The cells, clock tree and grid are new. The layout
-has the memory clock gates, the register clock gates that synthesis infers,
-and a grid of M9 pairs every 5.16 um with M8 straps in every rail gap over
-the cells, closed by a ring of VDD and VSS in the die margin.
+The figures come from the final layout of release 1.7 and from the hand-off
+views written from it, and the whole sign-off of run 038 checked it.
+Release 1.7 runs ``clk`` at 909 ps (1.1 GHz), the speed grade of a block
+specified at 1.0 GHz. It is a new layout in the outline of releases 1.5 and
+1.6 (203.904 x 127.44 um) with their pin places, so it takes their place on
+the chip, but its cells, clock tree, chain order, timing models and abstract
+are new. The layout has the memory clock gates, the register clock gates
+that synthesis infers, and a grid of M9 pairs every 5.20 um with M8 straps
+in every rail gap over the cells, closed by a ring of VDD and VSS in the die
+margin. Where a figure is from an earlier release, it names its run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/kmc_engine/views/``, and ``make views-check`` reads every one of them
-back with OpenROAD, OpenSTA and KLayout. For release 1.6 both run with
-``VIEWS_BUILD=build/kmc_engine_eco`` and write into that folder. They ran on
-release 1.5's layout of run 030 and on release 1.6's of run 035.
+back with OpenROAD, OpenSTA and KLayout. They ran on release 1.7's layout
+of run 038.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +63,8 @@ release 1.5's layout of run 030 and on release 1.6's of run 035.
      - each mode's constraints as the final block reads them, as plain SDC
 
 The netlist links against the kit's LVT, RVT and SLVT cells and the two
-memory views of the kit. In run 035 it has 44,231 instances, 14 of them
-memories (release 1.5: 44,099). The SDC files name objects of that netlist only and source
+memory views of the kit. In run 038 it has 42,749 instances, 14 of them
+memories. The SDC files name objects of that netlist only and source
 nothing.
 
 Outline and pins
@@ -81,9 +75,8 @@ and the abstract all change, so the chip must place the copies and route to
 their pins again from release 1.5's views. The ports and the order of the
 pins on each edge stay those of release 1.4. ``make pin-order`` checks them
 with the sign-off's frozen check against release 1.4's routed DEF, and it
-passed in run 030 (ports and pin order, no change). Release 1.6's own
-frozen check holds its ports, pins, pin order, outline and the places of
-release 1.5's cells to release 1.5's routed DEF (6 of 6 in run 035).
+passed in run 038 (ports and pin order, no change). Releases 1.6 and 1.7
+keep release 1.5's outline and pin places.
 
 The block is 203.904 x 127.44 um (25,985.5 um2, 1.6:1) with its origin at
 the lower left corner, against 225.936 x 141.210 um (31,904.4 um2) for
@@ -91,7 +84,8 @@ releases 1.3 and 1.4. The core sits 2.16 um inside the outline, from
 (2.16, 2.16) to (201.744, 125.28) um. Signal pins are 0.024 x 0.084 um
 shapes that touch the outline, on M4 on the west and east edges and on M5 on
 the south and north edges, as in release 1.4. Positions below are pin
-centres along the edge, taken from the final DEF of run 030.
+centres along the edge, taken from the final DEF of run 030, and release
+1.7's pins stand in the same places.
 
 .. list-table::
    :header-rows: 1
@@ -138,21 +132,20 @@ edge, so neighbouring copies chain along their north edges.
 
 The abstract covers M1 to M8 whole, because the block's signals use M1 to M7
 and its supply straps and ring M8, so chip wiring goes around the block. On
-M9 it shows 40 VDD and 41 VSS pin shapes. Of these, 38 VDD and 39 VSS are
+M9 it shows 40 VDD and 40 VSS pin shapes. Of these, 38 of each net are
 straps 1.54 um wide that run from y = 0.64 to 126.80 um, over the core and
-into the margin. The straps stand in VSS and VDD pairs every 5.16 um, with
-VSS straps centred at x = 3.618 + 5.16k um (k = 0 to 38) and VDD straps at
-x = 6.158 + 5.16k um (k = 0 to 37). The other two shapes of each net are
+into the margin. The straps stand in VDD and VSS pairs every 5.20 um, with
+VDD straps centred at x = 4.754 + 5.20k um (k = 0 to 37) and VSS straps at
+x = 7.414 + 5.20k um (k = 0 to 37). The other two shapes of each net are
 the west and east sides of the ring, 0.48 um wide. VDD stands outside, at
 x = 0.88 and 203.024 um (y = 0.64 to 126.80 um), and VSS inside it, at
-x = 1.56 and 202.344 um (y = 1.32 to 126.12 um). Every strap moved with the
-outline, so the chip must use the abstract of release 1.5.
+x = 1.56 and 202.344 um (y = 1.32 to 126.12 um). The straps stand
+elsewhere than in releases 1.5 and 1.6, so the chip must use the abstract
+of release 1.7.
 
-In release 1.6 the M9 obstruction is the whole block less these pin
-shapes: 244 rectangles fill every space between the straps, the margin
-around them and the 1.636 um column between the last VSS strap and the east
-VSS side of the ring (x = 200.468 to 202.104 um), which release 1.5's
-abstract left open. Nothing of the chip may be routed over the block on M9.
+The M9 obstruction is the whole block less these pin shapes: 241
+rectangles fill every space between the straps and the margin around
+them. Nothing of the chip may be routed over the block on M9.
 ``make views-check`` holds the obstruction and the pins to exactly the die's
 area with no overlap. A
 16 um pad covers two or three straps of its own net and reaches three or
@@ -477,10 +470,10 @@ Supply grid and IR drop
 -----------------------
 
 The block's grid is a uniform mesh of VDD and VSS strap pairs, on M9
-vertically every 5.16 um and on M8 horizontally, so that the sixteen copies
+vertically every 5.20 um and on M8 horizontally, so that the sixteen copies
 can sit anywhere under the 50 um bump array. Each bump must land on M9
-straps of its own net. The M9 straps are 1.54 um wide, and the first (VSS)
-is centred 1.458 um inside the core's west edge. Over the cells M8 has a
+straps of its own net. The M9 straps are 1.54 um wide, and the first (VDD)
+is centred 2.594 um inside the core's west edge, beside the ring. Over the cells M8 has a
 strap in every rail gap, three VDD and three VSS in every six gaps, and each
 rail has two via stacks to each M9 strap of its net wherever the rail
 reaches past the second one. Over the memories M8 keeps two pairs in every
