@@ -206,13 +206,13 @@ without hold.
      - 909 ps
      - scan capture at core speed
 
-At the sign-off of the final layout (run 035) the clock tree has 208 ps of
-insertion delay to the registers of ``clk`` at SS, 19.4 ps of skew at SS and
-38.4 ps of clock slew at TT (release 1.5: 207 ps and 19.6 ps). ``ring_clk`` and ``tck`` arrive at 174 ps and
-112 ps at SS. The memories are clocked ahead of the registers on purpose, by
+At the sign-off of the final layout (run 038) the clock tree has 221 ps of
+insertion delay to the registers of ``clk`` at SS, 22.1 ps of skew at SS and
+41.0 ps of clock slew at TT. ``ring_clk`` and ``tck`` arrive at 164 ps and
+132 ps at SS. The memories are clocked ahead of the registers on purpose, by
 about their hold time. Their clock pins, behind the memory clock gates,
-arrive 42.2 to 55.2 ps before the registers' mean at SS and 20.7 to 34.2 ps
-before it at FF (the ECO stage's clock report of run 030).
+arrive 41.3 to 51.8 ps before the registers' mean at SS and 23.4 to 34.7 ps
+before it at FF (the ECO stage's clock report of run 038).
 
 The timing models carry the insertion delay of each clock, so a chip tree
 balanced to the models meets the block's own.
@@ -277,12 +277,12 @@ between the copies.
 The read and result ports keep the specification's absolute delays outside
 the block (400 and 450 ps), so at 909 ps they leave 479 and 429 ps inside it,
 91 ps less than at 1.0 GHz. The final layout meets the budgets in every mode
-and corner. The sign-off of run 035 reads a worst setup slack of 15.3 ps
-(func, capture and bist at SS, inside the block on the result counter) and
-a worst hold slack of 12.3 ps (FF). Release 1.5 had 34.7 ps of setup slack.
+and corner. The sign-off of run 038 reads a worst setup slack of 39.0 ps
+(func, capture and bist at SS) and a worst hold slack of 12.3 ps (FF), and
+every port net meets its own buffer and nothing else.
 In release 1.3's hand-off views (run 027) the tightest port was the input
 ``res_ready``, with 53.3 ps of setup slack at SS in func. The port slacks
-were not read again from the views of releases 1.5 and 1.6.
+were not read again from the views of releases 1.5 to 1.7.
 
 Resets
 ------
@@ -431,10 +431,10 @@ alone.
      - source
    * - workload power of one copy at TT, 1.1 GHz
      - 38.0 mW
-     - sign-off of run 035
+     - sign-off of run 038
    * - of it in the fourteen memories
      - 22.5 mW
-     - sign-off of run 035
+     - sign-off of run 038
    * - of it in the standard cells
      - 15.5 mW
      - the two lines above
@@ -461,7 +461,7 @@ against 15.2 mW at the specified figures scaled to 1.1 GHz
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the memories' figures rest on their typical view alone.
 
-The 348 clock gates that synthesis infers over 6,295 register bits, besides
+The 349 clock gates that synthesis infers over 6,306 register bits, besides
 the memory clock gates, leave a register behind a closed gate without clock
 in operation. The block's power therefore depends on its activity, and a
 workload that loads more registers in a cycle than this one will draw more.

@@ -281,7 +281,7 @@ Shift is timed at 10 ns with ``clk`` and ``ring_clk`` as one waveform. The
 scan inputs and outputs have 5 ns outside the block in shift (the scan row
 of the port budgets in kmc_engine plan). Each chain holds its ``ring_clk``
 flops first, next to ``scan_in``, then its ``clk`` flops. Where a chain
-changes clock, a lockup latch (DLLx1 in run 030) on the launching ``ring_clk``
+changes clock, a lockup latch (DLLx1 in run 038) on the launching ``ring_clk``
 is transparent while that clock is low and holds the bit through the high
 phase. It adds no shift cycle. Every scan flop passes its inverted output
 (QN) to the next scan input, so a bit comes out of ``scan_out[k]`` inverted
@@ -293,29 +293,24 @@ only as the asynchronous crossings of operation (one core period, no hold),
 so a capture pulses one of the two clocks, and a pattern that pulses both
 must treat the crossings' first synchronizer stages as unknown.
 
-.. list-table:: Chains (run 030, final layout)
+.. list-table:: Chains (run 038, final layout)
    :header-rows: 1
 
    * - chains
      - scan flops each
      - lockup latches
-   * - 4, 14
-     - 466
-     - none
-   * - 2, 13, 15
+   * - 4, 13, 14
      - 467
      - none
-   * - 0, 1, 3, 6, 8, 9, 11, 12
-     - 466
-     - one
-   * - 5, 7, 10
+   * - 15
+     - 468
+     - none
+   * - 0 to 3, 5 to 12
      - 467
      - one
 
-The chains hold 7,462 scan flops, 248 of them on ``ring_clk``, and 11 lockup
-latches. One load takes 467 shift cycles, 4.67 us at 100 MHz. Release 1.4
-(run 028) had as many flops on each clock in a different order, with 12
-lockup latches.
+The chains hold 7,473 scan flops, 248 of them on ``ring_clk``, and 12 lockup
+latches. One load takes 468 shift cycles, 4.68 us at 100 MHz.
 
 Chain order file
 ~~~~~~~~~~~~~~~~
@@ -324,20 +319,20 @@ Chain order file
 views. It traces each chain in the final database, written by the ECO stage
 on the routed database,
 through the buffers and inverter pairs that repair put on it, and gives one
-block a chain after three comment lines. Chain 1 of run 030 begins:
+block a chain after three comment lines. Chain 1 of run 038 begins:
 
 .. code-block:: text
 
    chain 1
    scan_in scan_in[1]
    scan_out scan_out[1]
-   length 466
+   length 467
    lockups 1
-   flop 0 u_ring_node.fetch_buffer[14]$_DFFE_PP_ SDFHx3_ASAP7_75t_R ring_clk
+   flop 0 u_ring_node.fetch_buffer[17]$_DFFE_PP_ SDFHx4_ASAP7_75t_R ring_clk
    ...
-   flop 31 u_ring_node.fetch_buffer[26]$_DFFE_PP_ SDFHx1_ASAP7_75t_R ring_clk
-   lockup scan_lockup_1 DLLx1_ASAP7_75t_R ring_clk after 31
-   flop 32 u_probe_path.u_extractor.kmer[196]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk
+   flop 27 u_ring_node.fetch_buffer[15]$_DFFE_PP_ SDFHx1_ASAP7_75t_R ring_clk
+   lockup scan_lockup_1 DLLx1_ASAP7_75t_R ring_clk after 27
+   flop 28 u_probe_path.u_extractor.kmer[194]$_DFFE_PP_ SDFHx1_ASAP7_75t_L clk
    ...
    end
 
@@ -347,11 +342,10 @@ netlist, its cell and its clock, and a lockup line names the flop it follows.
 The file is written again with every layout, so patterns must be generated
 from the file of the layout that is taped out.
 
-On the final layout of run 030 the file lists the same cells in the same
-order as the stitch of the placed design, and ``make views-check`` on that
-build found all 7,462 scan flops and 11 lockup latches that it names in the
-hand-off netlist, each with its cell. The scan shift simulation of the final
-netlist in run 030 passed with that order. No pattern was generated or
+On the final layout of run 038 ``make views-check`` found all 7,473 scan
+flops and 12 lockup latches that the file names in the hand-off netlist,
+each with its cell. The scan shift simulation of the final netlist in run
+038 passed with the layout's chain order. No pattern was generated or
 simulated from the file itself.
 
 Capture checks
@@ -669,8 +663,8 @@ test port timing, and Count bank drain order). Its netlist, chain order and
 clock gates are new, so production-test patterns must be generated again
 from release 1.7's netlist and chain order. What changes for test:
 
-* The sixteen chains hold 467 or 468 cells each, 12 lockup latches among
-  them, and the eleven minimum score flops are scan flops of the chains
+* The sixteen chains hold 467 or 468 scan flops each, with 12 lockup
+  latches, and the eleven minimum score flops are scan flops of the chains
   like every other core register.
 * The TAP takes the instruction, and asks for snapshots and the
   self-test, at the falling edge of ``tck`` in Update-IR and Update-DR. The

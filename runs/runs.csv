@@ -52,3 +52,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 035-release-1.6-clean-sign-off,eco,15.3,0.0,12.3,,0,16731
 036-release-1.7-first-sign-off,eco,42.9,0.0,12.3,,0,16748
 037-release-1.7-grid-alignment,eco,36.9,0.0,12.2,,0,16663
+038-release-1.7-sign-off,eco,39.0,0.0,12.3,,0,16661
