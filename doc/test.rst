@@ -432,33 +432,33 @@ Both take the netlist by variable:
      - 8
      - build threads and runs side by side
 
-The figures below were taken in run 030 on the routed netlist of release
-1.5 and its copy. Every run agreed with its own trace. With 8 runs side by
+The figures below were taken in run 038 on the routed netlist of release
+1.7 and its copy. Every run agreed with its own trace. With 8 runs side by
 side, ``make capture-check`` took under a minute and ``make stuck-enables``
 about nine minutes, the directed loads included.
 
-.. list-table:: Capture against operation, 16 patterns for each clock (run 030)
+.. list-table:: Capture against operation, 16 patterns for each clock (run 038)
    :header-rows: 1
 
    * - pulse
      - routed netlist
      - gates following ``scan_mode``
    * - ``clk``
-     - all 7,462 registers agree
-     - 28,503 bits of 5,654 registers differ, in all 16 loads
+     - all 7,473 registers agree
+     - 28,629 bits of 5,773 registers differ, in all 16 loads
    * - ``ring_clk``
-     - all 7,462 registers agree
-     - 1,515 bits of 198 registers differ, in all 16 loads
+     - all 7,473 registers agree
+     - 1,566 bits of 198 registers differ, in all 16 loads
 
-.. list-table:: Stuck gate enables, 64 random loads of each clock and 10 directed ``clk`` loads (run 030)
+.. list-table:: Stuck gate enables, 64 random loads of each clock and 10 directed ``clk`` loads (run 038)
    :header-rows: 1
 
    * - faults
      - routed netlist
      - gates following ``scan_mode``
-   * - on 345 ``clk`` gates
-     - 690, 686 detected (641 by the random loads)
-     - 690, none detected
+   * - on 346 ``clk`` gates
+     - 692, 688 detected
+     - 692, none detected
    * - on 7 ``ring_clk`` gates
      - 14, 9 detected
      - 14, none detected
@@ -467,12 +467,12 @@ about nine minutes, the directed loads included.
      -
    * - missed, SE 1 in every capture
      -
-     - 704
+     - 706
 
-Random loads found 596 faults within the first 16 loads, 630 within 32 and
-650 within 64. Ten directed loads follow them in the ``clk`` set, for the 45
-reachable faults among the 54 that the random loads missed, and they find
-all 45:
+Random loads found 595 faults within the first 16 loads, 626 within 32 and
+653 within 64. Ten directed loads follow them in the ``clk`` set, for the 44
+reachable faults among the 53 that the random loads missed, and they find
+all 44. In release 1.5 (run 030) the directed loads served these 45:
 
 * 39 enables outside the ring node that stayed at 0 in every random load
   (30 gates of the count banks, 8 of the result queue and one of the walk
@@ -482,8 +482,8 @@ all 45:
 * self-test sequencer gate 3 held at 1, whose enable fell in one random
   load without changing a register behind the gate
 
-No ``ring_clk`` load is directed. Nine faults stay missed, the same nine as
-in release 1.4 (run 028), and no scan load can find them:
+No ``ring_clk`` load is directed. Nine faults stay missed in release 1.7,
+and no scan load can find them. Those of release 1.5 (run 030) were:
 
 .. list-table:: Stuck enables that no scan load reaches
    :header-rows: 1
