@@ -623,12 +623,15 @@ falls about 57 cycles after the update at 10 MHz, 24 at 25 MHz and 13 at
 the self-test and are lost in ``ring_rst_n``, and with ``tck`` stopped no
 self-test starts. Case turns runs at 56.2 cycles a read.
 
-In run 028, on release 1.3's layout, the sign-off's bench check passed 17
-of 17 items, coverage 99.2% of lines and 98.2% of branches, the mutant
-check 26 of 30 and 17 of 20, and gate-level simulation 24 of 24. ``make
-bench-gates``, ``make mbist-proofs`` and ``make mutant-proofs`` passed with
-their failing cases. The notes below are older and are kept for their
-causes.
+On release 1.7's RTL all twelve entries pass. In run 038 the sign-off's
+bench check passed 17 of 17 items, coverage 99.2% of lines (1,121 of 1,130)
+and 98.2% of branches (491 of 500), the mutant check 26 of 30 and 17 of 20,
+and gate-level simulation 24 of 24 on the synthesized and routed netlists.
+Case turns runs at 36 cycles a read there. The mutant check of run 036 had
+caught 25 of 30, because mutant 24 (the run bit held at 1 in front of the
+read port beside a pending self-test) survived, and bist_run_clear then
+gained its check that the second beat waits while the run bit is clear. The
+notes below are older and are kept for their causes.
 
 All twelve runs pass in the sign-off's bench check on the current RTL, which
 includes the two-edge reset synchronizers and the ``trst_n`` window of
