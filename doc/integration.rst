@@ -506,15 +506,14 @@ each net over the grid), its mirror image, and both with the nets swapped.
 
 ``make ir-check`` loads the cells at 1.25 times their power in the
 sign-off's power report and the memories at 1.25 times their specified power
-at 1.0 GHz. On release 1.6 (run 035) that is 36.59 mW in all, 17.25 mW of it
+at 1.0 GHz. On release 1.7 (run 038) that is 36.57 mW in all, 17.25 mW of it
 in the memories. ``make ir-check-peak`` takes the peak window of the
-workload run (from 100,517 to 107,144 ns, four hitting probes in 88% of its
+workload run (from 100,517 to 107,122 ns, four hitting probes in 90% of its
 cycles) from the sign-off's power check of that window. In that window the
-walkers climb in 52% of the cycles, so the walkers' own 1,187 cells are
-scaled to both walkers busy in every cycle (0.87 to 1.68 mW). The memories
+walkers climb in 52% of the cycles, so the walkers' own 1,225 cells are
+scaled to both walkers busy in every cycle (0.92 to 1.77 mW). The memories
 take their specified power scaled to 1.1 GHz. The whole load, times 1.25,
-is 46.74 mW, 18.97 mW of it in the memories. Release 1.5's figures (run 030)
-differ from these by 0.01 percentage points or less.
+is 46.82 mW, 18.97 mW of it in the memories.
 
 .. list-table::
    :header-rows: 1
@@ -524,31 +523,32 @@ differ from these by 0.01 percentage points or less.
      - VSS
      - source
    * - sign-off, its alignment and load, against 3% of 0.7 V
-     - 2.03% (14.2 mV)
-     - 2.08% (14.6 mV)
-     - run 035
+     - 2.04% (14.3 mV)
+     - 1.97% (13.8 mV)
+     - run 038
    * - ``make ir-check``, sign-off's alignment
-     - 2.08% (13.13 mV)
-     - 1.42% (8.96 mV)
-     - run 035
+     - 1.72% (10.85 mV)
+     - 1.32% (8.33 mV)
+     - run 038
    * - ``make ir-check``, worst of ten cases
-     - 2.53% (15.96 mV), worst alignment with nets swapped
-     - 2.05% (12.90 mV), worst alignment
-     - run 035
+     - 2.30% (14.51 mV), worst alignment with nets swapped
+     - 2.07% (13.04 mV), worst alignment
+     - run 038
    * - ``make ir-check-peak``, sign-off's alignment
-     - 2.17% (13.67 mV)
+     - 1.89% (11.93 mV)
      - 1.60% (10.10 mV)
-     - run 035
+     - run 038
    * - ``make ir-check-peak``, worst of ten cases
-     - 2.76% (17.36 mV), worst alignment with nets swapped
-     - 2.54% (16.00 mV), worst alignment
-     - run 035
+     - 2.72% (17.16 mV), worst alignment
+     - 2.62% (16.54 mV), worst alignment
+     - run 038
 
 Every case of both checks is under 3%, so the block meets the limit at every
-alignment the checks take, with 1.5 mV to spare at the peak. The worst point
-at the peak lies in the south-west of the core, at (13.77, 25.65) um on VDD.
-The sign-off reads its worst drop, on VSS, at a count memory
-(``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro``).
+alignment the checks take, with 1.7 mV to spare at the peak. The worst point
+at the peak lies at a clock buffer of the table bank interfaces near the
+north edge, at (37.48, 124.47) um on VDD. The sign-off reads its worst drop,
+on VDD, at a count memory
+(``u_count_path.g_bank[1].u_bank.g_side[0].u_table.u_macro``).
 
 The specification's limit takes the memories at their specified estimates.
 Their Liberty view draws about three times as much: 43.3 mW for the fourteen
