@@ -554,8 +554,8 @@ The specification's limit takes the memories at their specified estimates.
 Their Liberty view draws about three times as much: 43.3 mW for the fourteen
 over the peak window at 1.1 GHz, against 15.2 mW specified. As information
 for the chip's own grid, ``make ir-peak-liberty`` repeats the peak check
-with the memories at their Liberty power over that window. On release 1.6's
-layout (run 035, 81.85 mW in all, 54.09 mW of it in the memories) it gives:
+with the memories at their Liberty power over that window. On release 1.7's
+layout (run 038, 82.07 mW in all, 54.22 mW of it in the memories) it gives:
 
 .. list-table::
    :header-rows: 1
@@ -565,21 +565,21 @@ layout (run 035, 81.85 mW in all, 54.09 mW of it in the memories) it gives:
      - VSS
      - source
    * - sign-off's alignment
-     - 6.00% (37.79 mV)
-     - 6.03% (37.98 mV)
-     - run 035
+     - 6.06% (38.19 mV)
+     - 5.69% (35.84 mV)
+     - run 038
    * - worst of ten cases
-     - 7.55% (47.58 mV), mirror of the worst alignment
-     - 8.08% (50.88 mV), mirror of the worst alignment with nets swapped
-     - run 035
+     - 7.60% (47.86 mV), mirror of the worst alignment
+     - 7.97% (50.18 mV), mirror of the worst alignment with nets swapped
+     - run 038
 
 At that load every case is over 3%, and every worst point is at a count
 memory (``u_count_path.g_bank[1].u_bank.g_side[1].u_table.u_macro`` at
-(153.01, 82.90) um on VSS). With both ports clocked in every cycle such a
+(152.96, 82.90) um at worst, on VSS). With both ports clocked in every cycle such a
 memory draws 6.05 mW by its Liberty view, about nine times the specified
 0.66 mW. If the chip's memories draw what their Liberty view says, release
-1.6's grid does not meet 3% at the peak, and the chip should budget for up
-to 51 mV inside a copy of release 1.6. Release 1.4's layout gave up to
+1.7's grid does not meet 3% at the peak, and the chip should budget for up
+to 51 mV inside a copy of release 1.7. Release 1.4's layout gave up to
 9.51% (59.94 mV) on the same analysis (run 027).
 
 Limits of the views
@@ -614,23 +614,17 @@ Not run
 * The timing models were not compared arc by arc with flat timing, and no
   chip top was routed with the abstract.
 * The sign-off's DRC ran on 55 of the 273 windows it draws over the block
-  (runs 030 and 035). ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
+  (run 038). ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. The kit has no antenna rules.
 * The drop was analysed statically. No dynamic drop was computed.
-* The drop with the memories at their Liberty power
-  (``make ir-peak-liberty``) was not run on release 1.5. It was run on
-  release 1.6 (run 035).
-* No scan pattern was generated or simulated from the chain order file, and
-  no SDF simulation of shift and capture was run. Capture timing rests on
-  the sign-off's static timing.
+* No scan pattern was generated or simulated from the chain order file.
+  Shift and capture were simulated with SDF only at the clocks' fixed
+  phases (``make timed-sim``), so capture timing rests on the sign-off's
+  static timing.
 
-The whole sign-off of release 1.5 in run 030 passed all 28 checks that apply
-to the block (SIGNOFF PASS). The pin-order check against release 1.4, whose
-routed DEF was built again from its commit with the recorded sum, passed on
-its own configuration. The mutant count stands at 26 of 30 mutants caught.
-
-The whole sign-off of release 1.6 in run 035 passed all 29 checks that
-apply, and its release run passed all 30 bars. Every own check passed on
-release 1.6's layout but release 1.5's unchanged bench, whose ring run
-writes 0x0004 as an unused address (kmc_engine test descriptions, section
-Release 1.6).
+The whole sign-off of release 1.7 in run 038 passed all 28 checks that
+apply to the block (SIGNOFF PASS). The pin-order check against release 1.4,
+whose routed DEF was built again from its commit with the recorded sum,
+passed on its own configuration. The mutant count stands at 26 of 30
+mutants caught. The release run (``signoff run --release``) was not run on
+release 1.7.

@@ -5,12 +5,11 @@ Each engine copy is tested through its own test access port (TAP), its
 memory self-test and sixteen scan chains. The behaviour is specified in
 kmc_engine interface, sections Test access port, Scan and Resets. The figures
 below come from the RTL, from that specification and from the final layout of
-release 1.5, which the whole sign-off of run 030 checked and from which the
-hand-off views were written. Release 1.5 has release 1.4's RTL, constraints and
-synthesized netlist, placed and routed anew in a smaller die (kmc_engine plan,
-section Area derivative). Its chains, their order, the lockup latches and every
-figure taken from the routed netlist are therefore new, and the counts of
-cells, gates and chains below are those of run 030.
+release 1.7, which the whole sign-off of run 038 checked and from which the
+hand-off views were written, unless a figure names another run. Release 1.7
+is a new layout of the repaired RTL in release 1.5's outline, so its chains,
+their order, the lockup latches and every figure taken from the routed
+netlist are new.
 
 Test access port
 ----------------
@@ -577,9 +576,8 @@ the TAP at 20 ns, ``clk`` at 909 ps and ``ring_clk`` at 10 ns. The faulty
 runs go in two states from a random start, because in four states a memory
 that is never clocked reads unknown and its pass bit comes out unknown rather
 than low. The fault-free run goes in both. On the routed netlist of release
-1.5 (run 030) every one of the 22 runs read only its own memory as failed,
-the fault-free runs read 0x0A01FFFD (2,561 cycles), and the check took about
-two minutes with four runs side by side. Its failing cases failed as they
+1.7 (run 038) every one of the 22 runs read only its own memory as failed,
+and the fault-free runs read every memory passing. Its failing cases failed as they
 must (two runs swapped in the report, gate 1 with the fault-free
 expectation, a netlist with one write gate renamed and a gate name that
 matches no instance). The table of runs is
