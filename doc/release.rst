@@ -46,7 +46,24 @@ build and CI, and run at commit 20e5cfb.
 Verdict
 ~~~~~~~
 
-VERDICT_1_7
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of
+a620d96 (run 038) ended SIGNOFF PASS with 28 checks passed, and every own
+check passed with its failing cases failing.
+Setup is +39.0 ps and hold +12.3 ps at 909 ps, the workload draws 37.99 mW,
+the sign-off's drop is 2.04%, the bench runs 43 cycles a read on the
+workload and 36 for five taxa of one count bank hit in turn, 26 of 30
+mutants and 17 of 20 in control logic are caught, and the delivered RTL's
+coverage is 99.2% of lines and 98.2% of branches. Release 1.7 is signed off
+against the locked limits and its goals, with the starting utilization
+departing from the specification as for release 1.5 (``signoff/pending``).
+
+Two clean-checkout runs came before it. Run 036 failed the drop, 3.12% at a
+count memory whose column had moved 0.162 um under an M9 strap's edge, and
+the mutant check, which drew a mutant of the run bit within a read that no
+run exercised. Run 037, with the columns kept clear of the straps and the
+bench's new check, failed the electrical check on ``res_ready``, whose net
+had taken three logic pins beside its buffer in the clock tree stage's
+repair. The release run (``signoff run --release``) was not run.
 
 How to rebuild releases from this checkout (releases 1.5 and 1.6 rebuild
 from commit 20e5cfb, below):

@@ -609,7 +609,7 @@ synchronizers (``SYNC_FIRST_STAGE``: the two reset synchronizers and those of
 the ring and TAP bridges) keep their clock and scan checks but not the
 checks on their D input, which samples another clock.
 
-.. list-table:: Timed runs on the routed netlist (run 031)
+.. list-table:: Timed runs on the routed netlist (run 038)
    :header-rows: 1
 
    * - run
@@ -625,14 +625,14 @@ checks on their D input, which samples another clock.
      - pass
      - pass
    * - capture at 700 ps
-     - fail, 25 checks after 1 ns
+     - fail, 4 checks after 1 ns
      -
    * - self-test at 600 ps
      - fail, testbench failed
      -
 
-Both timed captures compared 119,367 register bits in 16 loads, and 25 bits
-were unknown in the run without delays.
+In run 031 both timed captures compared 119,367 register bits in 16 loads,
+and 25 bits were unknown in the run without delays.
 
 In run 030 the synchronizers' first stages still had their D checks, and
 the TAP and self-test runs failed at both corners. At FF two setup checks

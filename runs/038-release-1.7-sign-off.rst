@@ -2,7 +2,7 @@ Run 038: sign-off of release 1.7 from a clean checkout
 ======================================================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean checkout
-of a620d96 in a build folder of its own, from 02:51 to END_TIME (SECONDS s),
+of a620d96 in a build folder of its own, from 02:51 to 04:34 (6,137 s),
 with release 1.4 rebuilt beside the sign-off. The checkout was not moved
 during the run. a620d96 differs from run 037's 756064f in the clock tree
 stage alone, which keeps every port's net but the clocks' untouched once
@@ -84,7 +84,42 @@ turn, and 2,561 cycles for the self-test. The mutant check's survivors are
 Own checks
 ----------
 
-OWN_CHECKS
+Every own check passed with its failing cases failing, and ``make signoff``
+exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.7
+   * - layout check
+     - 61 of 61; utilization 65.7% at the floorplan, SLVT 13.3% of 38,981
+       cells, chains of 467 or 468 flops
+   * - ``make check-constraints-final``, ``make checks``, ``make checks-final``
+     - passed; the routed netlist EQUIVALENT to the RTL and the copy whose
+       gates follow ``scan_mode`` NOT-EQUIVALENT
+   * - ``make capture-check``
+     - all 7,473 registers agree in 16 loads of each clock
+   * - ``make stuck-enables``
+     - 697 of 706 found (653 by 64 random loads, 44 by ten directed loads),
+       9 missed; none found on the copy whose gates follow ``scan_mode``
+   * - ``make ir-check``, worst of ten cases
+     - 2.30% (VDD, 14.51 mV, worst alignment with the nets swapped)
+   * - ``make ir-check-peak``, worst of ten cases
+     - 2.72% (VDD, 17.16 mV, worst alignment), load 46.82 mW
+   * - ``make release-1.4-check``, ``make pin-order``
+     - release 1.4's sum held and its changed copy failed; ports and pin
+       order equal release 1.4's (frozen 2 of 2)
+   * - ``make memory-gates``
+     - 23 runs, 23 agree
+   * - ``make timed-sim``
+     - shift, capture and the test port pass at SS and FF; capture at 700
+       ps (4 checks) and the self-test at 600 ps fail, as they must
+   * - ``make bench-gates``, ``make mbist-proofs``, ``make mutant-proofs``
+     - passed with their failing cases
+
+``make ir-peak-liberty`` (information) gives 7.97% at worst (VSS, 50.18 mV,
+at count memory CB1), 82.07 mW in all.
 
 Hand-off views
 --------------
@@ -105,6 +140,6 @@ s.
 Not run
 -------
 
-``make ir-peak-liberty``, dynamic drop, an SDF simulation of shift and
-capture beyond the timed runs, scan pattern generation and port slacks read
-from the views were not run on release 1.7.
+The release run (``signoff run --release``), dynamic drop, scan pattern
+generation and port slacks read from the views were not run on release
+1.7.
