@@ -915,7 +915,7 @@ sign-off and own checks passed in run 024, rows T1 to T8 and V1 to V4 by the
 tests of release 1.4, which passed in run 028 on release 1.3's layout, and
 rows D2 to D6 by runs 029 and 030 on release 1.5's layout, and rows E4 to E8
 by the ECO stage and the sign-off of release 1.6 (runs 034 and 035). Rows H1
-to H3 and F1 to F6 are closed by release 1.7's sign-off (run 037).
+to H3 and F1 to F6 are closed by release 1.7's sign-off (run 038).
 
 Release 1.3 changes no unit, stage or loop. Its placed timing at 909 ps was
 closed by repair alone (run 025), so it had no review of its own. Release
@@ -924,4 +924,4 @@ tests had the eighth review. Release 1.5 changes the outline, the pins and
 the grid only, and had the ninth. Release 1.6 adds the minimum score
 register as a functional ECO and had the tenth. Release 1.7 repairs three
 units and builds a new layout, and had the eleventh. Every row's test ran
-again on release 1.7's layout in run 037.
+again on release 1.7's layout in run 038.
